@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------
+// buf_ram.sv                  Wrapper of one 128x64 1R1W macro
+// ----------------------------------------------------------------------
+module buf_ram (
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule

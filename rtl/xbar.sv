@@ -1,0 +1,106 @@
+// ----------------------------------------------------------------------
+// xbar.sv                     6x6 read crossbar at the spine centre
+// ----------------------------------------------------------------------
+module xbar
+  import oduxc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  rdq_out_valid [NUM_PORTS],
+  input  logic                  rdq_out_data  [NUM_PORTS],
+  input  logic [2:0]            rdq_out_port  [NUM_PORTS],
+  input  logic [TRIB_BITS-1:0]  rdq_out_trib  [NUM_PORTS],
+  input  logic [ADDR_BITS-1:0]  rdq_out_addr  [NUM_PORTS],
+
+  output logic                  rdq_in_valid  [NUM_PORTS],
+  output logic                  rdq_in_data   [NUM_PORTS],
+  output logic [TRIB_BITS-1:0]  rdq_in_trib   [NUM_PORTS],
+  output logic [ADDR_BITS-1:0]  rdq_in_addr   [NUM_PORTS],
+
+  input  logic                  rdd_out_valid [NUM_PORTS],
+  input  logic [127:0]          rdd_out_data  [NUM_PORTS],
+  input  logic [INFO_BITS-1:0]  rdd_out_info  [NUM_PORTS],
+
+  output logic                  rdd_in_valid  [NUM_PORTS],
+  output logic [127:0]          rdd_in_data   [NUM_PORTS],
+  output logic [INFO_BITS-1:0]  rdd_in_info   [NUM_PORTS]
+);
+
+  // cycles from the request register to the source's response register
+  localparam int TURN = 3;
+
+  // ====================================================================
+  // Request routing, lowest requester wins a source
+  // ====================================================================
+  logic       granted   [NUM_PORTS];
+  logic [2:0] requester [NUM_PORTS];
+  logic       won       [NUM_PORTS];
+
+  always_comb begin
+    for (int source = 0; source < NUM_PORTS; source++) begin
+      granted[source]   = 1'b0;
+      requester[source] = '0;
+      for (int port = NUM_PORTS - 1; port >= 0; port--) begin
+        if (rdq_out_valid[port] && rdq_out_port[port] == 3'(source)) begin
+          granted[source]   = 1'b1;
+          requester[source] = 3'(port);
+        end
+      end
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      won[port] = rdq_out_valid[port] && rdq_out_port[port] < 3'(NUM_PORTS) && requester[rdq_out_port[port]] == 3'(port);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < NUM_PORTS; source++) begin
+      if (rst) begin
+        rdq_in_valid[source] <= 1'b0;
+      end else begin
+        rdq_in_valid[source] <= granted[source];
+      end
+      rdq_in_data[source] <= rdq_out_data[requester[source]];
+      rdq_in_trib[source] <= rdq_out_trib[requester[source]];
+      rdq_in_addr[source] <= rdq_out_addr[requester[source]];
+    end
+  end
+
+  // ====================================================================
+  // Response routing, source remembered per requester
+  // ====================================================================
+  logic       pending_valid  [TURN+1][NUM_PORTS];
+  logic [2:0] pending_source [TURN+1][NUM_PORTS];
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (rst) begin
+        for (int stage = 0; stage <= TURN; stage++) begin
+          pending_valid[stage][port] <= 1'b0;
+        end
+      end else begin
+        pending_valid[0][port] <= won[port];
+        for (int stage = 1; stage <= TURN; stage++) begin
+          pending_valid[stage][port] <= pending_valid[stage-1][port];
+        end
+      end
+      pending_source[0][port] <= rdq_out_port[port];
+      for (int stage = 1; stage <= TURN; stage++) begin
+        pending_source[stage][port] <= pending_source[stage-1][port];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (rst) begin
+        rdd_in_valid[port] <= 1'b0;
+      end else begin
+        rdd_in_valid[port] <= pending_valid[TURN][port] & rdd_out_valid[pending_source[TURN][port]];
+      end
+      rdd_in_data[port] <= rdd_out_data[pending_source[TURN][port]];
+      rdd_in_info[port] <= rdd_out_info[pending_source[TURN][port]];
+    end
+  end
+
+endmodule
