@@ -1,0 +1,628 @@
+==========================================
+ODUXC cross-connect slice, specification
+==========================================
+
+1. Design
+=========
+
+The ODUXC slice cross-connects lower-order ODUs among six 100G ports and is one
+of four slices of a 2.4 Tb/s metro OTN switch. Each port takes one HO ODU4
+stream of 128-bit words from its line framer, demaps every tributary by GMP
+into a buffer of its own, and returns one HO ODU4 stream whose output slots are
+filled from any port's buffer through a 6x6 crossbar. Each port moves one word
+per cycle in each direction. The target is ASAP7 at 1.40 GHz (714 ps) at SS,
+0.63 V and 100 C with OCV, and hold is also checked at FF.
+
+The design has two levels, listed below. Their names are used by the RTL, the
+constraints, the flow and the sign-off limits and do not change.
+
+==============================  ==============  ==========================  =================  ==========================
+Level                           Module          Instances                   Planned cells      Macros
+==============================  ==============  ==========================  =================  ==========================
+Port partition, hardened once   ``oduxc_port``  ``u_port0`` to ``u_port5``  47,000 each        8 ``fakeregfile_128x64``
+Top                             ``oduxc``       one                         25,000 of its own  none of its own
+==============================  ==============  ==========================  =================  ==========================
+
+The package ``oduxc_pkg`` holds the parameters in the next table.
+
+===================================  ======================  ==============================================
+Parameter                            Value                   Meaning
+===================================  ======================  ==============================================
+``NUM_TRIB`` (T below)               80, accepted 32 to 80   Tributaries and slots per port
+``NUM_PORTS``                        6                       Ports, partitions and crossbar size
+``CORE_CHAINS``, ``RING_CHAINS``     10, 1                   Scan chains per partition (section 10)
+``TOP_CHAINS``                       3                       Scan chains of the top, two core and one ring
+===================================  ======================  ==============================================
+
+``NUM_TRIB`` is set once, at the first synthesis, to the value whose placed
+partition comes nearest 47,000 cells, at the same port rate. Counts in this
+document are given at T = 80 and scale with T. A figure marked *plan estimate*
+is derived from planned numbers and is replaced by the figure of the run named
+with it. This specification holds no measured figure.
+
+2. Frame model
+==============
+
+A frame is T + 1 words. Word 0 is the overhead word and words 1 to T carry the
+payload slots s = 0 to T − 1. A multiframe is T frames, f = 0 to T − 1, which
+is 6,480 words at T = 80. Only words with ``rx_valid`` = 1 count, and a word
+with ``rx_valid`` = 0 is ignored as a gap.
+
+A tributary owns one or more slots. An ODU0 takes one and an ODUflex several,
+not necessarily adjacent. Its GMP period is one multiframe, so its server size
+is P = slots × T words, the payload words of its slots in one multiframe.
+
+For every payload word of the tributary in the multiframe, the GMP kernel adds
+Cm to an accumulator (acc = acc + Cm). The word carries data when acc ≥ P, and
+acc is then reduced by P. Otherwise the word is stuff and is sent as all zeros.
+acc is 0 at the start of each multiframe, so exactly Cm words of a multiframe
+carry data.
+
+The overhead word of frame f carries the justification (JC) of the tributary
+whose lowest slot is f, in the fields below.
+
+==========  ======  ==================================================================
+Bits        Field   Content
+==========  ======  ==================================================================
+[13:0]      Cm      Data words of the tributary in its next multiframe
+[15:14]     0       Covered by the CRC
+[23:16]     CnD     Residue of the rate regeneration (section 7.5), upper bits 0
+[31:24]     CRC-8   Over bits [23:0], bit 23 first, polynomial x^8 + x^2 + x + 1
+                    (0x07), initial value 0, no final inversion
+[127:32]    0       Sent as 0, ignored when received
+==========  ======  ==================================================================
+
+A Cm received in multiframe m governs its tributary in multiframe m + 1. An
+overhead word that carries no JC is all zeros.
+
+3. Partition units
+==================
+
+Each partition holds the units below. Per-tributary state is held in flops, in
+arrays of T entries (section 5).
+
+==================  ======================================================================
+Unit                Function
+==================  ======================================================================
+``ingress_demap``   Frame and slot counting, slot map, JC check, GMP kernel, buffer writes
+``trib_buffer``     512x128 buffer of eight macros, each behind ``buf_ram``
+``buffer_read``     One crossbar request served per cycle, with the source's write state
+``egress_remap``    Calendar pages, GMP kernel against the output rate, read requests,
+                    rate regeneration, output stream
+``ring_station``    One register ring stage on ``ring_clk`` and its crossing into the core
+==================  ======================================================================
+
+3.1 ingress_demap
+-----------------
+
+The line input is registered at the south edge. After reset, and while
+``CTRL.rx_en`` = 0, the ingress is unaligned and discards every word. It aligns
+on the first overhead word with ``rx_mframe`` = 1 while enabled. ``rx_frame``
+sets the word index to 0. ``rx_mframe`` sets the frame index to 0, and
+otherwise the frame index advances by one, modulo T, at each ``rx_frame``.
+``rx_mframe`` is ignored without ``rx_frame``. Payload words beyond slot T − 1
+before the next ``rx_frame`` are discarded.
+
+``SLOT_MAP[s]`` = {valid, first, trib} names the tributary of slot s. The first
+flag marks the tributary's lowest slot. It selects the owner of the overhead
+word of frame f (``SLOT_MAP[f]`` valid and first) and restarts acc in frame 0.
+
+At the overhead word of frame 0, cm_cur = cm_next for every tributary, before
+that word's own JC is decoded. The JC of owner t is accepted when its CRC-8
+matches and Cm ≤ P(t), and cm_next[t] then takes Cm. Otherwise it is a
+justification error, which keeps cm_next[t], counts in ``CRC_COUNT`` and pulses
+``stat_crc_err`` once. Overhead words without an owner are ignored. After reset
+cm_cur and cm_next are 0, so every word is stuff.
+
+A payload word of slot s with ``SLOT_MAP[s]`` valid passes the GMP kernel of
+its tributary t with cm_cur[t] and P(t) = ``RX_SLOTS[t]`` × T. P is formed from
+``RX_SLOTS`` in the stage that reads the state, by a constant multiplication,
+and is not held. A data word is written at wr_addr[t]. wr_addr then advances by
+one, or returns to ``RX_BASE[t]`` when it was at ``RX_END[t]`` or beyond, and
+the lap bit wr_lap[t] toggles on that return. A ring write of ``RX_BASE[t]``
+sets wr_addr[t] to the new base and wr_lap[t] to 0.
+
+3.2 trib_buffer and buf_ram
+---------------------------
+
+The buffer holds 512 words of 128 bits in eight ``fakeregfile_128x64`` 1R1W
+macros, arranged as four banks (addr[8:7]) of 128 rows (addr[6:0]) and two
+halves of 64 bits. Each macro sits behind one ``buf_ram``. The ingress writes
+at most one word per cycle and ``buffer_read`` reads at most one. When a read
+and a write address the same word in one cycle, the read returns the word as it
+was before the write. The simulation model of the macro implements this, since
+the collision is part of normal operation (section 7.3). Each bank has one clock
+gate on its write clock and one on its read clock, both on the register tree,
+open for the bank's write or read and during reset.
+
+Each tributary owns a region [base, end] of the buffer, both ends inclusive,
+set by software in ``RX_BASE`` and ``RX_END``. The hardware takes any base ≤
+end. A reader names the same region in ``TX_BASE`` and ``TX_END``. Region
+allocation belongs to the provisioning software, which may have to move live
+regions when contiguous regions fragment. Moving a region hits only its
+tributary.
+
+3.3 buffer_read
+---------------
+
+``buffer_read`` serves one request per cycle. The request is registered at the
+north edge beside the macros (``rdq_in_*``). In the next cycle the macros are
+read at the request's address when the request carries the data flag, and the
+source tributary's wr_addr, wr_lap and latest accepted Cm (cm_next) are looked
+up. A cycle later the bank is selected and the response registered at
+``rdd_out_*``. A stuff request reads no macro and returns a zero word with the
+same information.
+
+The returned wr_addr and lap name the word that the write port will write next,
+as seen at the macro read, so every data word before it in the region has been
+written. The ingress keeps a copy delayed to match its write pipeline for this
+lookup. The read side and the crossbar interface are never gated by the port's
+idle enables, because other ports read through them.
+
+3.4 egress_remap
+----------------
+
+The egress holds two calendar pages and the paged configuration of every
+output tributary. A page holds ``CAL[s]`` = {valid, first, out_trib} for every
+output slot and, for every output tributary o, ``TX_SRC[o]`` = {src_port,
+src_trib}, ``TX_BASE[o]`` and ``TX_END[o]`` (the source region in the source
+port's buffer) and ``TX_SLOTS[o]``. P_out = ``TX_SLOTS[o]`` × T and must equal
+the source tributary's P. The active page is used and software writes the
+standby page. Each word takes its calendar entry and its paged configuration
+from the same page.
+
+All ports take their multiframe timing from the top's ``mf_start``, so output
+slot s occurs in the same cycle on every port. With ``CTRL.tx_en`` = 1, after
+the first ``mf_start``, every cycle carries a word with ``tx_valid`` = 1.
+Overhead words have ``tx_frame`` = 1, and the overhead word of frame 0 also has
+``tx_mframe`` = 1. The overhead word of output frame f carries the JC of o =
+``CAL[f].out_trib`` when ``CAL[f]`` is valid and first. With ``tx_en`` = 0 the
+port drives ``tx_valid``, ``tx_frame``, ``tx_mframe`` and ``tx_data`` to 0 and
+issues no request. The read path and the rate regeneration are given in
+sections 6 and 7.
+
+3.5 ring_station
+----------------
+
+Each partition holds one station of the register ring, which adds one register
+stage on ``ring_clk``. The ring side takes the requests addressed to its
+station and forwards every other word. An access crosses into the core domain
+by a four-phase handshake. The request level and the acknowledge level each
+pass a two-flop ``sync_bit``. Address and write data sit in holding registers
+that are not reset and stay stable while the request is high, and the core side
+holds read data and error while acknowledge is high.
+
+The core side executes an access once per request level. After its own reset
+it executes nothing until it has seen the request level low, and answers a
+request still high from before its reset with an error, without executing it.
+After its own reset the ring side issues nothing until it sees acknowledge low.
+A reset of one side alone therefore neither repeats nor invents an access, and
+an access that had started completes at most once. ``core_rst`` is synchronized
+into ``ring_clk``, so a station whose core domain is in reset answers at once
+with an error.
+
+4. Top units
+============
+
+The top holds the units below and no macro.
+
+=====================  ==================================================================
+Unit                   Function
+=====================  ==================================================================
+``xbar``               Request routing and 6:1 response multiplexers, one register stage
+                       at the spine's centre in each direction
+``mf_timing``          Multiframe counter locked to ``mf_sync``, ``mf_start`` to the ports
+``cal_check``          Check of a page set for source conflicts and disabled sources,
+                       and the common page swap
+``ring_head``          Entry and exit of the register ring, one access outstanding, and
+                       the top's station (hop 0)
+Reset synchronizers    ``rst_n`` and ``ring_rst_n`` synchronized and sent to both levels
+                       through equal pipelines
+OAM registers          ``oam_*`` outputs registered at the north edge
+=====================  ==================================================================
+
+The crossbar registers each request at the centre in the column of the source
+port it names (cycle 5 of the read path). When two requesters name one source
+in a cycle, the lower-numbered requester is served and the other gets no
+response. Active pages cannot produce that case, because they change only
+through a passed check. The response multiplexers select with a delayed copy
+of the routing and register at the centre (cycle 9).
+
+``mf_timing`` counts positions 0 to T(T + 1) − 1 and issues ``mf_start`` at
+position 0 to every partition through pipelines of equal length.
+``cal_check`` reads every port's pages slot by slot over ``cal_slot`` and
+``cal_standby``, compares the six source ports of each slot and, when the page
+set passes, pulses ``cal_swap`` with ``mf_start`` to the ports of the mask.
+``ring_head`` forwards requests into the ring, refuses a request while one is
+outstanding and answers requests that return unanswered. The observable rules
+of these units are given in the ODUXC interface, sections 6 to 9.
+
+The wrappers below hold every macro, clock gate and synchronizer of the design.
+
+=============  ===============================================  =================================================
+Wrapper        Contents                                         Used for
+=============  ===============================================  =================================================
+``buf_ram``    One ``fakeregfile_128x64``, write mask all ones  The eight macros of ``trib_buffer``
+``clk_gate``   One ICGx cell, SE tied to ``scan_en``            Per-entry state, bank clocks, idle datapaths
+``sync_bit``   Two flops on the receiving clock                 Reset synchronizers, handshake levels, and
+                                                                ``core_rst`` into ``ring_clk``
+=============  ===============================================  =================================================
+
+5. Per-tributary state
+======================
+
+Per-tributary state and configuration are held in flops. The table lists every
+array of one partition with its width per entry. acc is below P ≤ T² = 6,400
+and takes 13 bits. A fill after a response without slip is at most R ≤ 512 and
+takes 10 bits. mode encodes NONE, ACQ, ARMED and TRACK.
+
+=========  =====  ===================================================================  ====
+Unit       Index  Fields and widths                                                    Bits
+=========  =====  ===================================================================  ====
+Ingress    s      ``SLOT_MAP`` valid 1, first 1, trib 7                                9
+Ingress    t      ``RX_BASE`` 9, ``RX_END`` 9, ``RX_SLOTS`` 7, cm_cur 14, cm_next 14,  76
+                  acc 13, wr_addr 9, wr_lap 1
+Egress     s      ``CAL`` in two pages, 2 × (valid 1, first 1, out_trib 7)             18
+Egress     o      ``TX_SRC`` 10, ``TX_BASE`` 9, ``TX_END`` 9, ``TX_SLOTS`` 7, in two   70
+                  pages
+Egress     o      cm_cur 14, cm_next 14, acc 13, rd_addr 9, rd_lap 1, mode 2,          89
+                  src_cm 14, sd 2, fill 10, tracked source 10
+=========  =====  ===================================================================  ====
+
+Each index therefore carries 9 + 76 + 18 + 70 + 89 = 262 bits, and the arrays
+take 262 × 80 = 20,960 flops. The rest of the core domain is estimated in the
+next table.
+
+====================================================================  ===========
+Group                                                                 Flops
+====================================================================  ===========
+Line input and output registers, 2 × 131                              262
+Crossbar interface registers, 21 + 18 + 153 + 153                     345
+Ingress pipeline, three stages of about 150                           450
+Egress in-flight context of cycles 4 to 10, and output stage          320
+Source lookup, bank select, station core side, counters, control      230
+Total besides the arrays                                              about 1,600
+====================================================================  ===========
+
+A partition thus holds about 22,600 core flops (plan estimate, replaced by the
+first synthesis) and about 80 ``ring_clk`` flops. About 400 clock gates serve
+the array entries. The arrays dominate, so the flop count scales almost
+linearly with T.
+
+6. Read path
+============
+
+6.1 Cycle by cycle
+------------------
+
+A read, from the calendar slot to the data at the output, takes 11 cycles
+against a limit of 13. The two spare cycles are kept for a register that
+floorplanning may need. Every step is registered.
+
+=====  ======  ==========================================================================
+Cycle  Place   Step
+=====  ======  ==========================================================================
+0      egress  Slot counter names the output word
+1      egress  Calendar entry of the active page registered
+2      egress  Output tributary's state and paged configuration read, with forwarding
+3      egress  GMP kernel decides data or stuff, rd_addr advances on a data read, state
+               written
+4      egress  Request registered at the north edge (``rdq_out_*``)
+5      top     Request routed and registered at the centre
+6      source  Request registered at the north edge beside the macros (``rdq_in_*``)
+7      source  Macro read on a data request, lookup of wr_addr, wr_lap and cm_next
+8      source  Bank selected, response registered (``rdd_out_*``)
+9      top     Response multiplexed and registered at the centre
+10     egress  Response registered at the north edge (``rdd_in_*``)
+11     egress  Word placed in the output register (``tx_*``)
+=====  ======  ==========================================================================
+
+Every valid calendar payload slot issues a request. The data flag is set only
+for a data decision in TRACK mode. A stuff request reads no macro but still
+returns the source's wr_addr, lap and Cm, so a connection whose output Cm is 0
+still learns its source's rate and fill. Pointers are buffer addresses kept by
+the reader and sent with the request, so the source reads the macro straight
+from its request register without an add. All ports share the slot timing, so
+a conflict is two ports naming one source port in the same slot.
+
+6.2 GMP kernel and forwarding
+-----------------------------
+
+The kernel adds Cm to acc, compares the sum with P and subtracts P, all in one
+cycle (cycle 3), because the consecutive slots of an ODUflex hit the same
+accumulator in consecutive cycles. The array read for the next word is taken
+one stage earlier (cycle 2). When the next word belongs to the same tributary,
+the kernel takes its own result of the previous cycle in place of the array
+value. wr_addr and rd_addr advance in the same one-cycle structure. The
+ingress kernel has the same form.
+
+A response updates the state of its output tributary in cycle 10. The kernel
+of a word sees every response update made before its cycle 3, through the same
+forwarding. When a response and the kernel update one output tributary in the
+same cycle and the response rewrites rd_addr, the response's rd_addr wins and
+the kernel's request of that cycle is marked stale. The kernel's other updates
+of that cycle stand.
+
+6.3 In-flight context
+---------------------
+
+The request and the response carry no output tributary. The egress keeps the
+context of every word from cycle 4 to cycle 10 in a delay line: the output
+tributary, the data flag, the address and lap sent, a valid bit and a stale
+bit. Marking the requests of a tributary stale clears nothing else in flight.
+
+7. Rate regeneration
+====================
+
+7.1 Modes and connection start
+------------------------------
+
+Each output tributary o is in one of the modes NONE (after reset), ACQ, ARMED
+or TRACK. Whenever an access of o, for a payload slot or a justification, finds
+``TX_SRC[o]`` of the active page different from the source that o tracks, o
+connects. Its mode becomes ACQ, src_cm[o] and sd[o] become 0, and the tracked
+source becomes ``TX_SRC[o]``. cm_cur and cm_next are kept, so the Cm already
+announced governs the pattern, and data positions carry zero words until
+TRACK.
+
+In ACQ and ARMED, requests carry no data flag. Every response that is not
+stale reloads rd_addr[o] and its lap to the position half a region behind the
+returned wr_addr, sets fill[o] to half and takes src_cm[o] from the response.
+The justification of o in ACQ or ARMED sends cm_next = src_cm[o], clamped to
+P_out, with CnD = 0, and sets the mode to ARMED. A justification that itself
+connects o leaves it in ACQ, because no response has yet brought the source's
+Cm. This happens to a tributary whose lowest slot is 0, whose justification
+precedes its payload slots, and delays its start by one multiframe. ARMED
+becomes TRACK at the next multiframe boundary, the overhead word of frame 0,
+before that word's own justification. A connection thus starts reading half a
+region behind the writer, within about one frame of its last reload.
+
+7.2 Read pointer and lap
+------------------------
+
+rd_addr[o] and rd_lap[o] advance on every data read exactly as wr_addr does.
+From ``TX_END[o]`` or beyond the pointer returns to ``TX_BASE[o]`` and the lap
+toggles. Each output tributary keeps its own pointer into its source's region,
+so one source tributary can feed several outputs (a bridge) without their
+reads interfering.
+
+7.3 Fill
+--------
+
+The region of o holds R = ``TX_END[o]`` − ``TX_BASE[o]`` + 1 words, and half
+= floor(R / 2). The position pos(a, l) of an address a with lap l is a −
+``TX_BASE[o]``, plus R when l = 1. For a response that is not stale the fill is
+(pos(wr, wr_lap) − pos(rd_sent, rd_lap_sent)) modulo 2R, where rd_sent and
+rd_lap_sent are the address and lap sent with the request. At fill R the word read is the next one that the
+writer will replace, and when both happen in one cycle the read gets the old
+word (section 3.2).
+
+7.4 Slip
+--------
+
+A response of o in TRACK that is not stale is a slip when it answers a data
+request with fill = 0 or fill > R, or a stuff request with fill > R. A slip
+counts in ``SLIP_COUNT``, pulses ``stat_slip`` once, recentres rd_addr[o] to
+pos(wr) − half modulo 2R and marks the requests of o still in flight stale.
+Otherwise fill[o] takes the fill and src_cm[o] the returned Cm. Stale
+responses update nothing.
+
+A data position of the output carries the returned word only when its request
+had the data flag and its response is present, not stale and not a slip. Every
+other data position carries a zero word. A missing response (``rdd_in_valid`` =
+0 where one was expected) updates nothing and is not a slip.
+
+7.5 Output Cm and CnD
+---------------------
+
+At the overhead word of frame 0, cm_cur[o] = cm_next[o] for every output
+tributary, before that word's own justification. The justification of o in
+TRACK computes the new cm_next[o] by a sigma-delta loop on the fill, as
+follows, with every value a signed integer and floor rounding toward minus
+infinity:
+
+* e = fill[o] − half and s = sd[o] + e
+* corr = floor(s / 4), clamped to −2 to +2
+* sd[o] = s − 4 × corr, clamped to 0 to 3
+* cm_next[o] = src_cm[o] + corr, clamped to 0 to P_out
+* CnD = the new sd[o], with bits [7:2] at 0
+
+The overhead word sends this cm_next[o] and CnD with their CRC-8. The
+justification uses fill[o] and src_cm[o] as updated by every response
+registered at ``rdd_in`` before its cycle 3, that is, responses to words sent
+at least eight positions earlier.
+
+8. Clocking
+===========
+
+The design has the two clocks below and two modes, ``func`` and ``shift``.
+
+============  ===================  ======================  ========  ==========================================
+Clock         Port edge            Period in ``func``      In shift  Domain
+============  ===================  ======================  ========  ==========================================
+``core_clk``  north, centre        714 ps                  10 ns     Datapath, calendar, crossbar, timing, OAM
+``ring_clk``  west                 5 ns, asynchronous      10 ns     Register ring
+============  ===================  ======================  ========  ==========================================
+
+Uncertainty is 20 ps for setup and 8 ps for hold in both modes. In ``shift``
+both clock ports carry the 100 MHz shift clock and ``scan_en`` is 1.
+
+Insertion delay stays at most 650 ps to every flop and macro clock pin, with 5%
+late derate, to balance with the neighbouring slices' trees. The top's trunk
+takes at most 250 ps and the partition tree at most 330 ps, which leaves 70 ps.
+``core_clk`` enters at the north edge's centre. A balanced trunk with a
+double-width, double-spacing rule runs along the spine on M6 to each
+partition's clock pin at the centre of its north edge, and to the top's
+registers. Vertical runs and drops use M7, because M7 is a vertical layer in
+this kit. Skew is at most 120 ps across partitions and top. Port registers
+arrive within 30 ps of their mean, since the port budgets count from that
+mean. The macro clock pins hang on the register tree.
+
+A flop sees at most one clock gate. A port's idle enable is folded into each
+entry gate's enable rather than placed as a second gate in series. ``ring_clk``
+enters from the west and runs as its own balanced trunk along the spine to
+every ring station, within the same 650 ps and 120 ps.
+
+9. Resets
+=========
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low.
+The top synchronizes each on its own clock by ``sync_bit`` and sends it through
+two more register stages, one at the top and one inside the partition, so every
+partition and the top leave reset in the same cycle. The partition ports
+``core_rst`` and ``ring_rst`` carry the synchronized resets, active high. ASAP7
+has no scan flop with an asynchronous reset, so every other flop resets
+synchronously. Every clock gate is open while its domain is in reset, so the
+reset reaches every flop behind it. The release cycle is given in the ODUXC
+interface, section 11.
+
+A core reset alone drops the line input, returns all core state and every
+register to its reset value (both directions of every port disabled, pages
+cleared, ``mf_timing`` unlocked) and makes every station answer ring accesses
+with an error until its core side is out of reset. A ring reset alone leaves
+traffic running. An access in flight is lost or completes once, and the host
+repeats it after the reset.
+
+10. Test
+========
+
+The design has full scan with mux-D flops (``SDFHx1``, whose QN output inverts
+the chain). Chains keep to one clock domain and one level and hold at most
+2,000 flops each. The plan is ten ``core_clk`` chains and one ``ring_clk`` chain
+per partition, and two plus one at the top, which the top brings out as
+``scan_in[68:0]`` and ``scan_out[68:0]``. Scan outputs are tied low in the RTL
+and the chains are stitched in layout by location after the first global
+placement.
+
+Ten chains of 2,000 hold 20,000 flops. The estimate of section 5, about 22,600
+core flops at T = 80, needs twelve chains. The chain count and T are therefore
+fixed together at the first synthesis, either twelve core chains at T = 80 or
+ten at T ≤ 70 ((20,000 − 1,600) / 262 = 70.2), and the count is declared in
+``oduxc_pkg``. The top holds about 1,300 core flops and fits two chains.
+
+Clock gates (``clk_gate``, SE tied to ``scan_en``) serve every per-tributary
+state entry, the macros' clocks and a port's datapath while that direction of
+the port is disabled. The idle gate of a direction closes only after the words
+already in its pipeline have left it, so the pipeline restarts empty when the
+gate opens again. The buffer read side and the crossbar interface are not
+gated by the idle enables. SLVT cells stay under 28% of cells and LVT is the
+base.
+
+11. Floorplan
+=============
+
+11.1 Arrangement
+----------------
+
+The block is about four times wider than tall. Six partitions stand in a row
+along the south edge, port 0 at the west, with channels of 10 um between them
+(12 um at most). A spine runs the full width above them and holds the top's
+cells, the crossbar and ``mf_timing`` at its centre and the ring head at its
+west end. The spine has one register stage each way at the centre, so its
+longest stage runs from a partition's north edge to the centre, about 480 um.
+
+In a partition the eight macros stand in one row along the north edge. Each
+macro (8.36 x 33.6 um, pins on its west edge on M4) faces a channel of its own
+of about 5 um for pin access and hold buffers, so the row takes 8 × (8.36 + 5)
+= 107 um of the width. The request and response registers sit beside the
+macros. The ingress occupies the south-west and the egress the south-east.
+
+11.2 Partition outline
+----------------------
+
+Cell area grows 8% to 24% from the scan netlist to the routed partition on this
+kit, with buffers, tree, taps and hold cells. The outline is therefore sized so
+that the synthesized netlist with scan flops fills about 50%, which keeps the
+routed partition at 60% even at 24% growth. The table estimates the synthesized
+area (plan estimate, replaced by the first synthesis, and the outline by the
+first placement).
+
+===============================  ======  ===========  ==========
+Item                             Count   Each (um²)   Area (um²)
+===============================  ======  ===========  ==========
+Scan flops ``SDFHx1``            22,600  0.3645       8,238
+Clock gates ``ICGx1``            400     0.262        105
+Other cells, assumed mean        24,000  0.080        1,920
+Macros ``fakeregfile_128x64``    8       280.9        2,247
+Synthesized total                                     12,510
+===============================  ======  ===========  ==========
+
+At 50% fill the outline is 25,020 um². The routed check gives (10,263 × 1.24 +
+2,247) / 25,020 = 59.8%. The width is 150 um, set by the die width below, so
+the partition is 150 x 167 um (plan estimate). A synthesized area of 11,775 um²
+would give 157 um.
+
+11.3 Die
+--------
+
+The die width is 10 + 6 × 150 + 5 × 10 + 10 = 970 um, with a 10 um margin at
+each end. The die height is 5 + 167 + 75 + 5 = 252 um, with a 5 um margin at
+the south and north edges and the spine of section 11.4. The die is thus about
+970 x 252 um, 3.85 times wider than tall (plan estimate, 970 x 242 um at a
+157 um partition).
+
+11.4 Spine height
+-----------------
+
+A cut through the spine beside the crossbar carries the wires in the table.
+Each of ports 0 to 2 sends ``rdq_out`` (21), ``rdq_in`` (18), ``rdd_out`` (153),
+``rdd_in`` (153), ``mf_start`` (1), ``cal_*`` (14) and ``stat_*`` (5) across
+it, 365 wires.
+
+=========================================================================  ===============
+Wires across the centre cut                                                Count
+=========================================================================  ===============
+Crossbar, timing, calendar and status ports of ports 0 to 2                3 × 365 = 1,095
+Scan chains of ports 3 to 5, ``scan_in`` and ``scan_out``                  66
+Ring return from port 5 to the head                                        17
+Resets of ports 3 to 5 and of the centre, ``scan_en``                      8
+Top station to ``cal_check`` and ``mf_timing``                             about 15
+Total                                                                      about 1,200
+=========================================================================  ===============
+
+The long wires run on the horizontal layers M4 and M6. In this kit M4 has a
+horizontal pitch of 48 nm and M6 one of 64 nm (technology LEF and the
+platform's track definition), so a spine of height H offers H × (1/0.048 +
+1/0.064) = 36.46 H tracks, with H in um. The base outline must hold twice the
+tracks that the cut needs, 2,400, which takes 65.8 um. The reduced outline
+must hold 1.5 times, 1,800 tracks, which takes 49.4 um, after giving up 10% of
+the die height. The spine height H therefore satisfies H − 0.1 × (H + 177) ≥
+49.4, which gives 74.6 um, and the spine is 75 um. The margin above twice the
+need at the base outline, 2,734 tracks against 2,400, covers the top's power
+straps and local wiring on those layers.
+
+11.5 Layers, pins and power
+---------------------------
+
+Partitions route M1 to M6 and have their power pins on M6. The top routes M1 to
+M7. Its M7 straps join the partitions' M6 grids, and M8 and M9 carry power, fed
+at bump positions given to sign-off as power sources. Line pins are on the
+south edge under their partition, rx in the west half and tx in the east half,
+in port order. Crossbar, timing and status pins of a partition are on its north
+edge and its ``core_clk`` pin at the north edge's centre. Its ``ring_clk``,
+ring input, scan and ``scan_en`` pins are on its west edge and its ring output
+on its east edge, so the ring runs from partition to partition across the
+channels. The top's ring, scan and
+reset pins lie in the lower 80% of the west edge, below the strip that the
+outline revision cedes, and its clock, ``mf_sync`` and OAM pins on the north
+edge.
+
+Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V. The drops of the
+two levels add, so the partition takes 1.0% (6.3 mV) and the top 2.0%
+(12.6 mV). Each macro draws 1.5 mW, 12 mW per partition.
+
+12. Outline revision
+====================
+
+In the next stepping the north edge moves south by 10% of the block height,
+25.2 um at the planned 252 um. The RTL and the scan-inserted netlist are
+frozen. The floorplan, partition outlines, placement, clock tree and routing
+may be redone, and both revisions are delivered.
+
+The spine gives up the strip first. At 75 − 25.2 = 49.8 um it still offers
+1,816 tracks, 1.51 times the cut's 1,200, so the partitions keep their outline
+and stay at 60% against an allowed 66%. A partition is shortened only for what
+the spine cannot give, at the same width and south pins. North pins keep their
+order and x positions, and all other pins stay where they are. The reduced
+revision is proved equivalent to the same RTL, and a pin comparison shows the
+south, west and east edges unchanged.
