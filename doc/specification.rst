@@ -336,9 +336,9 @@ the kernel takes its own result of the previous cycle in place of the array
 value. wr_addr and rd_addr advance in the same one-cycle structure. The
 ingress kernel has the same form.
 
-A response updates the state of its output tributary in cycle 10. The kernel
-of a word sees every response update made before its cycle 3, through the same
-forwarding. When a response and the kernel update one output tributary in the
+A response updates the state of its output tributary once its fill has been
+computed, after cycle 10. The kernel of a word sees every response update made
+before its cycle 3, through the same forwarding. When a response and the kernel update one output tributary in the
 same cycle and the response rewrites rd_addr, the response's rd_addr wins and
 the kernel's request of that cycle is marked stale. The kernel's other updates
 of that cycle stand.
@@ -360,8 +360,9 @@ bit. Marking the requests of a tributary stale clears nothing else in flight.
 Each output tributary o is in one of the modes NONE (after reset), ACQ, ARMED
 or TRACK. Whenever an access of o, for a payload slot or a justification, finds
 ``TX_SRC[o]`` of the active page different from the source that o tracks, o
-connects. Its mode becomes ACQ, src_cm[o] and sd[o] become 0, and the tracked
-source becomes ``TX_SRC[o]``. cm_cur and cm_next are kept, so the Cm already
+connects. Its mode becomes ACQ, src_cm[o] and sd[o] become 0, the tracked
+source becomes ``TX_SRC[o]`` and the requests of o still in flight are marked
+stale. cm_cur and cm_next are kept, so the Cm already
 announced governs the pattern, and data positions carry zero words until
 TRACK.
 
@@ -374,7 +375,8 @@ connects o leaves it in ACQ, because no response has yet brought the source's
 Cm. This happens to a tributary whose lowest slot is 0, whose justification
 precedes its payload slots, and delays its start by one multiframe. ARMED
 becomes TRACK at the next multiframe boundary, the overhead word of frame 0,
-before that word's own justification. A connection thus starts reading half a
+before that word's own justification, and the requests of o issued while ARMED
+are marked stale. A connection thus starts reading half a
 region behind the writer, within about one frame of its last reload.
 
 7.2 Read pointer and lap
@@ -407,10 +409,11 @@ pos(wr) − half modulo 2R and marks the requests of o still in flight stale.
 Otherwise fill[o] takes the fill and src_cm[o] the returned Cm. Stale
 responses update nothing.
 
-A data position of the output carries the returned word only when its request
-had the data flag and its response is present, not stale and not a slip. Every
-other data position carries a zero word. A missing response (``rdd_in_valid`` =
-0 where one was expected) updates nothing and is not a slip.
+A data position of the output carries the word returned for its request when
+the request had the data flag and a response came back, whether or not that
+response is stale or shows a slip. Every other data position carries a zero
+word. A missing response (``rdd_in_valid`` = 0 where one was expected) updates
+nothing and is not a slip.
 
 7.5 Output Cm and CnD
 ---------------------
@@ -428,9 +431,9 @@ infinity:
 * CnD = the new sd[o], with bits [7:2] at 0
 
 The overhead word sends this cm_next[o] and CnD with their CRC-8. The
-justification uses fill[o] and src_cm[o] as updated by every response
-registered at ``rdd_in`` before its cycle 3, that is, responses to words sent
-at least eight positions earlier.
+justification uses fill[o] and src_cm[o] as updated by the responses to words
+sent at least J positions before its overhead word, where J = 8 words
+(placeholder, to be confirmed from the RTL).
 
 8. Clocking
 ===========
@@ -502,9 +505,10 @@ ten at T ≤ 70 ((20,000 − 1,600) / 262 = 70.2), and the count is declared in
 
 Clock gates (``clk_gate``, SE tied to ``scan_en``) serve every per-tributary
 state entry, the macros' clocks and a port's datapath while that direction of
-the port is disabled. The idle gate of a direction closes only after the words
-already in its pipeline have left it, so the pipeline restarts empty when the
-gate opens again. The buffer read side and the crossbar interface are not
+the port is disabled. The idle enable is folded into the entry gates, so a
+disabled direction clocks no array entry, and its pipeline empties by itself
+because the words entered while it is disabled carry no valid bit. The buffer
+read side and the crossbar interface are not
 gated by the idle enables. SLVT cells stay under 28% of cells and LVT is the
 base.
 
