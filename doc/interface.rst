@@ -1,0 +1,418 @@
+====================================
+ODUXC cross-connect slice, interface
+====================================
+
+1. Levels and conventions
+=========================
+
+The slice ``oduxc`` contains six port partitions ``oduxc_port`` (``u_port0`` to
+``u_port5``). Section 2 lists the pins of the block and section 3 the ports of
+the partition, which the top connects. The function behind the ports is given
+in the ODUXC specification. T stands for ``NUM_TRIB`` and p for a port index,
+0 to 5.
+
+Core signals are sampled and driven on the rising edge of ``core_clk`` and
+ring signals on the rising edge of ``ring_clk``. Every signal is active high
+except ``rst_n`` and ``ring_rst_n``. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. A budget is the share of
+the clock period used outside the block, before an input or after an output,
+counted from the mean clock arrival at the port registers. A value marked
+*placeholder* is set from the RTL and checked by the testbench.
+
+2. Top ports
+============
+
+The block has the pins below. Line ports of port p carry the prefixes
+``rx<p>_`` and ``tx<p>_`` and sit under partition p, in port order.
+
+===========================  ===  =====  ==========  =================  ==========================
+Port                         Dir  Width  Clock       Edge               Budget
+===========================  ===  =====  ==========  =================  ==========================
+``core_clk``                 in   1                  north, centre
+``ring_clk``                 in   1                  west
+``rst_n``                    in   1      async       west
+``ring_rst_n``               in   1      async       west
+``rx<p>_data``               in   128    core_clk    south, west half   input 36% (257 ps)
+``rx<p>_valid``              in   1      core_clk    south, west half   input 36% (257 ps)
+``rx<p>_frame``              in   1      core_clk    south, west half   input 36% (257 ps)
+``rx<p>_mframe``             in   1      core_clk    south, west half   input 36% (257 ps)
+``tx<p>_data``               out  128    core_clk    south, east half   output 40% (286 ps)
+``tx<p>_valid``              out  1      core_clk    south, east half   output 40% (286 ps)
+``tx<p>_frame``              out  1      core_clk    south, east half   output 40% (286 ps)
+``tx<p>_mframe``             out  1      core_clk    south, east half   output 40% (286 ps)
+``mf_sync``                  in   1      core_clk    north              input 55% (393 ps)
+``oam_cal_busy``             out  1      core_clk    north              output 50% (357 ps)
+``oam_cal_reject``           out  1      core_clk    north              output 50% (357 ps)
+``oam_mf_err``               out  1      core_clk    north              output 50% (357 ps)
+``oam_slip[5:0]``            out  6      core_clk    north              output 50% (357 ps)
+``oam_crc_err[5:0]``         out  6      core_clk    north              output 50% (357 ps)
+``oam_page[5:0]``            out  6      core_clk    north              output 50% (357 ps)
+``ring_in_data[15:0]``       in   16     ring_clk    west               input 45% (2.25 ns)
+``ring_in_valid``            in   1      ring_clk    west               input 45% (2.25 ns)
+``ring_out_data[15:0]``      out  16     ring_clk    west               output 45% (2.25 ns)
+``ring_out_valid``           out  1      ring_clk    west               output 45% (2.25 ns)
+``scan_en``                  in   1      shift       west               40% of 10 ns in shift
+``scan_in[68:0]``            in   69     shift       west               40% of 10 ns in shift
+``scan_out[68:0]``           out  69     shift       west               40% of 10 ns in shift
+===========================  ===  =====  ==========  =================  ==========================
+
+West pins lie in the lower 80% of the west edge, below the strip that the
+outline revision cedes. Scan chain c of the top is bit c of ``scan_in`` and
+``scan_out`` (0 and 1 on ``core_clk``, 2 on ``ring_clk``), and chain k of port
+p is bit 3 + 11p + k (k = 0 to 9 on ``core_clk``, 10 on ``ring_clk``). In
+``func`` mode ``scan_en`` is 0 and the scan ports are cut from timing by an
+exception with its written reason.
+
+3. Partition ports
+==================
+
+The partition has the ports below. Every port except the clocks is registered
+just inside the partition, and ``core_rst`` and ``ring_rst`` feed a local
+register first.
+
+=============================================  ===  =====  ======  ==============================================
+Port                                           Dir  Width  Edge    Meaning
+=============================================  ===  =====  ======  ==============================================
+``core_clk``                                   in   1      north   Core clock, at the centre of the edge
+``ring_clk``                                   in   1      west    Ring clock
+``core_rst``, ``ring_rst``                     in   1      north   Synchronized resets from the top
+``rx_data[127:0]``                             in   128    south   Line input, west half
+``rx_valid``, ``rx_frame``, ``rx_mframe``      in   1      south   Line input markers, west half
+``tx_data[127:0]``                             out  128    south   Line output, east half
+``tx_valid``, ``tx_frame``, ``tx_mframe``      out  1      south   Line output markers, east half
+``rdq_out_valid``                              out  1      north   Request valid
+``rdq_out_data``                               out  1      north   Data flag, the macro is read
+``rdq_out_port[2:0]``                          out  3      north   Source port
+``rdq_out_trib[6:0]``                          out  7      north   Source tributary
+``rdq_out_addr[8:0]``                          out  9      north   Address in the source's buffer
+``rdq_in_valid``                               in   1      north   Request valid at the source
+``rdq_in_data``                                in   1      north   Data flag at the source
+``rdq_in_trib[6:0]``                           in   7      north   Source tributary
+``rdq_in_addr[8:0]``                           in   9      north   Address to read
+``rdd_out_valid``                              out  1      north   Response valid
+``rdd_out_data[127:0]``                        out  128    north   Word read, 0 for a stuff request
+``rdd_out_info[23:0]``                         out  24     north   Source tributary's write state (section 5)
+``rdd_in_valid``                               in   1      north   Response valid at the requester
+``rdd_in_data[127:0]``                         in   128    north   Word read
+``rdd_in_info[23:0]``                          in   24     north   Source tributary's write state
+``mf_start``                                   in   1      north   Multiframe start, one-cycle pulse
+``cal_slot[6:0]``                              in   7      north   Slot whose entry the check reads
+``cal_standby``                                in   1      north   1 reads the standby page, 0 the active one
+``cal_lock``                                   in   1      north   Standby pages locked, level
+``cal_swap``                                   in   1      north   Swap pages, sampled with ``mf_start``
+``cal_valid``                                  out  1      north   Entry of the slot read is valid
+``cal_port[2:0]``                              out  3      north   Source port of that entry
+``stat_slip``                                  out  1      north   One pulse per slip
+``stat_crc_err``                               out  1      north   One pulse per justification error
+``stat_rx_en``, ``stat_tx_en``                 out  1      north   ``CTRL.rx_en`` and ``CTRL.tx_en``
+``stat_page``                                  out  1      north   Active page
+``ring_in_data[15:0]``, ``ring_in_valid``      in   17     west    Ring from the previous station
+``ring_out_data[15:0]``, ``ring_out_valid``    out  17     east    Ring to the next station
+``scan_en``                                    in   1      west    Scan enable
+``scan_in[10:0]``                              in   11     west    Chains 0 to 9 on ``core_clk``, 10 on ring
+``scan_out[10:0]``                             out  11     west    Chain outputs, tied low in the RTL
+=============================================  ===  =====  ======  ==============================================
+
+4. Line streams
+===============
+
+The line streams follow the frame model of the ODUXC specification, section 2.
+The line input has no flow control. A word with ``rx<p>_valid`` = 0 is a gap
+and is ignored. The ingress takes words only while its core domain is out of
+reset and ``CTRL.rx_en`` = 1.
+
+With ``CTRL.tx_en`` = 1, from the first ``mf_start`` after reset on, port p
+drives ``tx<p>_valid`` = 1 in every cycle, so each port moves one word per
+cycle in each direction. The overhead word of each frame has ``tx<p>_frame`` =
+1 and that of frame 0 also ``tx<p>_mframe`` = 1. Output slot s occurs in the
+same cycle on every port. The content of payload and overhead words is given in
+the ODUXC specification, sections 3.4 and 7.
+
+The line timing is fixed by the two constants below, both in ``core_clk``
+cycles.
+
+* D = 14 cycles (placeholder). When ``mf_sync`` is sampled at edge n and places
+  the multiframe counter at position 0, the output registers drive
+  ``tx<p>_mframe`` = 1 from edge n + D.
+* L = 9 cycles (placeholder). A data word sampled at ``rx<q>_data`` at edge n
+  is written, and counted in the returned wr_addr, for every read of an output
+  word that is driven at ``tx<p>_data`` from edge n + L on.
+
+5. Crossbar and calendar ports
+==============================
+
+A request leaves the requester at ``rdq_out_*`` in cycle 4 of the read path.
+The top routes it to the partition named by ``rdq_out_port`` and registers it
+once, so the source registers it at ``rdq_in_*`` two edges later. The source
+drives the response at ``rdd_out_*`` two edges after that, and the top
+returns it through one register, so the requester registers it at ``rdd_in_*``
+six edges after its request left. A response is present (``rdd_in_valid`` = 1)
+for every request that was valid. The info field of a response is packed as
+follows.
+
+============  ========  ====================================================
+Bits          Field     Meaning
+============  ========  ====================================================
+[8:0]         wr_addr   Next address the source tributary's writer will write
+[9]           wr_lap    Lap bit of wr_addr
+[23:10]       Cm        Latest accepted Cm of the source tributary (cm_next)
+============  ========  ====================================================
+
+During a check the top drives ``cal_slot`` and ``cal_standby``, and the
+partition answers with ``cal_valid`` and ``cal_port`` three edges later. The
+answer is the valid bit of ``CAL[cal_slot]`` of the chosen page and the
+``src_port`` of ``TX_SRC`` for that entry's out_trib in the same page.
+``cal_lock`` is high from the accepted ``SWITCH`` until the swap or the
+rejection. ``cal_swap`` is sampled with ``mf_start``, and the partition then
+takes its other page as active from frame 0 of that multiframe on.
+
+6. Multiframe timing
+====================
+
+``mf_timing`` counts positions 0 to T(T + 1) − 1, one per cycle, and issues
+``mf_start`` to every partition at position 0. ``mf_sync`` is a one-cycle pulse
+marking position 0. After reset the counter is unlocked and runs from 0. The
+outcomes of the other cases are listed below.
+
+==========================================  ==============================================  ======
+Case                                        Outcome                                         Errors
+==========================================  ==============================================  ======
+First ``mf_sync`` after reset               Counter set to 0 in that cycle, locked          0
+``mf_sync`` at position 0                   No change                                       0
+``mf_sync`` early, at a position k ≠ 0      Counter set to 0 in that cycle                  1
+``mf_sync`` late by k cycles                Position 0 passes as missing, then the late     2
+                                            pulse sets the counter to 0
+``mf_sync`` missing while locked            Counter runs on through position 0              1
+No ``mf_sync`` while unlocked               Counter runs on, no error                       0
+==========================================  ==============================================  ======
+
+Each error pulses ``oam_mf_err`` once and adds one to ``MF_ERR_COUNT``. A
+counter set to 0 away from the expected position cuts the multiframe in
+progress at every output, which restarts at frame 0 D cycles after the pulse.
+The lock is lost only by a core reset.
+
+7. Register ring
+================
+
+The ring carries 16-bit words with a valid bit on ``ring_clk``. Its path is
+``ring_in`` to the head, the top's station (hop 0), the station of port 0
+(hop 1) and so on to port 5 (hop 6), back to the head and out at ``ring_out``.
+Each station adds one register stage. A request and a response are each two
+valid words in consecutive cycles, W0 and then W1, packed as follows.
+
+==========  ================================  ==========================================
+Bits        Request                           Response
+==========  ================================  ==========================================
+W0 [15]     0                                 1
+W0 [14]     1 for a write                     1 for a write
+W0 [13]     station, bit 2                    1 for an error
+W0 [12:11]  station, bits 1 and 0             0
+W0 [10:0]   register address                  register address
+W1 [15:0]   write data, any value for a read  read data for a read, written data for a
+                                              write, 0 for an error
+==========  ================================  ==========================================
+
+The host sends a request only after the W1 of the previous response has left
+``ring_out``. The head refuses a request that arrives while one is
+outstanding. It answers it with an error response and does not forward it, so
+a request can never overtake an earlier one. A returning response goes out
+before a refusal reply, and a further request that arrives while a refusal
+reply still waits is dropped without a reply. A request for station 7 passes
+every station and is answered by the head with an error. The response time
+depends on the clock crossing and is not fixed.
+
+A station answers with an error, without effect, an access to an unmapped
+address, a write to a read-only register, a standby write while the pages are
+locked, and every access while its core domain is in reset.
+
+8. Registers
+============
+
+Registers are 16 bits wide and reset to 0, and unused bits read as 0. Indexes
+s, t and o at T or above are unmapped. The access types are RW (read and
+write), RO (read only), RC (read, and a write of any value clears) and RS (a
+write starts an action, a read returns the last accepted value). Each port
+station (hop 1 + p) holds the registers below.
+
+========  ================  ==========================================  ======  ============================================
+Address   Name              Bits                                        Access  Effect of a write
+========  ================  ==========================================  ======  ============================================
+0x000     ``CTRL``          [0] rx_en, [1] tx_en                        RW      Enables each direction (section 12)
+0x001     ``STATUS``        [0] active page, [1] locked by a pending    RO
+                            check or swap, [2] ingress aligned
+0x002     ``SLIP_COUNT``    [15:0] slips, saturating                    RC
+0x003     ``CRC_COUNT``     [15:0] justification errors, saturating     RC
+0x100+s   ``SLOT_MAP[s]``   [15] valid, [14] first, [6:0] trib          RW      From the next word of slot s
+0x200+t   ``RX_BASE[t]``    [8:0] region base                           RW      Restarts the writer at the base, lap 0
+0x280+t   ``RX_END[t]``     [8:0] region end                            RW      From the writer's next wrap
+0x300+t   ``RX_SLOTS[t]``   [6:0] slot count                            RW      P of the tributary at once
+0x400+s   ``CAL[s]``        [15] valid, [14] first, [6:0] out_trib      RW      Standby page, refused while locked
+0x480+o   ``TX_SRC[o]``     [12:10] src_port, [6:0] src_trib            RW      Standby page, refused while locked
+0x500+o   ``TX_BASE[o]``    [8:0] source region base                    RW      Standby page, refused while locked
+0x580+o   ``TX_END[o]``     [8:0] source region end                     RW      Standby page, refused while locked
+0x600+o   ``TX_SLOTS[o]``   [6:0] slot count                            RW      Standby page, refused while locked
+========  ================  ==========================================  ======  ============================================
+
+Reads of ``CAL``, ``TX_SRC``, ``TX_BASE``, ``TX_END`` and ``TX_SLOTS`` return
+the standby page, and the active page cannot be read. After a swap the standby
+page holds what was active before it. The top station (hop 0) holds the
+registers below.
+
+========  ================  ==========================================  ======  ============================================
+Address   Name              Bits                                        Access  Effect of a write
+========  ================  ==========================================  ======  ============================================
+0x000     ``SWITCH``        [5:0] port mask                             RS      Starts a check (section 9)
+0x001     ``CAL_STATUS``    [0] busy, [1] rejected, [2] conflict,       RO
+                            [3] disabled source
+0x002     ``MF_ERR_COUNT``  [15:0] multiframe errors, saturating        RC
+========  ================  ==========================================  ======  ============================================
+
+9. Calendar switchover
+======================
+
+Software writes the standby pages of the ports it changes and then writes
+``SWITCH`` with a mask M, bit p standing for port p. A ``SWITCH`` write while a
+check or swap is pending, or with M = 0, gets an error response and has no
+effect. An accepted write sets ``CAL_STATUS.busy`` and ``oam_cal_busy``,
+clears the three rejection bits of ``CAL_STATUS`` with ``oam_cal_reject``, and
+locks the standby pages of every port.
+
+The check takes each slot s in turn. Port p uses its standby page when M[p] =
+1 and its active page otherwise. When ``CAL[s]`` of that page is valid, its
+source port q is ``TX_SRC[out_trib].src_port`` of the same page. The page set
+is rejected for a conflict when two ports name the same q in one slot, and for
+a disabled source when a valid entry names q ≥ 6 or a port with ``CTRL.rx_en``
+= 0. A rejection sets ``rejected`` and the bit of each cause found, raises
+``oam_cal_reject`` until the next accepted ``SWITCH``, clears busy and unlocks
+the pages, and nothing switches.
+
+A page set that passes is swapped by every port in M at the same multiframe
+boundary, the first after the check ends, which is the first or second
+boundary after the ``SWITCH`` write executes. Busy then clears, the pages
+unlock and ``oam_page`` and ``STATUS[0]`` show the new active pages. Ports
+outside M are untouched. An output tributary whose ``TX_SRC``, ``TX_BASE``,
+``TX_END`` and ``TX_SLOTS`` are equal in both pages runs on without a word
+lost, repeated or corrupted.
+
+10. OAM status
+==============
+
+The top registers the status outputs below at the north edge.
+
+===================  ===========  ==========================================================
+Output               Kind         Meaning
+===================  ===========  ==========================================================
+``oam_cal_busy``     level        A check or swap is pending (``CAL_STATUS.busy``)
+``oam_cal_reject``   level        The last check rejected its page set
+``oam_mf_err``       pulse        One cycle per multiframe error (section 6)
+``oam_slip[p]``      pulse        One cycle per slip of port p
+``oam_crc_err[p]``   pulse        One cycle per justification error at port p
+``oam_page[p]``      level        Active page of port p
+===================  ===========  ==========================================================
+
+Events of one kind in consecutive cycles give consecutive high cycles, so the
+number of high cycles equals the number of events.
+
+11. Resets
+==========
+
+A release of ``rst_n`` first sampled high at ``core_clk`` edge k takes the core
+domain out of reset for edge k + 4 (placeholder). The same holds for
+``ring_rst_n`` on ``ring_clk``. Both levels leave reset at the same edge.
+
+A core reset alone drops the line input and returns every core register to its
+reset value. Both directions of every port are disabled, both calendar pages
+and all configuration are cleared and ``mf_timing`` is unlocked. The outputs
+``tx<p>_*`` and ``oam_*`` are 0 and every ring access is answered with an
+error. After the
+release, line words are still ignored until software sets ``CTRL.rx_en``, and
+output starts after ``CTRL.tx_en`` is set and the next ``mf_start``. An
+``mf_sync`` at edge k + 4 is taken as the first after reset. A station
+answers with an error until it has synchronized the end of the core reset,
+which takes two to three ``ring_clk`` cycles after edge k + 4 of ``core_clk``.
+An access that reaches it inside that window is either answered with an error
+or executed, and the order is free. A later access is executed.
+
+A ring reset alone leaves traffic, registers and OAM outputs running. Ring
+words in flight and words presented while the ring domain is in reset are
+lost. An access in flight is lost or completes once, so a write can take
+effect without a response, and the host repeats it after the reset. A request
+presented at ``ring_clk`` edge k + 4 is taken. When the core side of a station
+still holds the acknowledge of an access from before the reset, the station
+delays a new access until the handshake is idle and then executes it once.
+
+12. Meeting requests
+====================
+
+The table gives the outcome wherever requests can meet on one address or
+resource, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Buffer write and read of one address in one cycle
+     - The read returns the word as it was before the write. This happens at
+       fill 0, which is a slip, and at fill R, where the oldest word is read
+       correctly.
+   * - Two output ports name one source port in one slot
+     - The check rejects the page set as a conflict and nothing switches, so
+       active pages never contain the case. At the crossbar the
+       lower-numbered requester would be served and the other would get no
+       response.
+   * - A bridge, one source tributary read by several output tributaries in
+       different slots, on one port or several
+     - Allowed. Each reader keeps its own pointer and receives every data word.
+   * - A ring write to a standby page while a check or swap is pending
+     - Error response, no effect. ``CTRL``, ``SLOT_MAP``, ``RX_*`` and the
+       counters are written as usual.
+   * - A ``CTRL`` write that changes rx_en while a check runs
+     - The order is free. The check may or may not see the new value.
+   * - A ring access while a station's core is in reset
+     - Error response at once, no effect (section 11 for the release).
+   * - A second ring request while one is outstanding
+     - The head answers it with an error and does not forward it (section 7).
+   * - rx_en cleared in mid-traffic
+     - From the next word the ingress discards words and is unaligned.
+       Tributary state is kept and the buffer keeps answering reads, so the
+       readers of its tributaries underflow, slip and recentre repeatedly.
+       When rx_en is set again the ingress aligns on the next ``rx_mframe``.
+   * - tx_en cleared in mid-traffic
+     - ``tx<p>_*`` are 0 from the next cycle, no request is issued and the
+       responses still in flight are dropped. Output tributary state is
+       frozen. When tx_en is set again the output resumes at the current
+       position of the shared multiframe, and ``tx<p>_valid`` returns when
+       the first word entered after the write reaches the output. A tributary
+       in TRACK resumes with its old pointer and may slip once and recentre.
+   * - ``mf_sync`` early, late or missing
+     - Section 6.
+   * - A JC with a CRC-8 failure or Cm > P
+     - The JC is ignored and cm_next is kept, so the tributary's next
+       multiframe uses its previous Cm. ``CRC_COUNT`` counts it and
+       ``oam_crc_err[p]`` pulses once.
+   * - A slip
+     - ``SLIP_COUNT`` counts it, ``oam_slip[p]`` pulses once, the read pointer
+       is recentred and the output tributary's words are discontinuous there
+       (ODUXC specification, section 7.4).
+   * - A counter clear by a write in the cycle of an event
+     - The clear wins and that event is not counted.
+   * - Region reconfiguration of a live tributary
+     - A ``RX_BASE`` write restarts the writer at the new base and wins over
+       the advance of that cycle. ``RX_END`` applies from the next wrap and
+       ``RX_SLOTS`` at once, with a normal pattern from the next multiframe.
+       The reader's region changes only with its page. Until writer and reader
+       agree, the reader slips and recentres, and only that tributary is hit.
+   * - A response and the kernel update one output tributary in one cycle
+     - A response that moves the read pointer wins, and the kernel's request
+       of that cycle is stale (ODUXC specification, section 6.2).
+   * - A page swap changes an output tributary's source
+     - The tributary reconnects and carries zero data words until TRACK
+       (ODUXC specification, section 7.1). A change of region or slot count
+       alone keeps it in TRACK, where it may slip once and recentre.
+   * - A connection removed and later restored with the same source
+     - It resumes in TRACK with its old pointer and may slip once and
+       recentre.
+   * - Reset of one domain alone, and the first cycle after it
+     - Section 11.
