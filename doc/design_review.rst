@@ -1,0 +1,193 @@
+========================================
+ODUXC cross-connect slice, design review
+========================================
+
+1. Method
+=========
+
+The plan was reviewed before design work by reading it against the
+requirements. Concrete cases were worked through it step by step, covering
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans and the design's own hazards. The
+budgets were recomputed, and only faults shown by a failing case were kept.
+Nothing was run for the review. Findings R1 to R14 were fixed in the plan
+before the specification was written.
+
+A second review of the plan, made the same way, found six further cases that
+held for the plan as written. They are R15 to R20 and are fixed in the ODUXC
+specification and interface. A later change of the architecture is reviewed
+the same way.
+
+2. Findings
+===========
+
+The table gives each finding with its severity, its fix and the run that
+covers it. An entry +test=NAME is a run of the top-level testbench, and the
+other entries are checks of the flow or of the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A new connection, or any output tributary after reset, starts with
+       output Cm 0. Every slot is stuff and issues no read, so no source rate
+       or fill comes back and the connection never starts. One multiframe of
+       source Cm 0 has the same effect.
+     - serious
+     - Every valid payload slot issues a request. A stuff request reads no
+       macro but returns the source's wr_addr and Cm.
+     - +test=cm_zero, +test=swap
+   * - R2
+     - Entry clock gates stay closed during a synchronous reset, so 79 of 80
+       entries keep old or unknown values, and a disabled port never resets.
+     - serious
+     - Every clock gate opens while its domain is in reset.
+     - four-state simulation, +test=core_reset
+   * - R3
+     - Two destinations read one source tributary in different slots. The
+       check passes, both reads advance one shared pointer and each
+       destination gets every other word.
+     - serious
+     - Read pointers belong to the reader, one per output tributary.
+     - +test=xconnect
+   * - R4
+     - A ring reset alone after an odd number of accesses flips the request
+       toggle and the core performs a phantom write. A core reset alone leaves
+       the station busy and repeats the last access.
+     - serious
+     - Each side reloads its state from the other side's synchronized copy,
+       holding registers are not reset, and ``core_rst`` is synchronized into
+       ``ring_clk`` so that the station answers with an error. R16 replaces
+       the toggles by levels.
+     - +test=ring_reset, +test=core_reset
+   * - R5
+     - A port disabled one cycle after registering a request holds
+       ``rdq_out_valid`` at 1 behind its clock gate. The top then reads one
+       source every cycle and corrupts other ports' traffic.
+     - serious
+     - Crossbar interface registers stay outside every port gate, their valid
+       bits are 0 while the port is disabled, and the check rejects a
+       disabled source.
+     - +test=disable
+   * - R6
+     - Insertion delay of a 350 ps trunk, a partition tree of about 300 ps
+       and a second gate in series is about 700 ps, over 650 ps.
+     - serious
+     - Trunk at most 250 ps with a double-width rule, partition tree at most
+       330 ps, one gate level with the idle enable folded into the entry
+       gates.
+     - flat timing script
+   * - R7
+     - Spine registers above each partition and at the centre make the read
+       path 16 cycles. Registers above the partitions alone leave an 800 um
+       stage that fails off M6.
+     - serious
+     - One register stage each way at the centre only. The longest stage is
+       about 480 um and the read path 11 cycles.
+     - flat timing script, +test=workload
+   * - R8
+     - A partition sized at 60% from the first synthesis ends at 64% to 72%
+       routed, since cells grow 8% to 24% and hold buffers and scan add about
+       3 points.
+     - serious
+     - The outline is sized for about 50% synthesized fill, and 60% is held
+       on the routed partition.
+     - utilization script
+   * - R9
+     - The outline revision shortens the partitions from 143 to 130 um,
+       exactly 66.0%, with no room for growth.
+     - serious
+     - The spine gives up the strip first and keeps 1.5 times the tracks of
+       its cut, so the partitions keep their outline.
+     - utilization script
+   * - R10
+     - Words counted at the buffer or the crossbar cannot exceed 80/81 of the
+       cycles, so 1,000 words per 1,000 cycles is unreachable as first worded.
+     - minor
+     - The figure counts valid words at the line ports from the end of the
+       first output multiframe.
+     - +test=workload
+   * - R11
+     - The source looked up base plus read pointer in cycle 7, an 80:1
+       multiplexer and an add in one stage, or else a thirteenth cycle.
+     - minor
+     - The reader keeps buffer addresses and sends them with the request.
+     - placed timing of the partition
+   * - R12
+     - A region without a reader fills and laps, so the first reads after a
+       swap were stale.
+     - minor
+     - The reader starts half a region behind the writer.
+     - +test=swap
+   * - R13
+     - ``ring_clk`` runs about 870 um from the west pin to the last station,
+       450 to 700 ps against 650 ps, and unevenly.
+     - minor
+     - A balanced ``ring_clk`` trunk along the spine, within 650 ps and
+       120 ps.
+     - flat timing script
+   * - R14
+     - Contiguous regions fragment. After scattered ODU0s are removed, a large
+       ODUflex needs live regions moved.
+     - minor
+     - None. Region allocation belongs to the provisioning software, the
+       hardware takes any base and end, and moving a region hits only its
+       tributary.
+     - +test=swap
+   * - R15
+     - Source region bounds were single registers outside the pages. Moving
+       an output tributary from port 1, region 30 to 35, to port 2, region 54
+       to 59, reads another tributary's region before or after the swap,
+       whenever the bounds are written.
+     - serious
+     - ``TX_BASE``, ``TX_END`` and ``TX_SLOTS`` are held per output tributary
+       in both pages and swap with the calendar.
+     - +test=swap
+   * - R16
+     - A ring reset during an access makes the two toggles copy each other.
+       The core executes the held write again at each transition for the
+       whole reset, so a long reset swaps the pages back, and a stale
+       acknowledge can answer the next access.
+     - serious
+     - A four-phase handshake of levels. After its own reset the core side
+       executes nothing until it sees the request low, and the ring side
+       issues nothing until it sees the acknowledge low.
+     - +test=ring_reset, +test=core_reset
+   * - R17
+     - No rule produced the output Cm and CnD. Copying the source's Cm lets a
+       source 20 ppm slow drain a 6-word region in about 8.8 ms, after which
+       slips recur, and another reading sends different justification bytes.
+     - serious
+     - Output Cm is the source's Cm plus a bounded sigma-delta correction on
+       the fill, with the residue sent as CnD and a fixed sampling point.
+     - +test=slip, +test=workload
+   * - R18
+     - Addresses carried no lap bit. An ODUflex with a 240-word region at
+       fill 220 takes a 40-word burst, the true fill of 260 reads as 20, and
+       240 words are skipped without a slip.
+     - serious
+     - Lap bits on both pointers, returned in ``rdd_*_info``, and the fill
+       computed modulo twice the region.
+     - +test=slip
+   * - R19
+     - A new connection was centred at its first response, long before its
+       first read. An ODU0 with Cm 79 and a 6-word region then starts on the
+       word about to be overwritten and counts about 17 false slips.
+     - serious
+     - Every response reloads the pointer half a region behind the writer
+       until TRACK, with slip detection off.
+     - +test=xconnect, +test=cm_zero
+   * - R20
+     - A switch request sent right behind the last calendar write to port 5
+       reaches the top before the write reaches port 5. The write is refused
+       and the swap activates a stale entry.
+     - serious
+     - One access outstanding. The ring head refuses with an error any
+       request that arrives before the previous response has returned.
+     - +test=ring
