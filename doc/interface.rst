@@ -12,9 +12,9 @@ in the ODUXC specification. T stands for ``NUM_TRIB`` and p for a port index,
 0 to 5.
 
 Core signals are sampled and driven on the rising edge of ``core_clk`` and
-ring signals on the rising edge of ``ring_clk``. Every signal is active high
-except ``rst_n`` and ``ring_rst_n``. Every input is driven by
-``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. A budget is the share of
+ring signals on the rising edge of ``ring_clk``. All signals are active high
+except ``rst_n`` and ``ring_rst_n``. Each input is driven by
+``BUFx4_ASAP7_75t_R`` and each output drives 5 fF. A budget is the share of
 the clock period used outside the block, before an input or after an output,
 counted from the mean clock arrival at the port registers. A value marked
 *placeholder* is set from the RTL and checked by the testbench.
@@ -66,7 +66,7 @@ exception with its written reason.
 3. Partition ports
 ==================
 
-The partition has the ports below. Every port except the clocks is registered
+The partition has the ports below. All ports except the clocks are registered
 just inside the partition, and ``core_rst`` and ``ring_rst`` feed a local
 register first.
 
@@ -135,7 +135,7 @@ cycles.
   the multiframe counter at position 0, the output registers drive
   ``tx<p>_mframe`` = 1 from edge n + D.
 * L = 9 cycles (placeholder). A data word sampled at ``rx<q>_data`` at edge n
-  is written, and counted in the returned wr_addr, for every read of an output
+  is written, and counted in the returned wr_addr, for each read of an output
   word that is driven at ``tx<p>_data`` from edge n + L on.
 
 5. Crossbar and calendar ports
@@ -147,7 +147,7 @@ once, so the source registers it at ``rdq_in_*`` two edges later. The source
 drives the response at ``rdd_out_*`` two edges after that, and the top
 returns it through one register, so the requester registers it at ``rdd_in_*``
 six edges after its request left. A response is present (``rdd_in_valid`` = 1)
-for every request that was valid. The info field of a response is packed as
+for each request that was valid. The info field of a response is packed as
 follows.
 
 ============  ========  ====================================================
@@ -170,7 +170,7 @@ takes its other page as active from frame 0 of that multiframe on.
 ====================
 
 ``mf_timing`` counts positions 0 to T(T + 1) − 1, one per cycle, and issues
-``mf_start`` to every partition at position 0. ``mf_sync`` is a one-cycle pulse
+``mf_start`` to the partitions at position 0. ``mf_sync`` is a one-cycle pulse
 marking position 0. After reset the counter is unlocked and runs from 0. The
 outcomes of the other cases are listed below.
 
@@ -188,7 +188,7 @@ No ``mf_sync`` while unlocked               Counter runs on, no error           
 
 Each error pulses ``oam_mf_err`` once and adds one to ``MF_ERR_COUNT``. A
 counter set to 0 away from the expected position cuts the multiframe in
-progress at every output, which restarts at frame 0 D cycles after the pulse.
+progress at all outputs, which restart at frame 0 D cycles after the pulse.
 The lock is lost only by a core reset.
 
 7. Register ring
@@ -218,12 +218,12 @@ outstanding. It answers it with an error response and does not forward it, so
 a request can never overtake an earlier one. A returning response goes out
 before a refusal reply, and a further request that arrives while a refusal
 reply still waits is dropped without a reply. A request for station 7 passes
-every station and is answered by the head with an error. The response time
+all stations and is answered by the head with an error. The response time
 depends on the clock crossing and is not fixed.
 
 A station answers with an error, without effect, an access to an unmapped
 address, a write to a read-only register, a standby write while the pages are
-locked, and every access while its core domain is in reset.
+locked, and any access while its core domain is in reset.
 
 8. Registers
 ============
@@ -275,7 +275,7 @@ Software writes the standby pages of the ports it changes and then writes
 check or swap is pending, or with M = 0, gets an error response and has no
 effect. An accepted write sets ``CAL_STATUS.busy`` and ``oam_cal_busy``,
 clears the three rejection bits of ``CAL_STATUS`` with ``oam_cal_reject``, and
-locks the standby pages of every port.
+locks the standby pages of all ports.
 
 The check takes each slot s in turn. Port p uses its standby page when M[p] =
 1 and its active page otherwise. When ``CAL[s]`` of that page is valid, its
@@ -286,7 +286,7 @@ a disabled source when a valid entry names q ≥ 6 or a port with ``CTRL.rx_en``
 ``oam_cal_reject`` until the next accepted ``SWITCH``, clears busy and unlocks
 the pages, and nothing switches.
 
-A page set that passes is swapped by every port in M at the same multiframe
+A page set that passes is swapped by all ports in M at the same multiframe
 boundary, the first after the check ends, which is the first or second
 boundary after the ``SWITCH`` write executes. Busy then clears, the pages
 unlock and ``oam_page`` and ``STATUS[0]`` show the new active pages. Ports
@@ -320,10 +320,10 @@ A release of ``rst_n`` first sampled high at ``core_clk`` edge k takes the core
 domain out of reset for edge k + 4 (placeholder). The same holds for
 ``ring_rst_n`` on ``ring_clk``. Both levels leave reset at the same edge.
 
-A core reset alone drops the line input and returns every core register to its
-reset value. Both directions of every port are disabled, both calendar pages
+A core reset alone drops the line input and returns all core registers to their
+reset values. Both directions of all ports are disabled, both calendar pages
 and all configuration are cleared and ``mf_timing`` is unlocked. The outputs
-``tx<p>_*`` and ``oam_*`` are 0 and every ring access is answered with an
+``tx<p>_*`` and ``oam_*`` are 0 and all ring accesses are answered with an
 error. After the
 release, line words are still ignored until software sets ``CTRL.rx_en``, and
 output starts after ``CTRL.tx_en`` is set and the next ``mf_start``. An

@@ -7,7 +7,7 @@ ODUXC cross-connect slice, specification
 
 The ODUXC slice cross-connects lower-order ODUs among six 100G ports and is one
 of four slices of a 2.4 Tb/s metro OTN switch. Each port takes one HO ODU4
-stream of 128-bit words from its line framer, demaps every tributary by GMP
+stream of 128-bit words from its line framer, demaps each tributary by GMP
 into a buffer of its own, and returns one HO ODU4 stream whose output slots are
 filled from any port's buffer through a 6x6 crossbar. Each port moves one word
 per cycle in each direction. The target is ASAP7 at 1.40 GHz (714 ps) at SS,
@@ -52,7 +52,7 @@ A tributary owns one or more slots. An ODU0 takes one and an ODUflex several,
 not necessarily adjacent. Its GMP period is one multiframe, so its server size
 is P = slots × T words, the payload words of its slots in one multiframe.
 
-For every payload word of the tributary in the multiframe, the GMP kernel adds
+For each payload word of the tributary in the multiframe, the GMP kernel adds
 Cm to an accumulator (acc = acc + Cm). The word carries data when acc ≥ P, and
 acc is then reduced by P. Otherwise the word is stuff and is sent as all zeros.
 acc is 0 at the start of each multiframe, so exactly Cm words of a multiframe
@@ -96,7 +96,7 @@ Unit                Function
 -----------------
 
 The line input is registered at the south edge. After reset, and while
-``CTRL.rx_en`` = 0, the ingress is unaligned and discards every word. It aligns
+``CTRL.rx_en`` = 0, the ingress is unaligned and discards all words. It aligns
 on the first overhead word with ``rx_mframe`` = 1 while enabled. ``rx_frame``
 sets the word index to 0. ``rx_mframe`` sets the frame index to 0, and
 otherwise the frame index advances by one, modulo T, at each ``rx_frame``.
@@ -107,12 +107,12 @@ before the next ``rx_frame`` are discarded.
 flag marks the tributary's lowest slot. It selects the owner of the overhead
 word of frame f (``SLOT_MAP[f]`` valid and first) and restarts acc in frame 0.
 
-At the overhead word of frame 0, cm_cur = cm_next for every tributary, before
+At the overhead word of frame 0, cm_cur = cm_next for all tributaries, before
 that word's own JC is decoded. The JC of owner t is accepted when its CRC-8
 matches and Cm ≤ P(t), and cm_next[t] then takes Cm. Otherwise it is a
 justification error, which keeps cm_next[t], counts in ``CRC_COUNT`` and pulses
 ``stat_crc_err`` once. Overhead words without an owner are ignored. After reset
-cm_cur and cm_next are 0, so every word is stuff.
+cm_cur and cm_next are 0, so all words are stuff.
 
 A payload word of slot s with ``SLOT_MAP[s]`` valid passes the GMP kernel of
 its tributary t with cm_cur[t] and P(t) = ``RX_SLOTS[t]`` × T. P is formed from
@@ -154,7 +154,7 @@ up. A cycle later the bank is selected and the response registered at
 same information.
 
 The returned wr_addr and lap name the word that the write port will write next,
-as seen at the macro read, so every data word before it in the region has been
+as seen at the macro read, so the data words before it in the region have been
 written. The ingress keeps a copy delayed to match its write pipeline for this
 lookup. The read side and the crossbar interface are never gated by the port's
 idle enables, because other ports read through them.
@@ -162,9 +162,9 @@ idle enables, because other ports read through them.
 3.4 egress_remap
 ----------------
 
-The egress holds two calendar pages and the paged configuration of every
-output tributary. A page holds ``CAL[s]`` = {valid, first, out_trib} for every
-output slot and, for every output tributary o, ``TX_SRC[o]`` = {src_port,
+The egress holds two calendar pages and the paged configuration of its output
+tributaries. A page holds ``CAL[s]`` = {valid, first, out_trib} for each
+output slot and, for each output tributary o, ``TX_SRC[o]`` = {src_port,
 src_trib}, ``TX_BASE[o]`` and ``TX_END[o]`` (the source region in the source
 port's buffer) and ``TX_SLOTS[o]``. P_out = ``TX_SLOTS[o]`` × T and must equal
 the source tributary's P. The active page is used and software writes the
@@ -172,8 +172,8 @@ standby page. Each word takes its calendar entry and its paged configuration
 from the same page.
 
 All ports take their multiframe timing from the top's ``mf_start``, so output
-slot s occurs in the same cycle on every port. With ``CTRL.tx_en`` = 1, after
-the first ``mf_start``, every cycle carries a word with ``tx_valid`` = 1.
+slot s occurs in the same cycle on all ports. With ``CTRL.tx_en`` = 1, after
+the first ``mf_start``, each cycle carries a word with ``tx_valid`` = 1.
 Overhead words have ``tx_frame`` = 1, and the overhead word of frame 0 also has
 ``tx_mframe`` = 1. The overhead word of output frame f carries the JC of o =
 ``CAL[f].out_trib`` when ``CAL[f]`` is valid and first. With ``tx_en`` = 0 the
@@ -186,7 +186,7 @@ sections 6 and 7.
 
 Each partition holds one station of the register ring, which adds one register
 stage on ``ring_clk``. The ring side takes the requests addressed to its
-station and forwards every other word. An access crosses into the core domain
+station and forwards all other words. An access crosses into the core domain
 by a four-phase handshake. The request level and the acknowledge level each
 pass a two-flop ``sync_bit``. Address and write data sit in holding registers
 that are not reset and stay stable while the request is high, and the core side
@@ -229,15 +229,15 @@ through a passed check. The response multiplexers select with a delayed copy
 of the routing and register at the centre (cycle 9).
 
 ``mf_timing`` counts positions 0 to T(T + 1) − 1 and issues ``mf_start`` at
-position 0 to every partition through pipelines of equal length.
-``cal_check`` reads every port's pages slot by slot over ``cal_slot`` and
+position 0 to the partitions through pipelines of equal length.
+``cal_check`` reads the ports' pages slot by slot over ``cal_slot`` and
 ``cal_standby``, compares the six source ports of each slot and, when the page
 set passes, pulses ``cal_swap`` with ``mf_start`` to the ports of the mask.
 ``ring_head`` forwards requests into the ring, refuses a request while one is
 outstanding and answers requests that return unanswered. The observable rules
 of these units are given in the ODUXC interface, sections 6 to 9.
 
-The wrappers below hold every macro, clock gate and synchronizer of the design.
+The wrappers below hold all macros, clock gates and synchronizers of the design.
 
 =============  ===============================================  =================================================
 Wrapper        Contents                                         Used for
@@ -251,8 +251,8 @@ Wrapper        Contents                                         Used for
 5. Per-tributary state
 ======================
 
-Per-tributary state and configuration are held in flops. The table lists every
-array of one partition with its width per entry. acc is below P ≤ T² = 6,400
+Per-tributary state and configuration are held in flops. The table lists the
+arrays of one partition with their widths per entry. acc is below P ≤ T² = 6,400
 and takes 13 bits. A fill after a response without slip is at most R ≤ 512 and
 takes 10 bits. mode encodes NONE, ACQ, ARMED and TRACK.
 
@@ -297,7 +297,7 @@ linearly with T.
 
 A read, from the calendar slot to the data at the output, takes 11 cycles
 against a limit of 13. The two spare cycles are kept for a register that
-floorplanning may need. Every step is registered.
+floorplanning may need. Each step is registered.
 
 =====  ======  ==========================================================================
 Cycle  Place   Step
@@ -337,7 +337,7 @@ value. wr_addr and rd_addr advance in the same one-cycle structure. The
 ingress kernel has the same form.
 
 A response updates the state of its output tributary once its fill has been
-computed, after cycle 10. The kernel of a word sees every response update made
+computed, after cycle 10. The kernel of a word sees all response updates made
 before its cycle 3, through the same forwarding. When a response and the kernel update one output tributary in the
 same cycle and the response rewrites rd_addr, the response's rd_addr wins and
 the kernel's request of that cycle is marked stale. The kernel's other updates
@@ -347,7 +347,7 @@ of that cycle stand.
 ---------------------
 
 The request and the response carry no output tributary. The egress keeps the
-context of every word from cycle 4 to cycle 10 in a delay line: the output
+context of each word from cycle 4 to cycle 10 in a delay line: the output
 tributary, the data flag, the address and lap sent, a valid bit and a stale
 bit. Marking the requests of a tributary stale clears nothing else in flight.
 
@@ -366,7 +366,7 @@ stale. cm_cur and cm_next are kept, so the Cm already
 announced governs the pattern, and data positions carry zero words until
 TRACK.
 
-In ACQ and ARMED, requests carry no data flag. Every response that is not
+In ACQ and ARMED, requests carry no data flag. Each response that is not
 stale reloads rd_addr[o] and its lap to the position half a region behind the
 returned wr_addr, sets fill[o] to half and takes src_cm[o] from the response.
 The justification of o in ACQ or ARMED sends cm_next = src_cm[o], clamped to
@@ -382,7 +382,7 @@ region behind the writer, within about one frame of its last reload.
 7.2 Read pointer and lap
 ------------------------
 
-rd_addr[o] and rd_lap[o] advance on every data read exactly as wr_addr does.
+rd_addr[o] and rd_lap[o] advance on each data read as wr_addr does.
 From ``TX_END[o]`` or beyond the pointer returns to ``TX_BASE[o]`` and the lap
 toggles. Each output tributary keeps its own pointer into its source's region,
 so one source tributary can feed several outputs (a bridge) without their
@@ -411,17 +411,17 @@ responses update nothing.
 
 A data position of the output carries the word returned for its request when
 the request had the data flag and a response came back, whether or not that
-response is stale or shows a slip. Every other data position carries a zero
+response is stale or shows a slip. Any other data position carries a zero
 word. A missing response (``rdd_in_valid`` = 0 where one was expected) updates
 nothing and is not a slip.
 
 7.5 Output Cm and CnD
 ---------------------
 
-At the overhead word of frame 0, cm_cur[o] = cm_next[o] for every output
-tributary, before that word's own justification. The justification of o in
+At the overhead word of frame 0, cm_cur[o] = cm_next[o] for all output
+tributaries, before that word's own justification. The justification of o in
 TRACK computes the new cm_next[o] by a sigma-delta loop on the fill, as
-follows, with every value a signed integer and floor rounding toward minus
+follows, with all values signed integers and floor rounding toward minus
 infinity:
 
 * e = fill[o] − half and s = sd[o] + e
@@ -450,7 +450,7 @@ Clock         Port edge            Period in ``func``      In shift  Domain
 Uncertainty is 20 ps for setup and 8 ps for hold in both modes. In ``shift``
 both clock ports carry the 100 MHz shift clock and ``scan_en`` is 1.
 
-Insertion delay stays at most 650 ps to every flop and macro clock pin, with 5%
+Insertion delay stays at most 650 ps to each flop and macro clock pin, with 5%
 late derate, to balance with the neighbouring slices' trees. The top's trunk
 takes at most 250 ps and the partition tree at most 330 ps, which leaves 70 ps.
 ``core_clk`` enters at the north edge's centre. A balanced trunk with a
@@ -471,17 +471,17 @@ every ring station, within the same 650 ps and 120 ps.
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low.
 The top synchronizes each on its own clock by ``sync_bit`` and sends it through
-two more register stages, one at the top and one inside the partition, so every
-partition and the top leave reset in the same cycle. The partition ports
+two more register stages, one at the top and one inside the partition, so all
+partitions and the top leave reset in the same cycle. The partition ports
 ``core_rst`` and ``ring_rst`` carry the synchronized resets, active high. ASAP7
-has no scan flop with an asynchronous reset, so every other flop resets
+has no scan flop with an asynchronous reset, so all other flops reset
 synchronously. Every clock gate is open while its domain is in reset, so the
-reset reaches every flop behind it. The release cycle is given in the ODUXC
+reset reaches the flops behind it. The release cycle is given in the ODUXC
 interface, section 11.
 
-A core reset alone drops the line input, returns all core state and every
-register to its reset value (both directions of every port disabled, pages
-cleared, ``mf_timing`` unlocked) and makes every station answer ring accesses
+A core reset alone drops the line input, returns all core state and
+registers to their reset values (both directions of all ports disabled, pages
+cleared, ``mf_timing`` unlocked) and makes all stations answer ring accesses
 with an error until its core side is out of reset. A ring reset alone leaves
 traffic running. An access in flight is lost or completes once, and the host
 repeats it after the reset.
@@ -503,7 +503,7 @@ fixed together at the first synthesis, either twelve core chains at T = 80 or
 ten at T ≤ 70 ((20,000 − 1,600) / 262 = 70.2), and the count is declared in
 ``oduxc_pkg``. The top holds about 1,300 core flops and fits two chains.
 
-Clock gates (``clk_gate``, SE tied to ``scan_en``) serve every per-tributary
+Clock gates (``clk_gate``, SE tied to ``scan_en``) serve each per-tributary
 state entry, the macros' clocks and a port's datapath while that direction of
 the port is disabled. The idle enable is folded into the entry gates, so a
 disabled direction clocks no array entry, and its pipeline empties by itself
