@@ -50,7 +50,8 @@ module egress_remap
   typedef enum logic [1:0] {
     ACQUIRE = 2'd0,
     ARMED   = 2'd1,
-    TRACK   = 2'd2
+    TRACK   = 2'd2,
+    READY   = 2'd3
   } mode_t;
 
   // ====================================================================
@@ -335,6 +336,7 @@ module egress_remap
   logic                 gmp_data;
   logic [POS_BITS-1:0]  acc_new;
   logic                 kernel_read;
+  logic                 first_read;
   logic                 rd_wrap;
   logic [ADDR_BITS-1:0] rd_addr_new;
   logic                 rd_lap_new;
@@ -438,7 +440,7 @@ module egress_remap
         if (kernel_hit && kernel_mode_write) begin
           mode_entry <= kernel_mode;
         end else if (boundary && mode_entry == ARMED) begin
-          mode_entry <= TRACK;
+          mode_entry <= READY;
         end
         if (kernel_hit) begin
           acc_entry          <= acc_new;
@@ -459,7 +461,9 @@ module egress_remap
         end else if (response_hit) begin
           source_cm_entry <= p2_cm;
         end
-        if (response_hit && response_track) begin
+        if (kernel_hit && connect) begin
+          fill_error_entry <= '0;
+        end else if (response_hit && response_track) begin
           fill_error_entry <= response_fill_error;
         end
       end
@@ -521,7 +525,8 @@ module egress_remap
         read_rd_lap  = rd_lap_new;
       end
       if (connect) begin
-        read_source_cm = '0;
+        read_source_cm  = '0;
+        read_fill_error = '0;
       end
     end
 
@@ -533,13 +538,13 @@ module egress_remap
       if (!(forward_kernel && connect)) begin
         read_source_cm = p2_cm;
       end
-      if (response_track) begin
+      if (response_track && !(forward_kernel && connect)) begin
         read_fill_error = response_fill_error;
       end
     end
 
     if (boundary && read_mode == ARMED && !(forward_kernel && kernel_mode_write)) begin
-      read_mode = TRACK;
+      read_mode = READY;
     end
 
     if (s1_restart) begin
@@ -595,7 +600,8 @@ module egress_remap
   assign acc_sum     = {1'b0, s2_acc} + (POS_BITS + 1)'(s2_cm);
   assign gmp_data    = acc_sum >= {1'b0, s2_period};
   assign acc_new     = s2_justify ? s2_acc : (gmp_data ? POS_BITS'(acc_sum - {1'b0, s2_period}) : POS_BITS'(acc_sum));
-  assign kernel_read = s2_request & gmp_data & (mode_now == TRACK);
+  assign kernel_read = s2_request & gmp_data & ((mode_now == TRACK) | (mode_now == READY));
+  assign first_read  = s2_request & gmp_data & (mode_now == READY);
   assign rd_wrap     = s2_rd_addr >= s2_end;
   assign rd_addr_new = rd_wrap ? s2_base : s2_rd_addr + 1'b1;
   assign rd_lap_new  = s2_rd_lap ^ rd_wrap;
@@ -606,16 +612,22 @@ module egress_remap
   assign residue_wide = sigma - 12'(correction) * 12'sd4;
   assign residue_new  = (residue_wide < 12'sd0) ? 2'd0 : (residue_wide > 12'sd3) ? 2'd3 : residue_wide[1:0];
 
+  // the first data read of a new connection starts tracking
   always_comb begin
     kernel_mode       = mode_now;
-    kernel_mode_write = connect;
+    kernel_mode_write = connect | first_read;
     kernel_residue    = connect ? 2'd0 : s2_residue;
+    if (first_read) begin
+      kernel_mode = TRACK;
+    end
     if (s2_justify) begin
       kernel_mode_write = 1'b1;
       if (mode_now == TRACK) begin
         kernel_residue = residue_new;
-      end else begin
+      end else if (mode_now == ACQUIRE) begin
         kernel_mode    = ARMED;
+        kernel_residue = 2'd0;
+      end else begin
         kernel_residue = 2'd0;
       end
     end
@@ -690,16 +702,13 @@ module egress_remap
   logic                 p1_stale;
 
   // an update of a tributary makes its requests still in flight stale
-  function automatic logic made_stale(input logic [TRIB_BITS-1:0] trib, input mode_t issued);
+  function automatic logic made_stale(input logic [TRIB_BITS-1:0] trib);
     logic result;
     result = 1'b0;
     if (response_move && p2_trib == trib) begin
       result = 1'b1;
     end
-    if (kernel_active && connect && s2_trib == trib) begin
-      result = 1'b1;
-    end
-    if (boundary && issued == ARMED) begin
+    if (kernel_active && (connect || first_read) && s2_trib == trib) begin
       result = 1'b1;
     end
     return result;
@@ -715,17 +724,17 @@ module egress_remap
     end else begin
       line_word[0]    <= s2_word;
       line_request[0] <= s2_request & tx_enable;
-      line_stale[0]   <= (response_move && p2_trib == s2_trib) || (boundary && mode_now == ARMED);
+      line_stale[0]   <= response_move && p2_trib == s2_trib;
       for (int stage = 1; stage < LINE_DEPTH; stage++) begin
         line_word[stage]    <= line_word[stage-1];
         line_request[stage] <= line_request[stage-1];
-        line_stale[stage]   <= line_stale[stage-1] | made_stale(line_trib[stage-1], line_mode[stage-1]);
+        line_stale[stage]   <= line_stale[stage-1] | made_stale(line_trib[stage-1]);
       end
     end
     line_overhead[0] <= s2_overhead;
     line_mframe[0]   <= s2_mframe;
     line_read[0]     <= kernel_read;
-    line_mode[0]     <= mode_now;
+    line_mode[0]     <= kernel_mode_write ? kernel_mode : mode_now;
     line_trib[0]     <= s2_trib;
     line_addr[0]     <= s2_rd_addr;
     line_lap[0]      <= s2_rd_lap;
@@ -808,7 +817,7 @@ module egress_remap
       p1_stale <= 1'b0;
     end else begin
       p1_valid <= line_request[LINE_DEPTH-1] & response_valid;
-      p1_stale <= line_stale[LINE_DEPTH-1] | made_stale(line_trib[LINE_DEPTH-1], line_mode[LINE_DEPTH-1]);
+      p1_stale <= line_stale[LINE_DEPTH-1] | made_stale(line_trib[LINE_DEPTH-1]);
     end
     p1_read        <= line_read[LINE_DEPTH-1];
     p1_mode        <= line_mode[LINE_DEPTH-1];
@@ -829,7 +838,7 @@ module egress_remap
   logic                 slip_now;
 
   function automatic logic made_stale_by_connect(input logic [TRIB_BITS-1:0] trib);
-    return kernel_active & connect & (s2_trib == trib);
+    return kernel_active & (connect | first_read) & (s2_trib == trib);
   endfunction
 
   assign fill       = (p1_distance < 12'sd0) ? p1_distance + 12'(p1_size) * 12'sd2 : p1_distance;

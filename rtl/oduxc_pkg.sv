@@ -4,7 +4,7 @@
 package oduxc_pkg;
 
   // sizing
-  localparam int NUM_TRIB    = 80;
+  localparam int NUM_TRIB    = 40;
   localparam int NUM_PORTS   = 6;
   localparam int TRIB_BITS   = 7;
   localparam int ADDR_BITS   = 9;
