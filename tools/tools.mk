@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# tools.mk                      Tool commands of the build
+# ----------------------------------------------------------------------
+# Everything that names the synthesis and layout programs, or passes
+# their own options, is kept here.
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+SYNTH_EXE     ?= gatesyn
+SYNTH_SCRIPT  := $(PROJECT_DIR)/tools/synth.tcl
+
+# run_synth LEVEL: the environment tools/synth.tcl reads, then the run
+define run_synth
+	SYNTH_TOP='$(1)' \
+	SYNTH_RTL='$(RTL_FILES)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' \
+	SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS_$(1))' \
+	SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_$(1))' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_SDC='$(PROJECT_DIR)/constraints/$(1).sdc' \
+	SYNTH_OUT='$(PROJECT_DIR)/$(BUILD)/$(1)/synth' \
+	SYNTH_THREADS='$(NUM_CORES)' \
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042|ERROR' $(BUILD)/$(1)/synth/synth.log || true
+endef
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+# OpenROAD-flow-scripts runs every stage on the layout program, which
+# takes OpenROAD's command line and Tcl.
+PNR_EXE       ?= /usr/local/bin/laypnr
+ORFS_TOOLS    := OPENROAD_EXE=$(PNR_EXE)
