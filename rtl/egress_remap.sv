@@ -138,12 +138,12 @@ module egress_remap
 
     assign cal_entry_valid[page][index] = cal_entry_valid_entry;
     assign cal_entry_first[page][index] = cal_entry_first_entry;
-    assign cal_entry_trib[page][index] = cal_entry_trib_entry;
-    assign conn_port[page][index] = conn_port_entry;
-    assign conn_trib[page][index] = conn_trib_entry;
-    assign conn_base[page][index] = conn_base_entry;
-    assign conn_end[page][index] = conn_end_entry;
-    assign conn_slots[page][index] = conn_slots_entry;
+    assign cal_entry_trib[page][index]  = cal_entry_trib_entry;
+    assign conn_port[page][index]       = conn_port_entry;
+    assign conn_trib[page][index]       = conn_trib_entry;
+    assign conn_base[page][index]       = conn_base_entry;
+    assign conn_end[page][index]        = conn_end_entry;
+    assign conn_slots[page][index]      = conn_slots_entry;
 
       logic entry_hit;
       logic cal_clk;
@@ -383,18 +383,18 @@ module egress_remap
     logic [1:0]           residue_entry;
     logic signed [10:0]   fill_error_entry;
 
-    assign cm_current[trib] = cm_current_entry;
-    assign cm_next[trib] = cm_next_entry;
-    assign acc[trib] = acc_entry;
-    assign rd_addr[trib] = rd_addr_entry;
-    assign rd_lap[trib] = rd_lap_entry;
-    assign mode[trib] = mode_entry;
-    assign tracked[trib] = tracked_entry;
+    assign cm_current[trib]   = cm_current_entry;
+    assign cm_next[trib]      = cm_next_entry;
+    assign acc[trib]          = acc_entry;
+    assign rd_addr[trib]      = rd_addr_entry;
+    assign rd_lap[trib]       = rd_lap_entry;
+    assign mode[trib]         = mode_entry;
+    assign tracked[trib]      = tracked_entry;
     assign tracked_port[trib] = tracked_port_entry;
     assign tracked_trib[trib] = tracked_trib_entry;
-    assign source_cm[trib] = source_cm_entry;
-    assign residue[trib] = residue_entry;
-    assign fill_error[trib] = fill_error_entry;
+    assign source_cm[trib]    = source_cm_entry;
+    assign residue[trib]      = residue_entry;
+    assign fill_error[trib]   = fill_error_entry;
 
     logic kernel_hit;
     logic response_hit;

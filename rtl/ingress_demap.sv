@@ -145,7 +145,7 @@ module ingress_demap
 
     assign map_valid[slot] = map_valid_entry;
     assign map_first[slot] = map_first_entry;
-    assign map_trib[slot] = map_trib_entry;
+    assign map_trib[slot]  = map_trib_entry;
 
     logic map_clk;
 
@@ -249,14 +249,14 @@ module ingress_demap
     logic [ADDR_BITS-1:0] region_end_entry;
     logic [SLOT_BITS-1:0] trib_slots_entry;
 
-    assign cm_current[trib] = cm_current_entry;
-    assign cm_next[trib] = cm_next_entry;
-    assign acc[trib] = acc_entry;
-    assign wr_addr[trib] = wr_addr_entry;
-    assign wr_lap[trib] = wr_lap_entry;
+    assign cm_current[trib]  = cm_current_entry;
+    assign cm_next[trib]     = cm_next_entry;
+    assign acc[trib]         = acc_entry;
+    assign wr_addr[trib]     = wr_addr_entry;
+    assign wr_lap[trib]      = wr_lap_entry;
     assign region_base[trib] = region_base_entry;
-    assign region_end[trib] = region_end_entry;
-    assign trib_slots[trib] = trib_slots_entry;
+    assign region_end[trib]  = region_end_entry;
+    assign trib_slots[trib]  = trib_slots_entry;
 
     logic hit_kernel;
     logic hit_cfg;
