@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci.sh                        Checks run on every landing
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+threads="${CI_THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...: runs one check, logs it and counts the outcome
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# sign-off verdict: PASS, OPEN and PARTIAL exit 0, FAIL and ERROR do not
+signoff_step() {
+    local name="$1"
+    shift
+    step "$name" signoff run "$@" --out "build/ci/$name"
+}
+
+# ======================================================================
+# Function
+# ======================================================================
+signoff_step top_function signoff/oduxc.toml --only lock,design,bench,mutants
+signoff_step port_function signoff/oduxc_port.toml --only lock,design,bench
+
+# ======================================================================
+# Layout at full size, both levels
+# ======================================================================
+step flow_place make place NUM_CORES="$threads"
+signoff_step port_early signoff/oduxc_port.toml --early build/oduxc_port/place/oduxc_port.def
+signoff_step top_early signoff/oduxc.toml --early build/oduxc/place/oduxc.def
+step floorplan_check make check-floorplan
+
+# ======================================================================
+# Summary
+# ======================================================================
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
