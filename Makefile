@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------
+# Makefile                      Synthesis and layout of both levels
+# ----------------------------------------------------------------------
+PROJECT_DIR := $(abspath .)
+BUILD       := build
+NUM_CORES   ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR     := $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+# The package first, then every other file; the macro model is read so
+# that its ports are known, and kept as a black box.
+RTL_PACKAGE := rtl/oduxc_pkg.sv
+RTL_FILES   ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+# Slow corner, LVT first, with RVT and SLVT beside it
+VTS          := LVT RVT SLVT
+SYNTH_LIBS   := $(foreach vt,$(VTS), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIB    := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Flops without a scan twin stay out, so that every register can become
+# SDFHx1 after the floorplan. The asynchronous-reset flop of the top's
+# reset synchronizers stays allowed; those flops are not scanned.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
+
+SYNTH_MACRO_LIBS_oduxc_port  := $(MACRO_LIB)
+SYNTH_BLACKBOXES_oduxc_port  := fakeregfile_128x64
+
+# ----------------------------------------------------------------------
+# Content sums
+# ----------------------------------------------------------------------
+# A stage depends on the sums of its inputs, and a sum file is only
+# rewritten when the content changes, so touching a file redoes nothing.
+SUMS := $(BUILD)/sums
+$(SUMS)/%.sha: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+sums = $(patsubst %,$(SUMS)/%.sha,$(1))
+
+# ----------------------------------------------------------------------
+# Per level
+# ----------------------------------------------------------------------
+# level LEVEL, EXTRA_SYNTH_INPUTS, EXTRA_FLOORPLAN_INPUTS
+define level
+$(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+                  NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS) SKIP_REPORT_METRICS=1 \
+                  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+                  -o $(PROJECT_DIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
+                  -o $(PROJECT_DIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+$(1)_STAGE_INPUTS := $(call sums,flow/$(1)/config.mk)
+
+# Synthesis
+$(BUILD)/$(1)/synth/$(1).v: $(call sums,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/$(1).sdc) $(2)
+	@mkdir -p $$(@D)
+	$$(call run_synth,$(1))
+
+# Netlist into the layout flow, only where its content changed
+$(BUILD)/$(1)/stamps/netlist: $(call sums,$(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc)
+	@mkdir -p $$($(1)_RESULTS) $$(@D)
+	cp $(BUILD)/$(1)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
+	cp constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+	touch $$@
+
+$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/stamps/netlist $$($(1)_STAGE_INPUTS) \
+		$(call sums,$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl flow/tapcell.tcl) $(3)
+	$$($(1)_ORFS) do-floorplan
+	touch $$@
+
+$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/stamps/floorplan $$($(1)_STAGE_INPUTS) $(call sums,flow/scan_stitch.tcl)
+	$$($(1)_ORFS) do-place
+	touch $$@
+
+$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/stamps/place $(call sums,flow/report_place.tcl)
+	@mkdir -p $$(@D)
+	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+	  PLACE_REPORT_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/place
+	@cat $(BUILD)/$(1)/place/summary.txt
+endef
+
+$(eval $(call level,oduxc_port,,))
+
+# ----------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------
+PORT_VIEWS := $(BUILD)/oduxc_port/views/oduxc_port.lef \
+              $(BUILD)/oduxc_port/views/oduxc_port_slow.lib \
+              $(BUILD)/oduxc_port/views/oduxc_port_fast.lib
+
+$(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/place $(call sums,flow/write_views.tcl constraints/oduxc_port.sdc)
+	@mkdir -p $(@D)
+	for corner in slow fast; do \
+	  $(oduxc_port_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT_DIR)/$(@D) || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------
+CHECK_LEFS_oduxc_port := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                         $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# check_floorplan LEVEL, DEF: the command
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.mk \
+                  CHECK_LEFS='$(CHECK_LEFS_$(1))' \
+                  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+.PHONY: synth-port place-port abstract-port synth place clean
+.PHONY: check-port check-floorplan-case
+synth-port:    $(BUILD)/oduxc_port/synth/oduxc_port.v
+place-port:    $(BUILD)/oduxc_port/place/oduxc_port.def
+abstract-port: $(PORT_VIEWS)
+synth:         synth-port
+place:         place-port
+
+check-port: $(BUILD)/oduxc_port/place/oduxc_port.def
+	CHECK_SCAN_RECORD=$(BUILD)/oduxc_port/scan/placed.txt $(call check_floorplan,oduxc_port,$<)
+
+# A partition floorplan with known faults, which the check must refuse
+check-floorplan-case:
+	! $(call check_floorplan,oduxc_port,tests/cases/check_floorplan/bad_port.def)
+
+clean:
+	rm -rf $(BUILD)/oduxc_port $(SUMS)

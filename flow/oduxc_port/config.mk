@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# config.mk                     Layout settings of the port partition
+# ----------------------------------------------------------------------
+export DESIGN_NAME          = oduxc_port
+export DESIGN_NICKNAME      = oduxc_port
+export PLATFORM             = asap7
+export WORK_HOME            = $(PROJECT_DIR)/build/oduxc_port
+
+# ----------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------
+export SYNTH_NETLIST_FILES  = $(WORK_HOME)/synth/oduxc_port.v
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+export SDC_FILE             = $(PROJECT_DIR)/constraints/oduxc_port.sdc
+export PROJECT_SDC          = $(SDC_FILE)
+
+export ASAP7_USE_VT         = LVT RVT SLVT
+export CORNER               = WC
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY      = fake.*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# The netlist with scan flops fills about half of the core. From the
+# first synthesis at NUM_TRIB = 40:
+#   standard cells           6,802 um2
+#   scan flops, 12,749 x 0.073 um2 over the plain flop    930 um2
+#   eight macros             2,247 um2
+#   together                 9,978 um2, at 49% a core of 20,360 um2
+# The core is 2,643 sites by 528 rows (142.7 x 142.6 um), with 0.54 um
+# to the die edge on every side.
+export DIE_AREA             = 0 0 143.802 143.640
+export CORE_AREA            = 0.540 0.540 143.262 143.100
+
+export MIN_ROUTING_LAYER    = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER    = M6
+
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/oduxc_port/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/oduxc_port/macros.tcl
+export MACRO_PLACE_HALO     = 1 1
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export TAPCELL_TCL          = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL              = $(PROJECT_DIR)/flow/oduxc_port/pdn.tcl
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+export SCAN_CHAINS          = core_clk:0-9 ring_clk:10
+export SCAN_MAX_FLOPS       = 2000
+export SCAN_RECORD          = $(WORK_HOME)/scan
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY        = 0.62
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# write_views.tcl               Abstract and timing view of the partition
+# ----------------------------------------------------------------------
+# One corner a session, so that each view keeps its own clock-to-output.
+# The constraints are read without the port driver, which the model
+# would otherwise count into every arc.
+set corner $::env(VIEW_CORNER)
+set out    $::env(VIEW_DIR)
+set corner_libs [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+
+foreach lib [concat $::env($corner_libs) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+set ::timing_view 1
+read_sdc $::env(PROJECT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name oduxc_port_$corner $out/oduxc_port_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/oduxc_port.lef
+}
