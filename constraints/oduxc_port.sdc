@@ -144,9 +144,11 @@ set_input_delay  {*}$ring -min 0 [get_ports scan_en] -add_delay
 set_output_delay {*}$ring -max $ring_test [get_ports {scan_out[10]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[10]}]
 
-# Scan inputs stay timed in func, where they only reach SI pins; a cut
-# there would leave the chain heads without a check.
 if {$mode eq "func"} {
+    # Scan inputs reach only SI pins, whose data counts in shift alone, so
+    # in func they get the shift period; a false path would leave the
+    # chain heads without any check.
+    set_max_delay 10000 -from [get_ports {scan_in[*]}]
     # The chain ends carry shift data only, so scan outputs have no
     # functional path while scan_en is held low.
     set_false_path -to [get_ports {scan_out[*]}]
