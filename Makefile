@@ -40,6 +40,8 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_* DFFLQx4_* DFFLQ
 
 SYNTH_MACRO_LIBS_oduxc_port  := $(MACRO_LIB)
 SYNTH_BLACKBOXES_oduxc_port  := fakeregfile_128x64
+SYNTH_MACRO_LIBS_oduxc       := $(MACRO_LIB) $(BUILD)/oduxc_port/views/oduxc_port_slow.lib
+SYNTH_BLACKBOXES_oduxc       := fakeregfile_128x64 oduxc_port
 
 # ----------------------------------------------------------------------
 # Content sums
@@ -99,6 +101,7 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/stamps/place $(call sums,flow/report
 endef
 
 $(eval $(call level,oduxc_port,,))
+$(eval $(call level,oduxc,$(BUILD)/oduxc_port/views/oduxc_port.lef,$(BUILD)/oduxc_port/views/oduxc_port.lef))
 
 # ----------------------------------------------------------------------
 # Partition views for the top
@@ -120,6 +123,7 @@ $(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/place $(call sums,flow/write_views.t
 CHECK_LEFS_oduxc_port := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                          $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CHECK_LEFS_oduxc      := $(CHECK_LEFS_oduxc_port) $(PROJECT_DIR)/$(BUILD)/oduxc_port/views/oduxc_port.lef
 
 # check_floorplan LEVEL, DEF: the command
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.mk \
@@ -129,20 +133,25 @@ check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
-.PHONY: synth-port place-port abstract-port synth place clean
-.PHONY: check-port check-floorplan-case
+.PHONY: synth-port place-port abstract-port synth-top place-top synth place clean
+.PHONY: check-port check-top check-floorplan-case
 synth-port:    $(BUILD)/oduxc_port/synth/oduxc_port.v
 place-port:    $(BUILD)/oduxc_port/place/oduxc_port.def
 abstract-port: $(PORT_VIEWS)
-synth:         synth-port
-place:         place-port
+synth-top:     $(BUILD)/oduxc/synth/oduxc.v
+place-top:     $(BUILD)/oduxc/place/oduxc.def
+synth:         synth-port synth-top
+place:         place-port place-top
 
 check-port: $(BUILD)/oduxc_port/place/oduxc_port.def
 	CHECK_SCAN_RECORD=$(BUILD)/oduxc_port/scan/placed.txt $(call check_floorplan,oduxc_port,$<)
+
+check-top: $(BUILD)/oduxc/place/oduxc.def
+	CHECK_SCAN_RECORD=$(BUILD)/oduxc/scan/placed.txt $(call check_floorplan,oduxc,$<)
 
 # A partition floorplan with known faults, which the check must refuse
 check-floorplan-case:
 	! $(call check_floorplan,oduxc_port,tests/cases/check_floorplan/bad_port.def)
 
 clean:
-	rm -rf $(BUILD)/oduxc_port $(SUMS)
+	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(SUMS)
