@@ -108,11 +108,12 @@ $(eval $(call level,oduxc,$(BUILD)/oduxc_port/views/oduxc_port.lef,$(BUILD)/odux
 # ----------------------------------------------------------------------
 PORT_VIEWS := $(BUILD)/oduxc_port/views/oduxc_port.lef \
               $(BUILD)/oduxc_port/views/oduxc_port_slow.lib \
+              $(BUILD)/oduxc_port/views/oduxc_port_typical.lib \
               $(BUILD)/oduxc_port/views/oduxc_port_fast.lib
 
 $(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/place $(call sums,flow/write_views.tcl constraints/oduxc_port.sdc)
 	@mkdir -p $(@D)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(oduxc_port_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT_DIR)/$(@D) || exit 1; \
 	done

@@ -6,7 +6,7 @@
 # would otherwise count into every arc.
 set corner $::env(VIEW_CORNER)
 set out    $::env(VIEW_DIR)
-set corner_libs [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+set corner_libs [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
 
 foreach lib [concat $::env($corner_libs) $::env(ADDITIONAL_LIBS)] {
     read_liberty $lib
