@@ -1,0 +1,11 @@
+run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count,area_um2,utilization_pct,note
+port-01,oduxc_port,scan stitch (refused),,,,not routed,not routed,14987,,NUM_TRIB 80: 79257 cells and 23223 core_clk flops; chains of 2323 over 2000
+port-02,oduxc_port,placed,18.2,0.0,17.9,not routed,not routed,10156,45.0,NUM_TRIB 40 in the first estimate of 150.1 x 157.1 um
+port-03,oduxc_port,placed,-3.8,-5.5,17.0,not routed,not routed,10149,51.4,outline 143.8 x 143.6 um from the synthesized area
+port-04,oduxc_port,placed,-11.4,-11.4,18.4,not routed,not routed,10149,51.4,scan inputs bounded by the shift period in func
+port-05,oduxc_port,placed and repaired,37.0,0.0,18.4,not routed,not routed,10441,51.3,setup repair after placement
+top-01,oduxc,placed,-656.5,-87967.3,18.1,not routed,not routed,125475,60.5,scan inputs timed at 714 ps in func
+top-02,oduxc,placed,-336.6,-48120.2,15.8,not routed,not routed,125473,60.5,scan inputs bounded; no setup repair
+top-03,oduxc,placed and repaired,-49.3,-3217.5,23.7,not routed,not routed,125473,60.4,repair ignored the dont-use list; SLVT 31.3%
+top-04,oduxc,placed and repaired,-107.8,-8598.3,22.0,not routed,not routed,125473,60.4,repair barred from SLVT; SLVT 3.2%
+top-05,oduxc,placed and repaired,-69.6,-4236.3,22.0,not routed,not routed,125474,60.4,dont-use list set for the repair; SLVT 27.1%
