@@ -102,10 +102,11 @@ module egress_remap
   logic                 standby_write;
   logic                 standby_page;
 
+  // a tributary number of T or more is refused, so every index stays in range
   assign cfg_index     = cfg_addr[TRIB_BITS-1:0];
   assign cfg_index_ok  = cfg_index < TRIB_BITS'(T);
-  assign cal_sel       = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'h8;
-  assign src_sel       = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'h9;
+  assign cal_sel       = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'h8 && (!cfg_write || cfg_wdata[TRIB_BITS-1:0] < TRIB_BITS'(T));
+  assign src_sel       = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'h9 && (!cfg_write || cfg_wdata[TRIB_BITS-1:0] < TRIB_BITS'(T));
   assign base_sel      = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'hA;
   assign end_sel       = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'hB;
   assign slots_sel     = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'hC;

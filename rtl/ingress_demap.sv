@@ -109,6 +109,8 @@ module ingress_demap
   // ====================================================================
   logic                 cfg_index_ok;
   logic [TRIB_BITS-1:0] cfg_index;
+
+  // a tributary number of T or more is refused, so every index stays in range
   logic                 slot_map_sel;
   logic                 base_sel;
   logic                 end_sel;
@@ -116,7 +118,7 @@ module ingress_demap
 
   assign cfg_index    = cfg_addr[TRIB_BITS-1:0];
   assign cfg_index_ok = cfg_index < TRIB_BITS'(T);
-  assign slot_map_sel = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'h2;
+  assign slot_map_sel = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'h2 && (!cfg_write || cfg_wdata[TRIB_BITS-1:0] < TRIB_BITS'(T));
   assign base_sel     = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'h4;
   assign end_sel      = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'h5;
   assign slots_sel    = cfg_index_ok && cfg_addr[REG_BITS-1:7] == 4'h6;

@@ -33,36 +33,57 @@ module xbar
   // ====================================================================
   // Request routing, lowest requester wins a source
   // ====================================================================
-  logic       granted   [NUM_PORTS];
-  logic [2:0] requester [NUM_PORTS];
-  logic       won       [NUM_PORTS];
+  // One-hot decode and priority keep the path from the far partitions
+  // short; the page check makes a lost request a configuration fault.
+  logic [NUM_PORTS-1:0] hit   [NUM_PORTS];
+  logic [NUM_PORTS-1:0] first [NUM_PORTS];
+  logic                 granted [NUM_PORTS];
+  logic                 won     [NUM_PORTS];
 
   always_comb begin
-    for (int source = 0; source < NUM_PORTS; source++) begin
-      granted[source]   = 1'b0;
-      requester[source] = '0;
-      for (int port = NUM_PORTS - 1; port >= 0; port--) begin
-        if (rdq_out_valid[port] && rdq_out_port[port] == 3'(source)) begin
-          granted[source]   = 1'b1;
-          requester[source] = 3'(port);
-        end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int source = 0; source < NUM_PORTS; source++) begin
+        hit[port][source] = rdq_out_valid[port] && rdq_out_port[port] == 3'(source);
       end
     end
     for (int port = 0; port < NUM_PORTS; port++) begin
-      won[port] = rdq_out_valid[port] && rdq_out_port[port] < 3'(NUM_PORTS) && requester[rdq_out_port[port]] == 3'(port);
+      for (int source = 0; source < NUM_PORTS; source++) begin
+        first[port][source] = hit[port][source];
+        for (int lower = 0; lower < port; lower++) begin
+          first[port][source] = first[port][source] & ~hit[lower][source];
+        end
+      end
+      won[port] = |first[port];
+    end
+    for (int source = 0; source < NUM_PORTS; source++) begin
+      granted[source] = 1'b0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        granted[source] = granted[source] | hit[port][source];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int source = 0; source < NUM_PORTS; source++) begin
+      logic                 data;
+      logic [TRIB_BITS-1:0] trib;
+      logic [ADDR_BITS-1:0] addr;
+      data = 1'b0;
+      trib = '0;
+      addr = '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        data = data | (first[port][source] & rdq_out_data[port]);
+        trib = trib | ({TRIB_BITS{first[port][source]}} & rdq_out_trib[port]);
+        addr = addr | ({ADDR_BITS{first[port][source]}} & rdq_out_addr[port]);
+      end
       if (rst) begin
         rdq_in_valid[source] <= 1'b0;
       end else begin
         rdq_in_valid[source] <= granted[source];
       end
-      rdq_in_data[source] <= rdq_out_data[requester[source]];
-      rdq_in_trib[source] <= rdq_out_trib[requester[source]];
-      rdq_in_addr[source] <= rdq_out_addr[requester[source]];
+      rdq_in_data[source] <= data;
+      rdq_in_trib[source] <= trib;
+      rdq_in_addr[source] <= addr;
     end
   end
 
