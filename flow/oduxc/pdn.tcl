@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------
 # pdn.tcl                       Power grid of the slice's top
 # ----------------------------------------------------------------------
-# Rows follow M1 and M2 and reach the M7 straps by via stacks, leaving
-# M3 to M6 to the spine's wires. M7 straps cross the partitions and
-# join their M6 pins; M8 and M9 carry power over the whole die.
+# Rows follow M1 and M2 and reach the M7 straps by via stacks. M3 to M6
+# carry no straps, since the spine's wires need their tracks; the stacks
+# under each M7 strap still take about one M4 track in six there. M7
+# straps cross the partitions and join their M6 pins, and M8 and M9
+# carry power over the whole die.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
