@@ -1,0 +1,1379 @@
+// ----------------------------------------------------------------------
+// oduxc_tests.sv              Test sequences of the slice testbench
+// ----------------------------------------------------------------------
+package oduxc_tests_pkg;
+  import oduxc_model_pkg::*;
+  import oduxc_tb_pkg::*;
+
+  class oduxc_env;
+    virtual oduxc_tb_if vif;
+    longint start_cycle;
+    longint traffic_from;
+
+    function new(virtual oduxc_tb_if bus);
+      vif = bus;
+    endfunction
+
+    // ======================================================================
+    // Register ring host
+    // ======================================================================
+
+    task ring_send(bit write, int station, int addr, int data);
+      @(posedge vif.ring_clk);
+      vif.ring_in_valid <= 1'b1;
+      vif.ring_in_data  <= ring_request(write, station, addr);
+      @(posedge vif.ring_clk);
+      vif.ring_in_data  <= 16'(data);
+      @(posedge vif.ring_clk);
+      vif.ring_in_valid <= 1'b0;
+      vif.ring_in_data  <= '0;
+      ring_expected++;
+      ring_accesses++;
+    endtask
+
+    // Waits for the next response and checks it against the request
+    task ring_collect(bit write, int addr, int data, bit may_lose, output int rdata,
+                                output int status);
+      response_t r;
+      int        waited;
+      waited = 0;
+      while (responses.size() == 0 && waited < RING_TIMEOUT) begin
+        @(posedge vif.ring_clk);
+        waited++;
+      end
+      if (responses.size() == 0) begin
+        if (!may_lose)
+          fail($sformatf("no ring response to %s of %h", write ? "write" : "read", addr));
+        ring_expected--;
+        status = RING_LOST;
+        rdata  = 0;
+        return;
+      end
+      r = responses.pop_front();
+      ring_expected--;
+      if (r.w0[14] != write || r.w0[10:0] != 11'(addr) || r.w0[12:11] != 2'b00)
+        fail($sformatf("ring response %h does not answer %s of %h", r.w0, write ? "write" : "read", addr));
+      status = r.w0[13] ? RING_ERR : RING_OK;
+      rdata  = r.w1;
+      if (status == RING_ERR && r.w1 != 0)
+        fail($sformatf("error response to %h carries %h", addr, r.w1));
+      if (status == RING_OK && write && r.w1 != 16'(data))
+        fail($sformatf("write response to %h carries %h, written %h", addr, r.w1, data));
+    endtask
+
+    task ring_access(bit write, int station, int addr, int data, bit may_lose,
+                               output int rdata, output int status);
+      ring_send(write, station, addr, data);
+      ring_collect(write, addr, data, may_lose, rdata, status);
+    endtask
+
+    task reg_write(int station, int addr, int data);
+      int rdata;
+      int status;
+      ring_access(1'b1, station, addr, data, 1'b0, rdata, status);
+      if (status != RING_OK)
+        fail($sformatf("write %h to station %0d address %h answered with an error", data, station, addr));
+    endtask
+
+    task reg_read(int station, int addr, output int value);
+      int status;
+      ring_access(1'b0, station, addr, 0, 1'b0, value, status);
+      if (status != RING_OK)
+        fail($sformatf("read of station %0d address %h answered with an error", station, addr));
+    endtask
+
+    task reg_expect(int station, int addr, int expected, string what = "");
+      int value;
+      reg_read(station, addr, value);
+      if (value != expected)
+        fail($sformatf("station %0d address %h reads %h, expected %h %s", station, addr, value,
+                       expected, what));
+    endtask
+
+    task reg_refused(bit write, int station, int addr, int data = 16'hffff);
+      int rdata;
+      int status;
+      ring_access(write, station, addr, data, 1'b0, rdata, status);
+      if (status != RING_ERR)
+        fail($sformatf("%s of station %0d address %h not answered with an error",
+                       write ? "write" : "read", station, addr));
+    endtask
+
+    // ======================================================================
+    // Waits
+    // ======================================================================
+    task wait_cycles(longint count);
+      repeat (count) @(posedge vif.core_clk);
+    endtask
+
+    task wait_mframes(real count);
+      wait_cycles(longint'(count * MFRAME));
+    endtask
+
+    task wait_ring(int count);
+      repeat (count) @(posedge vif.ring_clk);
+    endtask
+
+    // ======================================================================
+    // Configuration
+    // ======================================================================
+    function int lowest(logic [127:0] mask);
+      for (int s = 0; s < T; s++)
+        if (mask[s])
+          return s;
+      return -1;
+    endfunction
+
+    function int count_slots(logic [127:0] mask);
+      int n;
+      n = 0;
+      for (int s = 0; s < T; s++)
+        n += mask[s];
+      return n;
+    endfunction
+
+    function conn_t connection(int src_port, int src_trib, logic [127:0] in_slots,
+                                         int dst_port, int dst_trib, logic [127:0] out_slots,
+                                         int base, int size, int cm);
+      conn_t c;
+      c.src_port  = src_port;
+      c.src_trib  = src_trib;
+      c.in_slots  = in_slots;
+      c.dst_port  = dst_port;
+      c.dst_trib  = dst_trib;
+      c.out_slots = out_slots;
+      c.base      = base;
+      c.last      = base + size - 1;
+      c.cm        = cm;
+      return c;
+    endfunction
+
+    function logic [127:0] slot(int s);
+      return 128'd1 << s;
+    endfunction
+
+    // Nominal Cm of a tributary of n slots, a little below its server size
+    function int nominal_cm(int n, int offset);
+      return n * T - (n * T) / 16 - offset;
+    endfunction
+
+    function void page_apply(int p, int n, int addr, int data);
+      int index;
+      index = addr & 11'h7f;
+      case (addr & 11'h780)
+        REG_CAL:      page[p][n].cal[index] = {data[15], data[14], data[6:0]};
+        REG_TX_SRC:   begin
+          page[p][n].tx[index].port = data[12:10];
+          page[p][n].tx[index].trib = data[6:0];
+        end
+        REG_TX_BASE:  page[p][n].tx[index].base  = data[8:0];
+        REG_TX_END:   page[p][n].tx[index].last  = data[8:0];
+        REG_TX_SLOTS: page[p][n].tx[index].slots = data[6:0];
+        default: ;
+      endcase
+    endfunction
+
+    task standby_write(int p, int addr, int data);
+      reg_write(1 + p, addr, data);
+      page_apply(p, !active[p], addr, data);
+    endtask
+
+    // Makes the standby page of port p equal to its active page
+    task standby_copy(int p);
+      cal_entry_t want_cal;
+      tx_cfg_t    want_tx;
+      tx_cfg_t    have_tx;
+      for (int s = 0; s < T; s++) begin
+        want_cal = page[p][active[p]].cal[s];
+        if (page[p][!active[p]].cal[s] != want_cal)
+          standby_write(p, REG_CAL + s, {want_cal.valid, want_cal.first, 7'd0, want_cal.trib});
+      end
+      for (int o = 0; o < T; o++) begin
+        want_tx = page[p][active[p]].tx[o];
+        have_tx = page[p][!active[p]].tx[o];
+        if (have_tx.port != want_tx.port || have_tx.trib != want_tx.trib)
+          standby_write(p, REG_TX_SRC + o, {3'd0, want_tx.port, 3'd0, want_tx.trib});
+        if (have_tx.base != want_tx.base)
+          standby_write(p, REG_TX_BASE + o, want_tx.base);
+        if (have_tx.last != want_tx.last)
+          standby_write(p, REG_TX_END + o, want_tx.last);
+        if (have_tx.slots != want_tx.slots)
+          standby_write(p, REG_TX_SLOTS + o, want_tx.slots);
+      end
+    endtask
+
+    task set_ctrl(int p, bit rx, bit tx);
+      bit tx_was;
+      tx_was = tx_en[p];
+      if (tx != tx_was)
+        tx_expect[p] = TX_ANY;
+      reg_write(1 + p, REG_CTRL, {tx, rx});
+      rx_en[p] = rx;
+      tx_en[p] = tx;
+      if (tx && !tx_was) begin
+        tx_wait_until[p] = cycle + MFRAME + 64;
+        tx_expect[p]     = TX_WAIT;
+      end else if (!tx && tx_was) begin
+        wait_cycles(24);
+        tx_expect[p] = TX_OFF;
+      end
+    endtask
+
+    // Source side: the plan first, so that the line carries a valid JC prior
+    // the ingress owns the frame, then the region, then the slot map with the
+    // first slot last
+    task add_source(conn_t c);
+      int first;
+      int q;
+      int t;
+      q     = c.src_port;
+      t     = c.src_trib;
+      first = lowest(c.in_slots);
+      src_slots[q][t]   = count_slots(c.in_slots);
+      src_cm_plan[q][t] = c.cm;
+      src_first[q][t]   = first;
+      for (int s = 0; s < T; s++)
+        if (c.in_slots[s])
+          src_slot_trib[q][s] = t;
+      reg_write(1 + q, REG_RX_SLOTS + t, src_slots[q][t]);
+      reg_write(1 + q, REG_RX_END + t, c.last);
+      reg_write(1 + q, REG_RX_BASE + t, c.base);
+      for (int s = 0; s < T; s++)
+        if (c.in_slots[s] && s != first)
+          reg_write(1 + q, REG_SLOT_MAP + s, 16'h8000 | t);
+      reg_write(1 + q, REG_SLOT_MAP + first, 16'hc000 | t);
+    endtask
+
+    task add_output(conn_t c);
+      int p;
+      int o;
+      int first;
+      p     = c.dst_port;
+      o     = c.dst_trib;
+      first = lowest(c.out_slots);
+      standby_write(p, REG_TX_SRC + o, {3'd0, 3'(c.src_port), 3'd0, 7'(c.src_trib)});
+      standby_write(p, REG_TX_BASE + o, c.base);
+      standby_write(p, REG_TX_END + o, c.last);
+      standby_write(p, REG_TX_SLOTS + o, count_slots(c.out_slots));
+      for (int s = 0; s < T; s++)
+        if (c.out_slots[s])
+          standby_write(p, REG_CAL + s, (s == first ? 16'hc000 : 16'h8000) | o);
+    endtask
+
+    task drop_output(conn_t c);
+      for (int s = 0; s < T; s++)
+        if (c.out_slots[s])
+          standby_write(c.dst_port, REG_CAL + s, 0);
+    endtask
+
+    // Starts a check, waits for its end and compares it with the model
+    task switch_pages(logic [PORTS-1:0] mask, bit quick_write = 1'b0);
+      check_t result;
+      int     status;
+      int     waited;
+      int     toggles;
+      logic [PORTS-1:0] prior;
+      result  = cal_check(page, active, mask, rx_en);
+      prior  = vif.oam_page;
+      toggles = page_toggles;
+      switch_mask    = mask;
+      switch_pending = !result.reject;
+      reg_write(STATION_TOP, REG_SWITCH, mask);
+      waited = 0;
+      while (!vif.oam_cal_busy && waited < 64 && vif.oam_page == prior) begin
+        @(posedge vif.core_clk);
+        waited++;
+      end
+      waited = 0;
+      while (vif.oam_cal_busy && waited < 3 * MFRAME) begin
+        @(posedge vif.core_clk);
+        waited++;
+      end
+      if (vif.oam_cal_busy)
+        fail("vif.oam_cal_busy stays high after a SWITCH");
+      wait_cycles(4);
+      switch_pending = 1'b0;
+      reg_expect(STATION_TOP, REG_CAL_STATUS, cal_status(result), "after a SWITCH");
+      if (vif.oam_cal_reject != result.reject)
+        fail($sformatf("vif.oam_cal_reject %0d after a SWITCH, expected %0d", vif.oam_cal_reject, result.reject));
+      if (result.reject) begin
+        if (vif.oam_page != prior)
+          fail("vif.oam_page changed after a rejected SWITCH");
+        note($sformatf("SWITCH %b rejected, conflict %0d disabled %0d", mask, result.conflict,
+                       result.disabled));
+      end else begin
+        if (vif.oam_page != (prior ^ mask) || page_toggles != toggles + 1)
+          fail($sformatf("vif.oam_page %b after a SWITCH of %b from %b", vif.oam_page, mask, prior));
+        note($sformatf("SWITCH %b accepted, pages %b", mask, vif.oam_page));
+      end
+    endtask
+
+    // ======================================================================
+    // Start-up and run-level checks
+    // ======================================================================
+    task core_reset_assert();
+      reset_window = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        tx_expect[p] = TX_ANY;
+      @(negedge vif.core_clk);
+      vif.rst_n = 1'b0;
+    endtask
+
+    // Returns the first edge at which the core is out of reset
+    task core_reset_release(output longint first_edge);
+      @(negedge vif.core_clk);
+      #(core_period / 4.0);
+      vif.rst_n      = 1'b1;
+      first_edge = cycle + 4;
+    endtask
+
+    task clear_counts();
+      for (int p = 0; p < PORTS; p++) begin
+        slip_pulses[p] = 0;
+        crc_pulses[p]  = 0;
+        src_bad_sent[p] = 0;
+      end
+      mf_err_pulses = 0;
+      mf_err_events = 0;
+    endtask
+
+    task bring_up(longint offsets [PORTS]);
+      longint first_edge;
+      source_clear();
+      page_clear();
+      clear_counts();
+      for (int p = 0; p < PORTS; p++) begin
+        tx_expect[p]    = TX_ANY;
+        slip_allowed[p] = 1'b0;
+        crc_allowed[p]  = 1'b0;
+      end
+      vif.rst_n      = 1'b0;
+      vif.ring_rst_n = 1'b0;
+      reset_window = 1'b1;
+      wait_cycles(12);
+      wait_ring(4);
+      @(negedge vif.ring_clk);
+      vif.ring_rst_n = 1'b1;
+      core_reset_release(first_edge);
+      sync_at = first_edge + 16;
+      wait_cycles(12);
+      for (int p = 0; p < PORTS; p++)
+        tx_expect[p] = TX_OFF;
+      reset_window = 1'b0;
+      wait_ring(8);
+      for (int q = 0; q < PORTS; q++)
+        src_start[q] = first_edge + 16 + offsets[q];
+      start_cycle = cycle;
+    endtask
+
+    function void default_offsets(output longint offsets [PORTS]);
+      for (int q = 0; q < PORTS; q++)
+        offsets[q] = (q * 1237 + 311) % MFRAME;
+    endfunction
+
+    // Sources lead the output multiframe by a few frames, so that a change of
+    // a source's Cm reaches the output within those frames
+    function void leading_offsets(output longint offsets [PORTS]);
+      for (int q = 0; q < PORTS; q++)
+        offsets[q] = MFRAME - 2 * FRAME - 7 * q;
+    endfunction
+
+    task wait_tracking(conn_t c [$], real limit_mframes = 4.0);
+      longint deadline;
+      bit     done;
+      deadline = cycle + longint'(limit_mframes * MFRAME);
+      do begin
+        wait_cycles(FRAME);
+        done = 1'b1;
+        foreach (c[i])
+          if (!sink_started[c[i].dst_port][c[i].dst_trib] || sink_words[c[i].dst_port][c[i].dst_trib] < 4)
+            done = 1'b0;
+      end while (!done && cycle < deadline);
+      foreach (c[i])
+        if (!sink_started[c[i].dst_port][c[i].dst_trib])
+          fail($sformatf("port %0d out_trib %0d does not carry data from port %0d trib %0d",
+                         c[i].dst_port, c[i].dst_trib, c[i].src_port, c[i].src_trib));
+    endtask
+
+    // Words of every connection keep arriving
+    task expect_progress(conn_t c [$], real mframes);
+      int unsigned prior [$];
+      foreach (c[i])
+        prior.push_back(sink_words[c[i].dst_port][c[i].dst_trib]);
+      wait_mframes(mframes);
+      foreach (c[i])
+        if (sink_words[c[i].dst_port][c[i].dst_trib] <= prior[i] + 2)
+          fail($sformatf("port %0d out_trib %0d stopped (%0d words)", c[i].dst_port, c[i].dst_trib,
+                         sink_words[c[i].dst_port][c[i].dst_trib] - prior[i]));
+    endtask
+
+    // Counters against the pulses seen and the events caused
+    task check_counters(bit crc_exact = 1'b1);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_expect(1 + p, REG_SLIP_COUNT, slip_pulses[p], "(SLIP_COUNT against oam_slip pulses)");
+        reg_expect(1 + p, REG_CRC_COUNT, crc_pulses[p], "(CRC_COUNT against oam_crc_err pulses)");
+        if (crc_exact && crc_pulses[p] != src_bad_sent[p])
+          fail($sformatf("port %0d: %0d oam_crc_err pulses for %0d bad JCs", p, crc_pulses[p],
+                         src_bad_sent[p]));
+      end
+      reg_expect(STATION_TOP, REG_MF_ERR, mf_err_pulses, "(MF_ERR_COUNT against oam_mf_err pulses)");
+      if (mf_err_pulses != mf_err_events)
+        fail($sformatf("%0d oam_mf_err pulses for %0d mf_sync errors", mf_err_pulses, mf_err_events));
+    endtask
+
+    task configure(conn_t c [$], logic [PORTS-1:0] rx, logic [PORTS-1:0] tx);
+      for (int p = 0; p < PORTS; p++)
+        if (rx[p] || tx[p])
+          set_ctrl(p, rx[p], tx[p]);
+      foreach (c[i])
+        add_source(c[i]);
+    endtask
+
+    task connect(conn_t c [$]);
+      logic [PORTS-1:0] mask;
+      mask = '0;
+      foreach (c[i]) begin
+        add_output(c[i]);
+        mask[c[i].dst_port] = 1'b1;
+      end
+      switch_pages(mask);
+    endtask
+
+    // ======================================================================
+    // Test helpers
+    // ======================================================================
+
+    // Waits until `delay` cycles after the next position 0
+    task wait_after_pos0(int delay);
+      longint seen;
+      seen = latest_pos0();
+      while (latest_pos0() == seen)
+        @(posedge vif.core_clk);
+      wait_cycles(delay);
+    endtask
+
+    // Sources need two multiframes after their configuration prior the
+    // ingress writes data, and a connection needs half a region written
+    task settle(longint configured_at);
+      while (cycle < configured_at + 5 * MFRAME / 2)
+        @(posedge vif.core_clk);
+    endtask
+
+    task inject_jc(int q, int t, int kind);
+      src_bad_jc[q][t] = kind;
+      while (src_bad_jc[q][t] != JC_GOOD)
+        @(posedge vif.core_clk);
+    endtask
+
+    function void sources_of(conn_t c [$], output conn_t unique_sources [$]);
+      bit seen;
+      unique_sources.delete();
+      foreach (c[i]) begin
+        seen = 1'b0;
+        foreach (unique_sources[k])
+          if (unique_sources[k].src_port == c[i].src_port && unique_sources[k].src_trib == c[i].src_trib)
+            seen = 1'b1;
+        if (!seen)
+          unique_sources.push_back(c[i]);
+      end
+    endfunction
+
+    // Ring resets in the middle of an access
+    task ring_reset_pulse(int length);
+      ring_window = 1'b1;
+      @(negedge vif.ring_clk);
+      vif.ring_rst_n = 1'b0;
+      wait_ring(length);
+      @(negedge vif.ring_clk);
+      vif.ring_rst_n = 1'b1;
+    endtask
+
+    // ======================================================================
+    // workload: six ports at one word per cycle each way
+    // ======================================================================
+    task test_workload();
+      longint offsets [PORTS];
+      conn_t  c [$];
+      conn_t  sources [$];
+      longint configured_at;
+      longint least;
+      longint rate;
+      default_offsets(offsets);
+      bring_up(offsets);
+      for (int p = 0; p < PORTS; p++) begin
+        c.push_back(connection((p + 1) % PORTS, 2, slot(2), p, 3, slot(3), 0, 32, nominal_cm(1, p % 3)));
+        c.push_back(connection((p + 2) % PORTS, 9, slot(8) | slot(9) | slot(11) | slot(14), p, 10,
+                               slot(10) | slot(12) | slot(13) | slot(20), 32, 64, nominal_cm(4, p)));
+        c.push_back(connection(p, 17, slot(17), p, 25, slot(25), 96, 32, nominal_cm(1, 1 + p % 2)));
+        c.push_back(connection((p + 3) % PORTS, 22, slot(22) | slot(23), p, 28, slot(28) | slot(30), 128, 48,
+                               nominal_cm(2, p % 2)));
+      end
+      configure(c, 6'h3f, 6'h3f);
+      configured_at = cycle;
+
+      // Counting starts at the end of the first output multiframe
+      wait_after_pos0(mframe_delay < 0 ? D_LIMIT : mframe_delay);
+      wait_after_pos0(mframe_delay);
+      counting = 1'b1;
+      note("counting line words");
+
+      foreach (c[i])
+        add_output(c[i]);
+      settle(configured_at);
+      switch_pages(6'h3f);
+      wait_tracking(c);
+      traffic_from = cycle;
+      $display("FIGURE traffic_start_ns %0d", longint'($realtime));
+      expect_progress(c, 3.0);
+      counting = 1'b0;
+
+      least = 1000000;
+      for (int p = 0; p < PORTS; p++) begin
+        rate = rx_count[p] * 1000 / count_cycles;
+        if (rate < least)
+          least = rate;
+        rate = tx_count[p] * 1000 / count_cycles;
+        if (rate < least)
+          least = rate;
+        note($sformatf("port %0d: %0d rx and %0d tx words in %0d cycles", p, rx_count[p], tx_count[p],
+                       count_cycles));
+      end
+      $display("FIGURE port_words_per_kcycle %0d", least);
+      if (least < 1000)
+        fail($sformatf("port_words_per_kcycle %0d below 1000", least));
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // xconnect: ODU0, ODUflex, loopback and a bridge
+    // ======================================================================
+    task test_xconnect();
+      longint offsets [PORTS];
+      conn_t  c [$];
+      conn_t  sources [$];
+      longint configured_at;
+      int     plan_a;
+      int     plan_f;
+      real    mean;
+      default_offsets(offsets);
+      bring_up(offsets);
+      src_gap_pm[4]   = 20;
+      src_extra_pm[3] = 20;
+      plan_a = nominal_cm(1, 0);
+      plan_f = nominal_cm(2, 0);
+      c.push_back(connection(0, 5, slot(5), 3, 7, slot(7), 0, 32, plan_a));
+      c.push_back(connection(1, 12, slot(12) | slot(20) | slot(30), 2, 1, slot(1) | slot(4) | slot(29),
+                             0, 48, nominal_cm(3, 1)));
+      c.push_back(connection(2, 6, slot(6), 0, 9, slot(9), 0, 32, nominal_cm(1, 1)));
+      c.push_back(connection(2, 6, slot(6), 4, 11, slot(11), 0, 32, nominal_cm(1, 1)));
+      c.push_back(connection(5, 3, slot(3), 5, 3, slot(3), 0, 32, nominal_cm(1, 2)));
+      c.push_back(connection(4, 2, slot(2), 1, 2, slot(2), 0, 32, nominal_cm(1, 0)));
+      c.push_back(connection(3, 8, slot(8) | slot(9), 5, 14, slot(14) | slot(16), 0, 40, plan_f));
+      sources_of(c, sources);
+      configure(sources, 6'h3f, 6'h3f);
+      configured_at = cycle;
+      foreach (c[i])
+        add_output(c[i]);
+      settle(configured_at);
+      switch_pages(6'h3f);
+      wait_tracking(c);
+
+      // Source Cm moves by one word per multiframe
+      sink_cm_sum[1][2]   = 0;
+      sink_cm_count[1][2] = 0;
+      for (int k = 0; k < 4; k++) begin
+        src_cm_plan[0][5] = plan_a + (k % 3) - 1;
+        src_cm_plan[3][8] = plan_f - (k % 2);
+        expect_progress(c, 1.0);
+      end
+
+      // A source that loses 2% of its cycles to gaps is followed by a lower
+      // output Cm
+      mean = real'(sink_cm_sum[1][2]) / sink_cm_count[1][2];
+      note($sformatf("gapped source Cm %0d, mean output Cm %0.2f over %0d multiframes",
+                     nominal_cm(1, 0), mean, sink_cm_count[1][2]));
+      if (mean > nominal_cm(1, 0) - 0.5)
+        fail($sformatf("output Cm %0.2f does not follow a source slowed by gaps (Cm %0d)", mean,
+                       nominal_cm(1, 0)));
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // swap: hitless switchover, source change, rejects and the lock
+    // ======================================================================
+    task test_swap();
+      longint offsets [PORTS];
+      conn_t  a, b, cc, e, f, g, h, i2, j;
+      conn_t  c [$];
+      longint configured_at;
+      int     value;
+      default_offsets(offsets);
+      bring_up(offsets);
+      a  = connection(0, 1, slot(1), 3, 1, slot(10), 0, 32, nominal_cm(1, 0));
+      b  = connection(1, 2, slot(2), 3, 2, slot(11), 0, 32, nominal_cm(1, 1));
+      cc = connection(2, 3, slot(3), 4, 3, slot(12), 0, 32, nominal_cm(1, 2));
+      e  = connection(5, 4, slot(4), 3, 4, slot(13), 0, 32, nominal_cm(1, 0));
+      f  = connection(4, 6, slot(6), 3, 1, slot(10), 0, 32, nominal_cm(1, 1));
+      set_ctrl(0, 1'b1, 1'b0);
+      set_ctrl(1, 1'b1, 1'b0);
+      set_ctrl(2, 1'b1, 1'b0);
+      set_ctrl(3, 1'b0, 1'b1);
+      set_ctrl(4, 1'b1, 1'b1);
+      set_ctrl(5, 1'b1, 1'b0);
+      add_source(a);
+      add_source(b);
+      add_source(cc);
+      add_source(e);
+      add_source(f);
+      configured_at = cycle;
+      add_output(a);
+      add_output(b);
+      add_output(cc);
+      settle(configured_at);
+      switch_pages(6'b011000);
+      c = '{a, b, cc};
+      wait_tracking(c);
+
+      // Hitless swap that keeps three connections and adds one
+      note("hitless swap");
+      standby_copy(3);
+      standby_copy(4);
+      add_output(e);
+      switch_pages(6'b011000);
+      c = '{a, b, cc, e};
+      wait_tracking(c);
+      expect_progress(c, 0.5);
+
+      // Swap that changes the source of port 3 out_trib 1
+      note("swap to a new source");
+      standby_copy(3);
+      add_output(f);
+      value = sink_starts[3][1];
+      switch_pages(6'b001000);
+      c = '{f, b, cc, e};
+      wait_tracking(c);
+      if (sink_starts[3][1] != value + 1)
+        fail("port 3 out_trib 1 did not restart from its new source");
+
+      // Conflict: port 4 would read port 1 in slot 11, as port 3 does
+      note("conflicting page");
+      standby_copy(4);
+      g = connection(1, 2, slot(2), 4, 5, slot(11), 0, 32, nominal_cm(1, 1));
+      add_output(g);
+      switch_pages(6'b010000);
+      drop_output(g);
+
+      // Disabled sources: port 3 has rx_en = 0, and port 6 does not exist
+      note("pages naming disabled sources");
+      h = connection(3, 7, slot(7), 4, 6, slot(14), 0, 32, nominal_cm(1, 0));
+      add_output(h);
+      switch_pages(6'b010000);
+      standby_write(4, REG_TX_SRC + 6, {3'd0, 3'd6, 3'd0, 7'd7});
+      switch_pages(6'b010000);
+      drop_output(h);
+
+      // Everything is locked while a check or swap is pending
+      note("writes while busy");
+      i2 = connection(0, 1, slot(1), 4, 7, slot(15), 0, 32, nominal_cm(1, 0));
+      add_output(i2);
+      wait_after_pos0(40);
+      fork
+        switch_pages(6'b010000);
+        begin
+          wait_cycles(2);
+          while (!vif.oam_cal_busy)
+            @(posedge vif.core_clk);
+          while (ring_expected != 0)
+            @(posedge vif.ring_clk);
+          reg_refused(1'b1, 1 + 2, REG_CAL + 20, 16'hc014);
+          reg_refused(1'b1, STATION_TOP, REG_SWITCH, 6'b000100);
+          reg_read(1 + 4, REG_STATUS, value);
+          if (!value[1])
+            fail($sformatf("port 4 STATUS %h not locked while busy", value));
+          reg_read(1 + 0, REG_STATUS, value);
+          if (!value[1])
+            fail($sformatf("port 0 STATUS %h not locked while busy", value));
+          reg_read(STATION_TOP, REG_CAL_STATUS, value);
+          if (!value[0])
+            fail($sformatf("CAL_STATUS %h not busy during a check", value));
+          if (!vif.oam_cal_busy)
+            fail("the check ended prior the writes while busy were made");
+        end
+      join
+      reg_expect(1 + 2, REG_CAL + 20, 0, "(a write refused while busy took effect)");
+      reg_expect(1 + 4, REG_CAL + 12, {page[4][!active[4]].cal[12].valid,
+                                       page[4][!active[4]].cal[12].first, 7'd0,
+                                       page[4][!active[4]].cal[12].trib}, "(standby after a swap)");
+      reg_expect(STATION_TOP, REG_SWITCH, 6'b010000);
+      reg_expect(1 + 4, REG_STATUS, {1'b1, 1'b0, active[4]});
+      c = '{f, b, cc, e, i2};
+      wait_tracking(c);
+
+      // A calendar write followed at once by SWITCH is seen by the check
+      note("calendar write followed by SWITCH");
+      standby_copy(3);
+      j = connection(0, 1, slot(1), 3, 8, slot(15), 0, 32, nominal_cm(1, 0));
+      add_output(j);
+      switch_pages(6'b001000);
+      drop_output(j);
+      switch_pages(6'b001000);
+      expect_progress(c, 1.0);
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // crc: justification errors
+    // ======================================================================
+    task test_crc();
+      longint offsets [PORTS];
+      conn_t  c [$];
+      longint configured_at;
+      default_offsets(offsets);
+      bring_up(offsets);
+      src_gap_pm[0]   = 5;
+      src_extra_pm[1] = 10;
+      c.push_back(connection(0, 4, slot(4), 1, 4, slot(6), 0, 32, nominal_cm(1, 0)));
+      c.push_back(connection(1, 7, slot(7) | slot(8), 0, 7, slot(7) | slot(9), 0, 48, nominal_cm(2, 1)));
+      configure(c, 6'b000011, 6'b000011);
+      configured_at = cycle;
+      foreach (c[i])
+        add_output(c[i]);
+      settle(configured_at);
+      switch_pages(6'b000011);
+      wait_tracking(c);
+
+      crc_allowed[0] = 1'b1;
+      crc_allowed[1] = 1'b1;
+      inject_jc(0, 4, JC_BAD_CRC);
+      inject_jc(1, 7, JC_BAD_CRC);
+      inject_jc(0, 4, JC_CM_RANGE);
+      fork
+        inject_jc(1, 7, JC_CM_RANGE);
+        inject_jc(0, 4, JC_BAD_CRC);
+      join
+      expect_progress(c, 2.0);
+      if (crc_pulses[0] != 3 || crc_pulses[1] != 2)
+        fail($sformatf("oam_crc_err pulses %0d and %0d, expected 3 and 2", crc_pulses[0], crc_pulses[1]));
+      check_counters();
+
+      reg_write(1 + 0, REG_CRC_COUNT, 16'h1234);
+      reg_expect(1 + 0, REG_CRC_COUNT, 0, "(a write clears CRC_COUNT)");
+      reg_expect(1 + 1, REG_CRC_COUNT, 2);
+      crc_pulses[0]   = 0;
+      src_bad_sent[0] = 0;
+      expect_progress(c, 1.0);
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // slip: underflow of a stopped source and an overflow past R
+    // ======================================================================
+    task test_slip();
+      longint offsets [PORTS];
+      conn_t  a, b, o;
+      conn_t  c [$];
+      longint configured_at;
+      longint deadline;
+      int     value;
+      int     plan;
+      int     prior;
+      default_offsets(offsets);
+      bring_up(offsets);
+      plan = nominal_cm(1, 2);
+      a = connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0));
+      b = connection(3, 2, slot(2), 4, 2, slot(5), 0, 32, nominal_cm(1, 1));
+      o = connection(4, 5, slot(5), 5, 6, slot(8), 0, 32, 0);
+      c = '{a, b, o};
+      configure(c, 6'b011001, 6'b110010);
+      configured_at = cycle;
+      add_output(a);
+      add_output(b);
+      settle(configured_at);
+      switch_pages(6'b010010);
+      c = '{a, b};
+      wait_tracking(c);
+
+      // The overflow source starts from Cm 0, so the bench knows its wr_addr
+      reg_read(1 + 4, REG_STATUS, value);
+      if (!value[2])
+        fail($sformatf("port 4 STATUS %h not aligned", value));
+      src_written[4][5] = 0;
+      src_cm_plan[4][5] = plan;
+      o.cm = plan;
+      wait_mframes(2.5);
+      add_output(o);
+      switch_pages(6'b100000);
+      c = '{a, b, o};
+      wait_tracking(c);
+
+      // Underflow: port 3 stops, its reader on port 4 slips and recentres
+      note("source stopped");
+      slip_allowed[4] = 1'b1;
+      src_stop[3] = 1'b1;
+      deadline = cycle + 3 * 16 * FRAME;
+      while (slip_pulses[4] == 0 && cycle < deadline)
+        @(posedge vif.core_clk);
+      if (slip_pulses[4] == 0)
+        fail("no slip while the source of port 4 out_trib 2 is stopped");
+      prior   = slip_pulses[4];
+      deadline = cycle + 3 * 16 * FRAME;
+      while (slip_pulses[4] == prior && cycle < deadline)
+        @(posedge vif.core_clk);
+      src_stop[3] = 1'b0;
+      note($sformatf("source resumed after %0d slips", slip_pulses[4]));
+      wait_mframes(2.0);
+      slip_allowed[4] = 1'b0;
+      expect_progress(c, 1.0);
+
+      // Overflow: rewriting RX_BASE when the writer is R words in moves the
+      // fill from half to 1.5 R at once, which only the lap bit reveals
+      note("overflow past R");
+      while (src_written[4][5] % 64 != 32)
+        @(posedge vif.core_clk);
+      lenient[5][6]   = 1'b1;
+      slip_allowed[5] = 1'b1;
+      prior = slip_pulses[5];
+      reg_write(1 + 4, REG_RX_BASE + 5, 0);
+      wait_cycles(3 * FRAME);
+      if (slip_pulses[5] != prior + 1)
+        fail($sformatf("%0d slips on port 5 after the writer jumped past R, expected 1",
+                       slip_pulses[5] - prior));
+      wait_cycles(40 * FRAME);
+      lenient[5][6] = 1'b0;
+      wait_mframes(1.0);
+      slip_allowed[5] = 1'b0;
+      if (slip_pulses[5] != prior + 1)
+        fail($sformatf("%0d slips on port 5 after the overflow, expected 1", slip_pulses[5] - prior));
+      expect_progress(c, 1.0);
+      check_counters();
+
+      reg_write(1 + 4, REG_SLIP_COUNT, 0);
+      reg_expect(1 + 4, REG_SLIP_COUNT, 0, "(a write clears SLIP_COUNT)");
+      slip_pulses[4] = 0;
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // mfsync: early, late and missing mf_sync
+    // ======================================================================
+    task test_mfsync();
+      longint offsets [PORTS];
+      conn_t  c [$];
+      longint configured_at;
+      default_offsets(offsets);
+      bring_up(offsets);
+      c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
+      c.push_back(connection(2, 2, slot(2) | slot(5), 3, 2, slot(6) | slot(7), 0, 48, nominal_cm(2, 1)));
+      configure(c, 6'h3f, 6'h3f);
+      configured_at = cycle;
+      foreach (c[i])
+        add_output(c[i]);
+      settle(configured_at);
+      switch_pages(6'b001010);
+      wait_tracking(c);
+      mf_err_allowed = 1'b1;
+
+      note("early mf_sync");
+      wait_after_pos0(200);
+      sync_at = sync_at - 100;
+      expect_progress(c, 1.5);
+      note("late mf_sync");
+      wait_after_pos0(200);
+      sync_at = sync_at + 100;
+      expect_progress(c, 1.5);
+      note("missing mf_sync");
+      wait_after_pos0(200);
+      sync_at = sync_at + MFRAME;
+      expect_progress(c, 2.0);
+      if (mf_err_events != 4)
+        fail($sformatf("the timing model counts %0d mf_sync errors, expected 4", mf_err_events));
+      check_counters();
+
+      reg_write(STATION_TOP, REG_MF_ERR, 0);
+      reg_expect(STATION_TOP, REG_MF_ERR, 0, "(a write clears MF_ERR_COUNT)");
+      mf_err_pulses = 0;
+      mf_err_events = 0;
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // core_reset: core reset alone in mid-traffic
+    // ======================================================================
+    task test_core_reset();
+      longint offsets [PORTS];
+      conn_t  c [$];
+      longint configured_at;
+      longint first_edge;
+      longint released;
+      int     rdata;
+      int     status;
+      int     tries;
+      default_offsets(offsets);
+      bring_up(offsets);
+      c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
+      c.push_back(connection(2, 2, slot(2) | slot(5), 3, 2, slot(6) | slot(7), 0, 48, nominal_cm(2, 1)));
+      c.push_back(connection(4, 3, slot(3), 4, 3, slot(9), 0, 32, nominal_cm(1, 2)));
+      configure(c, 6'b010101, 6'b011010);
+      configured_at = cycle;
+      foreach (c[i])
+        add_output(c[i]);
+      settle(configured_at);
+      switch_pages(6'b011010);
+      wait_tracking(c);
+      expect_progress(c, 0.5);
+
+      // Reset in the middle of traffic
+      note("core reset");
+      core_reset_assert();
+      wait_cycles(12);
+      for (int p = 0; p < PORTS; p++)
+        tx_expect[p] = TX_OFF;
+      if (vif.oam_page != 0 || vif.oam_cal_busy || vif.oam_cal_reject)
+        fail("OAM outputs not at their reset values during a core reset");
+      wait_ring(24);
+      reg_refused(1'b0, 1 + 0, REG_CTRL);
+      reg_refused(1'b0, STATION_TOP, REG_CAL_STATUS);
+      reg_refused(1'b1, 1 + 2, REG_CTRL, 3);
+      reg_refused(1'b1, STATION_TOP, REG_SWITCH, 1);
+      wait_cycles(100);
+
+      // mf_sync in the first cycle out of reset locks the timing; the next one
+      // is withheld, so only a locked counter reports it missing
+      page_clear();
+      clear_counts();
+      core_reset_release(first_edge);
+      sync_at = first_edge;
+      fork
+        begin
+          while (cycle < first_edge + 1)
+            @(posedge vif.core_clk);
+          sync_at = first_edge + 2 * MFRAME;
+        end
+        begin
+          tries = 0;
+          do begin
+            ring_access(1'b1, 1 + 0, REG_CTRL, 1, 1'b0, rdata, status);
+            tries++;
+          end while (status == RING_ERR && tries < 40);
+          if (status != RING_OK)
+            fail("no access succeeds after the core reset");
+          note($sformatf("first access after the core reset took %0d tries", tries));
+        end
+      join
+      rx_en[0] = 1'b1;
+      wait_cycles(8);
+      reset_window = 1'b0;
+      released = cycle;
+
+      // Reset values
+      reg_expect(1 + 0, REG_CTRL, 1);
+      for (int p = 1; p < PORTS; p++)
+        reg_expect(1 + p, REG_CTRL, 0);
+      reg_expect(1 + 2, REG_STATUS, 0);
+      reg_expect(1 + 0, REG_SLOT_MAP + 1, 0);
+      reg_expect(1 + 0, REG_RX_BASE + 1, 0);
+      reg_expect(1 + 2, REG_RX_END + 2, 0);
+      reg_expect(1 + 2, REG_RX_SLOTS + 2, 0);
+      reg_expect(1 + 1, REG_CAL + 3, 0);
+      reg_expect(1 + 1, REG_TX_SRC + 1, 0);
+      reg_expect(1 + 3, REG_TX_BASE + 2, 0);
+      reg_expect(1 + 3, REG_TX_END + 2, 0);
+      reg_expect(1 + 3, REG_TX_SLOTS + 2, 0);
+      reg_expect(STATION_TOP, REG_SWITCH, 0);
+      reg_expect(STATION_TOP, REG_CAL_STATUS, 0);
+
+      // Configuration again
+      for (int p = 0; p < PORTS; p++)
+        tx_expect[p] = TX_OFF;
+      configure(c, 6'b010101, 6'b011010);
+      configured_at = cycle;
+      foreach (c[i])
+        add_output(c[i]);
+      settle(configured_at);
+      switch_pages(6'b011010);
+      wait_tracking(c);
+      while (cycle < first_edge + MFRAME + 20)
+        @(posedge vif.core_clk);
+      if (mf_err_events != 1)
+        fail($sformatf("mf_sync in the first cycle after reset: %0d missing events, expected 1",
+                       mf_err_events));
+      expect_progress(c, 1.0);
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // ring_reset: ring reset alone, also in the middle of accesses
+    // ======================================================================
+    task test_ring_reset();
+      longint offsets [PORTS];
+      conn_t  c [$];
+      longint configured_at;
+      longint event_at;
+      int     rdata;
+      int     status;
+      int     count;
+      int     toggles;
+      int     delays [2];
+      default_offsets(offsets);
+      bring_up(offsets);
+      delays = '{2, 6};
+      c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
+      c.push_back(connection(2, 2, slot(2) | slot(5), 3, 2, slot(6) | slot(7), 0, 48, nominal_cm(2, 1)));
+      configure(c, 6'b000101, 6'b001010);
+      configured_at = cycle;
+      foreach (c[i])
+        add_output(c[i]);
+      settle(configured_at);
+      switch_pages(6'b001010);
+      wait_tracking(c);
+
+      // Reset alone, then an access in the first cycle after it
+      note("ring reset alone");
+      ring_reset_pulse(8);
+      wait_ring(3);
+      ring_access(1'b0, 1 + 3, REG_CTRL, 0, 1'b0, rdata, status);
+      if (status != RING_OK || rdata != 16'h0002)
+        fail($sformatf("first access after a ring reset: status %0d data %h", status, rdata));
+      ring_window = 1'b0;
+      expect_progress(c, 0.5);
+
+      // SWITCH cut by a ring reset takes effect at most once
+      standby_copy(1);
+      foreach (delays[k]) begin
+        note($sformatf("ring reset %0d ring cycles into a SWITCH", delays[k]));
+        wait_after_pos0(100);
+        toggles = page_toggles;
+        switch_mask    = 6'b000010;
+        switch_pending = 1'b1;
+        ring_send(1'b1, STATION_TOP, REG_SWITCH, 6'b000010);
+        wait_ring(delays[k]);
+        ring_reset_pulse(6);
+        wait_mframes(1.2);
+        wait_ring(40);
+        ring_expected = 0;
+        responses.delete();
+        ring_window = 1'b0;
+        if (page_toggles - toggles > 1)
+          fail($sformatf("a SWITCH cut by a ring reset swapped %0d times", page_toggles - toggles));
+        switch_pending = 1'b0;
+        if (page_toggles == toggles) begin
+          note("the SWITCH was lost, sent again");
+          switch_pages(6'b000010);
+        end
+        reg_expect(STATION_TOP, REG_CAL_STATUS, 0);
+        expect_progress(c, 0.3);
+      end
+
+      // A counter clear cut by a ring reset takes effect at most once: the
+      // missing mf_sync after it is counted unless the clear ran again
+      note("MF_ERR_COUNT clear cut by a ring reset");
+      wait_after_pos0(100);
+      sync_at = sync_at + 2 * MFRAME;
+      wait_mframes(2.0);
+      reg_expect(STATION_TOP, REG_MF_ERR, 2);
+      foreach (delays[k]) begin
+        reg_read(STATION_TOP, REG_MF_ERR, count);
+        while (latest_pos0() + MFRAME - cycle != 400)
+          @(posedge vif.core_clk);
+        event_at = cycle + 400;
+        sync_at  = sync_at + MFRAME;
+        ring_send(1'b1, STATION_TOP, REG_MF_ERR, 0);
+        wait_ring(delays[k]);
+        ring_window = 1'b1;
+        @(negedge vif.ring_clk);
+        vif.ring_rst_n = 1'b0;
+        while (cycle < event_at + 40)
+          @(posedge vif.core_clk);
+        @(negedge vif.ring_clk);
+        vif.ring_rst_n = 1'b1;
+        wait_ring(60);
+        ring_expected = 0;
+        responses.delete();
+        ring_window = 1'b0;
+        reg_read(STATION_TOP, REG_MF_ERR, rdata);
+        note($sformatf("MF_ERR_COUNT %0d prior, %0d after", count, rdata));
+        if (rdata != 1 && rdata != count + 1)
+          fail($sformatf("MF_ERR_COUNT %0d after a cut clear, expected 1 or %0d", rdata, count + 1));
+        mf_err_pulses = rdata;
+        mf_err_events = rdata;
+      end
+      expect_progress(c, 1.0);
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // disable: one port off in mid-traffic
+    // ======================================================================
+    task test_disable();
+      longint offsets [PORTS];
+      conn_t  c [$];
+      conn_t  others [$];
+      longint configured_at;
+      int     value;
+      default_offsets(offsets);
+      bring_up(offsets);
+      c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
+      c.push_back(connection(2, 2, slot(2), 3, 2, slot(5), 0, 32, nominal_cm(1, 1)));
+      c.push_back(connection(3, 3, slot(3), 2, 3, slot(6), 0, 32, nominal_cm(1, 2)));
+      c.push_back(connection(4, 4, slot(4), 5, 4, slot(7), 0, 32, nominal_cm(1, 0)));
+      c.push_back(connection(5, 5, slot(5), 4, 5, slot(8), 0, 32, nominal_cm(1, 1)));
+      others = '{c[0], c[3], c[4]};
+      configure(c, 6'h3f, 6'h3f);
+      configured_at = cycle;
+      foreach (c[i])
+        add_output(c[i]);
+      settle(configured_at);
+      switch_pages(6'b111110);
+      wait_tracking(c);
+
+      note("port 2 disabled");
+      slip_allowed[3] = 1'b1;
+      lenient[3][2]   = 1'b1;
+      set_ctrl(2, 1'b0, 1'b0);
+      expect_progress(others, 2.0);
+      reg_read(1 + 2, REG_STATUS, value);
+      if (value[2])
+        fail($sformatf("port 2 STATUS %h aligned while rx_en = 0", value));
+      standby_copy(3);
+      switch_pages(6'b001000);
+
+      note("port 2 enabled again");
+      slip_allowed[2] = 1'b1;
+      lenient[2][3]   = 1'b1;
+      set_ctrl(2, 1'b1, 1'b1);
+      expect_progress(others, 3.0);
+      lenient[2][3] = 1'b0;
+      lenient[3][2] = 1'b0;
+      wait_mframes(1.0);
+      slip_allowed[2] = 1'b0;
+      slip_allowed[3] = 1'b0;
+      expect_progress(c, 2.0);
+      switch_pages(6'b001000);
+      expect_progress(c, 0.5);
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // cm_zero: a source at Cm 0 and new connections
+    // ======================================================================
+    task test_cm_zero();
+      longint offsets [PORTS];
+      conn_t  c [$];
+      conn_t  n;
+      longint configured_at;
+      leading_offsets(offsets);
+      bring_up(offsets);
+      c.push_back(connection(0, 1, slot(1), 1, 4, slot(4), 0, 32, nominal_cm(1, 0)));
+      c.push_back(connection(2, 2, slot(2) | slot(3), 3, 6, slot(6) | slot(7), 0, 48, nominal_cm(2, 0)));
+      n = connection(4, 5, slot(5), 5, 9, slot(9), 0, 32, nominal_cm(1, 2));
+      configure(c, 6'b010101, 6'b101010);
+      add_source(n);
+      configured_at = cycle;
+      foreach (c[i])
+        add_output(c[i]);
+      settle(configured_at);
+      switch_pages(6'b001010);
+      wait_tracking(c);
+      expect_progress(c, 1.0);
+
+      for (int k = 0; k < 2; k++) begin
+        int q;
+        int t;
+        int p;
+        int o;
+        q = c[k].src_port;
+        t = c[k].src_trib;
+        p = c[k].dst_port;
+        o = c[k].dst_trib;
+        note($sformatf("port %0d trib %0d at Cm 0 for one multiframe", q, t));
+        sink_cm_min[p][o] = 1 << 20;
+        src_cm_plan[q][t] = 0;
+        while (src_cm_hist[q][t][0] != 0)
+          @(posedge vif.core_clk);
+        src_cm_plan[q][t] = c[k].cm;
+        wait_mframes(3.0);
+        if (sink_cm_min[p][o] > 2)
+          fail($sformatf("port %0d out_trib %0d: least Cm %0d while its source paused", p, o,
+                         sink_cm_min[p][o]));
+        expect_progress(c, 1.0);
+      end
+
+      note("new connection by a swap");
+      add_output(n);
+      switch_pages(6'b100000);
+      c.push_back(n);
+      wait_tracking(c);
+      expect_progress(c, 1.0);
+      check_counters();
+    endtask
+
+    // ======================================================================
+    // ring: register map and protocol cases
+    // ======================================================================
+    task ring_gather(int count, int timeout, output response_t got [$]);
+      int waited;
+      got.delete();
+      waited = 0;
+      while (got.size() < count && waited < timeout) begin
+        @(posedge vif.ring_clk);
+        waited++;
+        while (responses.size() > 0) begin
+          got.push_back(responses.pop_front());
+          ring_expected--;
+        end
+      end
+    endtask
+
+    function int find_response(response_t got [$], int addr, bit write);
+      foreach (got[i])
+        if (got[i].w0[10:0] == 11'(addr) && got[i].w0[14] == write)
+          return i;
+      return -1;
+    endfunction
+
+    task ring_send_pair(int station_b, int addr_b, int data_b, int station_c, int addr_c,
+                                  int data_c);
+      @(posedge vif.ring_clk);
+      vif.ring_in_valid <= 1'b1;
+      vif.ring_in_data  <= ring_request(1'b1, station_b, addr_b);
+      @(posedge vif.ring_clk);
+      vif.ring_in_data  <= 16'(data_b);
+      @(posedge vif.ring_clk);
+      vif.ring_in_data  <= ring_request(1'b1, station_c, addr_c);
+      @(posedge vif.ring_clk);
+      vif.ring_in_data  <= 16'(data_c);
+      @(posedge vif.ring_clk);
+      vif.ring_in_valid <= 1'b0;
+      vif.ring_in_data  <= '0;
+      ring_expected += 2;
+      ring_accesses += 2;
+    endtask
+
+    task test_ring();
+      longint    offsets [PORTS];
+      int        addresses [$];
+      int        rdata;
+      int        status;
+      int        value;
+      int        latency;
+      int        index;
+      response_t got [$];
+      default_offsets(offsets);
+      bring_up(offsets);
+
+      // Read-back with unused bits zero, at the first and last index
+      addresses = '{REG_SLOT_MAP, REG_RX_BASE, REG_RX_END, REG_RX_SLOTS, REG_CAL, REG_TX_SRC,
+                    REG_TX_BASE, REG_TX_END, REG_TX_SLOTS};
+      foreach (addresses[i]) begin
+        for (int station = 1; station <= PORTS; station += PORTS - 1) begin
+          for (int k = 0; k < 2; k++) begin
+            index = k == 0 ? 0 : T - 1;
+            reg_write(station, addresses[i] + index, 16'hffff);
+            reg_expect(station, addresses[i] + index,
+                       reg_readback(station, addresses[i] + index, 16'hffff));
+            reg_write(station, addresses[i] + index, 0);
+            reg_expect(station, addresses[i] + index, 0);
+          end
+        end
+      end
+      reg_write(1 + 2, REG_CTRL, 16'hfffc);
+      reg_expect(1 + 2, REG_CTRL, 0);
+      reg_expect(STATION_TOP, REG_SWITCH, 0);
+      reg_write(STATION_TOP, REG_MF_ERR, 16'hffff);
+      reg_expect(STATION_TOP, REG_MF_ERR, 0);
+
+      // Unmapped and read-only addresses, and station 7
+      addresses = '{11'h004, 11'h0ff, 11'h100 + T, 11'h17f, 11'h200 + T, 11'h280 + T, 11'h300 + T,
+                    11'h380, 11'h400 + T, 11'h480 + T, 11'h500 + T, 11'h580 + T, 11'h600 + T, 11'h680,
+                    11'h7ff};
+      foreach (addresses[i]) begin
+        reg_refused(1'b1, 1 + (i % PORTS), addresses[i]);
+        reg_refused(1'b0, 1 + (i % PORTS), addresses[i]);
+      end
+      reg_refused(1'b1, STATION_TOP, 11'h003);
+      reg_refused(1'b0, STATION_TOP, 11'h003);
+      reg_refused(1'b1, STATION_TOP, 11'h7ff);
+      reg_refused(1'b1, 1 + 1, REG_STATUS, 16'h0007);
+      reg_expect(1 + 1, REG_STATUS, 0);
+      reg_refused(1'b1, STATION_TOP, REG_CAL_STATUS, 16'h000f);
+      reg_expect(STATION_TOP, REG_CAL_STATUS, 0);
+      reg_refused(1'b0, STATION_NONE, REG_CTRL);
+      reg_refused(1'b1, STATION_NONE, REG_CTRL, 3);
+      for (int p = 0; p < PORTS; p++)
+        reg_expect(1 + p, REG_CTRL, 0, "(after writes to station 7 and unmapped addresses)");
+
+      // Round trip to the farthest station
+      ring_send(1'b0, 1 + 5, REG_CTRL, 0);
+      latency = 0;
+      while (responses.size() == 0 && latency < RING_TIMEOUT) begin
+        @(posedge vif.ring_clk);
+        latency++;
+      end
+      ring_collect(1'b0, REG_CTRL, 0, 1'b0, rdata, status);
+      note($sformatf("ring round trip to port 5: %0d ring cycles after the request", latency + 3));
+
+      // A second request while one is outstanding is refused
+      // A request arriving before the outstanding response's W1 has left is
+      // refused; the last gaps make the refusal meet the returning response
+      for (int gap = 0; gap <= latency - 3; gap += (gap < 4 || gap >= latency - 8) ? 1 : 4) begin
+        ring_send(1'b0, 1 + 5, REG_RX_END + 3, 0);
+        wait_ring(gap);
+        ring_send(1'b1, 1 + 0, REG_SLOT_MAP + 1, 16'h8001);
+        ring_gather(2, RING_TIMEOUT, got);
+        index = find_response(got, REG_RX_END + 3, 1'b0);
+        if (index < 0 || got[index].w0[13] || got[index].w1 != 0)
+          fail($sformatf("gap %0d: outstanding read lost or wrong (%0d responses)", gap, got.size()));
+        index = find_response(got, REG_SLOT_MAP + 1, 1'b1);
+        if (index < 0 || !got[index].w0[13])
+          fail($sformatf("gap %0d: a request while one is outstanding was not refused", gap));
+        else if (got[index].w1 != 0)
+          fail($sformatf("gap %0d: refusal carries %h", gap, got[index].w1));
+      end
+
+      // A further refusal while one is waiting is dropped, or refused too;
+      // both requests arrive well before the outstanding response leaves
+      for (int gap = latency - 12; gap <= latency - 8; gap++) begin
+        ring_send(1'b0, 1 + 5, REG_RX_END + 3, 0);
+        wait_ring(gap);
+        ring_send_pair(1 + 0, REG_SLOT_MAP + 2, 16'h8002, 1 + 0, REG_SLOT_MAP + 3, 16'h8003);
+        ring_gather(3, 200, got);
+        ring_expected = 0;
+        index = find_response(got, REG_RX_END + 3, 1'b0);
+        if (index < 0 || got[index].w0[13])
+          fail($sformatf("gap %0d: outstanding read lost beside two refusals", gap));
+        index = find_response(got, REG_SLOT_MAP + 2, 1'b1);
+        if (index < 0 || !got[index].w0[13])
+          fail($sformatf("gap %0d: the first of two requests while busy was not refused", gap));
+        index = find_response(got, REG_SLOT_MAP + 3, 1'b1);
+        if (index >= 0 && !got[index].w0[13])
+          fail($sformatf("gap %0d: the second of two requests while busy was executed", gap));
+      end
+      for (int s = 1; s <= 3; s++)
+        reg_expect(1 + 0, REG_SLOT_MAP + s, 0, "(a refused request took effect)");
+      check_counters();
+    endtask
+
+
+    // ======================================================================
+    // Run
+    // ======================================================================
+    task run(string name);
+      case (name)
+        "workload":   test_workload();
+        "xconnect":   test_xconnect();
+        "swap":       test_swap();
+        "crc":        test_crc();
+        "slip":       test_slip();
+        "mfsync":     test_mfsync();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "disable":    test_disable();
+        "cm_zero":    test_cm_zero();
+        "ring":       test_ring();
+        default:      fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
