@@ -38,6 +38,11 @@ MACRO_LIB    := $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
 
+# The top's repairs buffer long spine wires; with SLVT buffers free they
+# took the top to 33% SLVT cells, over the 28% share. Without them it
+# placed at 10.6% SLVT and +16.7 ps.
+LAYOUT_DONT_USE_oduxc := BUF*_ASAP7_75t_SL
+
 SYNTH_MACRO_LIBS_oduxc_port  := $(MACRO_LIB)
 SYNTH_BLACKBOXES_oduxc_port  := fakeregfile_128x64
 SYNTH_MACRO_LIBS_oduxc       := $(MACRO_LIB) $(BUILD)/oduxc_port/views/oduxc_port_slow.lib
@@ -63,7 +68,7 @@ $(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) \
                   NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS) SKIP_REPORT_METRICS=1 \
-                  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+                  DONT_USE_CELLS='$(LAYOUT_DONT_USE) $(LAYOUT_DONT_USE_$(1))' \
                   -o $(PROJECT_DIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
                   -o $(PROJECT_DIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
 $(1)_STAGE_INPUTS := $(call sums,flow/$(1)/config.mk)
