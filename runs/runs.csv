@@ -9,3 +9,7 @@ top-02,oduxc,placed,-336.6,-48120.2,15.8,not routed,not routed,125473,60.5,scan 
 top-03,oduxc,placed and repaired,-49.3,-3217.5,23.7,not routed,not routed,125473,60.4,repair ignored the dont-use list; SLVT 31.3%
 top-04,oduxc,placed and repaired,-107.8,-8598.3,22.0,not routed,not routed,125473,60.4,repair barred from SLVT; SLVT 3.2%
 top-05,oduxc,placed and repaired,-69.6,-4236.3,22.0,not routed,not routed,125474,60.4,dont-use list set for the repair; SLVT 27.1%
+port-06,oduxc_port,placed and repaired,28.6,0.0,18.8,not routed,not routed,10464,51.4,RTL with the shortened crossbar arbitration; clean build
+top-06,oduxc,placed and repaired,53.6,0.0,15.8,not routed,not routed,126440,60.4,shortened crossbar arbitration; SLVT 32.8%
+top-07,oduxc,placed and repaired,-14.6,-187.0,15.7,not routed,not routed,126621,60.5,every SLVT cell barred in layout; SLVT 0.0%
+top-08,oduxc,placed and repaired,16.7,0.0,15.8,not routed,not routed,126535,60.4,SLVT buffers barred in layout; SLVT 10.6%
