@@ -93,7 +93,7 @@ $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/stamps/netlist $$($(1)_STAGE_INPUT
 
 # Placement, then the flow's setup repair on the placed design, whose
 # result the later stages take as the placed database
-$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/stamps/floorplan $$($(1)_STAGE_INPUTS) $(call sums,flow/scan_stitch.tcl flow/repair_place.tcl)
+$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/stamps/floorplan $$($(1)_STAGE_INPUTS) $(call sums,flow/scan_stitch.tcl flow/scan_enable.tcl flow/repair_place.tcl)
 	$$($(1)_ORFS) do-place do-3_6_place_repair_timing
 	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)_RESULTS)/3_place.odb
 	touch $$@

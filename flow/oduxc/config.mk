@@ -64,4 +64,5 @@ export PLACE_DENSITY        = 0.60
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_enable.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl

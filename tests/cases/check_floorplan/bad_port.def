@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------
+# bad_port.def                  Partition floorplan with known faults
+# ----------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
