@@ -33,9 +33,9 @@ SYNTH_LIBS   := $(foreach vt,$(VTS), \
 MACRO_LIB    := $(LIB_DIR)/fakeregfile_128x64.lib
 
 # Flops without a scan twin stay out, so that every register can become
-# SDFHx1 after the floorplan. The asynchronous-reset flop of the top's
-# reset synchronizers stays allowed; those flops are not scanned.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
+# SDFHx1 after the floorplan; an asynchronous reset or a latch in the RTL
+# then stops synthesis instead of leaving a flop off the chains.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASR* DHL* DLL*
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
 
 # The top's repairs buffer long spine wires; with SLVT buffers free they
@@ -106,7 +106,6 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/stamps/place $(call sums,flow/report
 endef
 
 $(eval $(call level,oduxc_port,,))
-$(eval $(call level,oduxc,$(BUILD)/oduxc_port/views/oduxc_port.lef,$(BUILD)/oduxc_port/views/oduxc_port.lef))
 
 # ----------------------------------------------------------------------
 # Partition views for the top
@@ -115,6 +114,8 @@ PORT_VIEWS := $(BUILD)/oduxc_port/views/oduxc_port.lef \
               $(BUILD)/oduxc_port/views/oduxc_port_slow.lib \
               $(BUILD)/oduxc_port/views/oduxc_port_typical.lib \
               $(BUILD)/oduxc_port/views/oduxc_port_fast.lib
+
+$(eval $(call level,oduxc,$(call sums,$(PORT_VIEWS)),$(call sums,$(PORT_VIEWS))))
 
 $(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/place $(call sums,flow/write_views.tcl constraints/oduxc_port.sdc)
 	@mkdir -p $(@D)
