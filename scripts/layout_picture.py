@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# layout_picture.py            PNG of a placed or routed level
+# ----------------------------------------------------------------------
+# Run as: klayout -zz -r scripts/layout_picture.py -rd lefs="A.lef B.lef"
+#         -rd def=LEVEL.def -rd png=OUT.png -rd width=1600 [-rd block=PART.def]
+import pya
+
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.macro_resolution_mode = 1
+lefdef.read_lef_with_def = False
+lefdef.lef_files = lefs.split()
+lefdef.produce_cell_outlines = True
+lefdef.cell_outline_layer = "OUTLINE"
+lefdef.produce_placement_blockages = False
+lefdef.produce_routing_blockages = False
+
+layout = pya.Layout()
+layout.read(globals()["def"], options)
+
+# a placed partition drawn inside each of its instances
+block_def = globals().get("block", "")
+if block_def:
+    block = pya.Layout()
+    block.read(block_def, options)
+    source = block.top_cell()
+    target = layout.cell(source.name)
+    if target is None:
+        raise RuntimeError("no cell " + source.name + " in " + globals()["def"])
+    target.clear()
+    target.copy_tree(source)
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.show_layout(layout, True)
+view.max_hier()
+
+# frames of cells, blocks and macros only
+for layer in view.each_layer():
+    layer.visible = layer.source.startswith("OUTLINE")
+    layer.frame_color = 0x203050
+    layer.dither_pattern = 1
+
+box = view.active_cellview().cell.dbbox()
+view.zoom_box(box)
+pixels = int(width)
+height = max(1, int(pixels * box.height() / box.width()))
+view.save_image(png, pixels, height)
