@@ -13,3 +13,5 @@ port-06,oduxc_port,placed and repaired,28.6,0.0,18.8,not routed,not routed,10464
 top-06,oduxc,placed and repaired,53.6,0.0,15.8,not routed,not routed,126440,60.4,shortened crossbar arbitration; SLVT 32.8%
 top-07,oduxc,placed and repaired,-14.6,-187.0,15.7,not routed,not routed,126621,60.5,every SLVT cell barred in layout; SLVT 0.0%
 top-08,oduxc,placed and repaired,16.7,0.0,15.8,not routed,not routed,126535,60.4,SLVT buffers barred in layout; SLVT 10.6%
+port-07,oduxc_port,placed and repaired,20.0,0.0,18.7,not routed,not routed,10464,51.4,scan_en port buffer as the tree root
+top-09,oduxc,placed and repaired,8.5,0.0,18.6,not routed,not routed,126535,60.4,scan_en port buffer; SLVT 11.9%
