@@ -12,7 +12,7 @@ case on six of its six rules and exited with status 1:
    FAIL  utilization                  1 problems
    FAIL  macro keep-outs              1 problems
    FAIL  pin sides and order          14 problems
-   FAIL  macros                       3 problems
+   FAIL  macros                       11 problems
    FAIL  scan chains                  12 problems
    check_floorplan: oduxc_port FAILED, 6 rules
 
