@@ -160,5 +160,32 @@ check-top: $(BUILD)/oduxc/place/oduxc.def
 check-floorplan-case:
 	! $(call check_floorplan,oduxc_port,tests/cases/check_floorplan/bad_port.def)
 
+# ----------------------------------------------------------------------
+# Flat timing of the placed hierarchy and the layout picture
+# ----------------------------------------------------------------------
+FLAT := $(BUILD)/flat
+
+$(FLAT)/%.v $(FLAT)/%.spef: $(BUILD)/%/stamps/place $(call sums,scripts/flat_export.tcl)
+	@mkdir -p $(FLAT)
+	$($*_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/flat_export.tcl RUN_LOG_NAME_STEM=flat_export \
+	  FLAT_DIR=$(PROJECT_DIR)/$(FLAT)
+
+$(FLAT)/func_slow.txt: $(FLAT)/oduxc_port.v $(FLAT)/oduxc.v $(call sums,scripts/flat_timing.tcl constraints/oduxc.sdc)
+	FLAT_DIR=$(FLAT) FLAT_LIBS='$(SYNTH_LIBS) $(MACRO_LIB)' FLAT_MODE=func FLAT_REPORT=$@ \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/flat_timing.tcl > $(FLAT)/func_slow.log
+	@cat $@
+
+PICTURE_LEFS := $(CHECK_LEFS_oduxc)
+
+doc/images/oduxc_place.png: $(BUILD)/oduxc/place/oduxc.def $(BUILD)/oduxc_port/place/oduxc_port.def scripts/layout_picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/layout_picture.py -rd lefs='$(PICTURE_LEFS)' \
+	  -rd def=$(BUILD)/oduxc/place/oduxc.def -rd block=$(PROJECT_DIR)/$(BUILD)/oduxc_port/place/oduxc_port.def \
+	  -rd png=$(PROJECT_DIR)/$@ -rd width=1400
+
+.PHONY: flat-timing picture
+flat-timing: $(FLAT)/func_slow.txt
+picture:     doc/images/oduxc_place.png
+
 clean:
-	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(SUMS)
+	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(SUMS) $(FLAT)

@@ -47,7 +47,7 @@ signoff_step port_function signoff/oduxc_port.toml --only lock,design,bench
 step flow_place make place NUM_CORES="$threads"
 signoff_step port_early signoff/oduxc_port.toml --early build/oduxc_port/place/oduxc_port.def
 signoff_step top_early signoff/oduxc.toml --early build/oduxc/place/oduxc.def
-step floorplan_check make check-floorplan
+step floorplan_check make check-port check-top check-floorplan-case
 
 # ======================================================================
 # Summary

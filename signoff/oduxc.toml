@@ -18,7 +18,7 @@ model = ["rtl/fakeregfile_128x64.sv"]
 [[macro]]
 name = "oduxc_port"
 lef  = "build/oduxc_port/views/oduxc_port.lef"
-lib  = { slow = "build/oduxc_port/views/oduxc_port_slow.lib", fast = "build/oduxc_port/views/oduxc_port_fast.lib" }
+lib  = { slow = "build/oduxc_port/views/oduxc_port_slow.lib", typical = "build/oduxc_port/views/oduxc_port_typical.lib", fast = "build/oduxc_port/views/oduxc_port_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Modes

@@ -27,6 +27,55 @@ name = "shift"
 sdc  = ["constraints/oduxc_port.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------
+# Shares of the port's clock period. The line ports take the framers'
+# budget and 4% for the top's wire below the partition; the north ports
+# leave 55% to the spine's wire and register at the centre.
+[[timing.port]]
+name      = ["rx_*"]
+modes     = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = ["tx_*"]
+modes      = ["func"]
+output_pct = [0, 44]
+
+[[timing.port]]
+name      = ["rdq_in_*", "rdd_in_*", "mf_start", "cal_slot*", "cal_standby", "cal_lock", "cal_swap", "core_rst"]
+modes     = ["func"]
+input_pct = [0, 55]
+
+[[timing.port]]
+name       = ["rdq_out_*", "rdd_out_*", "cal_valid", "cal_port*", "stat_*"]
+modes      = ["func"]
+output_pct = [0, 55]
+
+[[timing.port]]
+name       = ["ring_in_*", "ring_rst", "ring_out_*"]
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ----------------------------------------------------------------------
 # Scan, added in the layout
 # ----------------------------------------------------------------------
 [[inserted]]
