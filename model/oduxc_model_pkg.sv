@@ -139,15 +139,14 @@ package oduxc_model_pkg;
   // ======================================================================
   // GMP rule
   // ======================================================================
-  // One payload word of a tributary: returns data (1) or stuff (0) and
-  // carries the accumulator; acc is 0 at the start of each multiframe
-  function automatic bit gmp_step(inout int acc, input int cm, input int period);
-    acc = acc + cm;
-    if (acc >= period) begin
-      acc = acc - period;
-      return 1'b1;
-    end
-    return 1'b0;
+  // One payload word of a tributary, with the accumulator before the word;
+  // acc is 0 at the start of each multiframe
+  function automatic bit gmp_data(int acc, int cm, int period);
+    return acc + cm >= period;
+  endfunction
+
+  function automatic int gmp_next(int acc, int cm, int period);
+    return acc + cm >= period ? acc + cm - period : acc + cm;
   endfunction
 
   // Closed form of the same rule for the j-th word (j = 1..P)
@@ -221,9 +220,15 @@ package oduxc_model_pkg;
     return value >= 0 ? value / 4 : -((-value + 3) / 4);
   endfunction
 
-  // One justification in TRACK: updates sd and returns the new Cm
-  function automatic int sd_step(inout int sd, input int fill, input int size,
-                                 input int src_cm, input int period);
+  // One justification in TRACK, from the fill, the sigma-delta state and the
+  // source Cm of the tributary
+  typedef struct packed {
+    logic [31:0] cm;
+    logic [7:0]  cnd;
+  } justification_t;
+
+  function automatic justification_t sd_step(int sd, int fill, int size, int src_cm, int period);
+    justification_t result;
     int s;
     int corr;
     int cm;
@@ -233,17 +238,19 @@ package oduxc_model_pkg;
       corr = 2;
     if (corr < -2)
       corr = -2;
-    sd = s - 4 * corr;
-    if (sd < 0)
-      sd = 0;
-    if (sd > 3)
-      sd = 3;
+    s = s - 4 * corr;
+    if (s < 0)
+      s = 0;
+    if (s > 3)
+      s = 3;
     cm = src_cm + corr;
     if (cm < 0)
       cm = 0;
     if (cm > period)
       cm = period;
-    return cm;
+    result.cm  = cm;
+    result.cnd = s;
+    return result;
   endfunction
 
   // Bounds of an announced output Cm, given the least and greatest source Cm

@@ -33,6 +33,7 @@ module oduxc_line_sink
   } entry_t;
 
   entry_t      delay_line [LAG];
+  bit          trace;
   longint      slip_at    [8];
   int          slip_next;
 
@@ -92,6 +93,7 @@ module oduxc_line_sink
   initial begin
     reset_state();
     slip_next = 0;
+    trace     = $test$plusargs($sformatf("trace%0d", PORT));
     for (int i = 0; i < 8; i++)
       slip_at[i] = -1000;
     for (int i = 0; i < LAG; i++) begin
@@ -268,6 +270,9 @@ module oduxc_line_sink
       return;
     end
     fresh = 1'b0;
+    if (trace && (e.mframe || e.data != 0))
+      $display("[%0d] port %0d tx frame %0d word %0d: %b %h", e.at, PORT, frame_index,
+               word_index, {e.frame, e.mframe}, e.data);
 
     // Framing
     if (e.mframe) begin
@@ -320,7 +325,8 @@ module oduxc_line_sink
         check_data(o, e.data, 1'b1, e.at);
       return;
     end
-    data = gmp_step(acc[o], cm_cur[o], period[o]);
+    data   = gmp_data(acc[o], cm_cur[o], period[o]);
+    acc[o] = gmp_next(acc[o], cm_cur[o], period[o]);
     if (data)
       check_data(o, e.data, 1'b0, e.at);
     else if (e.data != 0 && !lenient[PORT][o])

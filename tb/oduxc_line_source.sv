@@ -83,10 +83,15 @@ module oduxc_line_source
   // ======================================================================
   function automatic logic [127:0] payload_word(int s);
     int t;
+    int period;
+    bit data;
     t = src_slot_trib[PORT][s];
     if (t < 0)
       return noise();
-    if (!gmp_step(acc[t], cm_cur[t], src_slots[PORT][t] * T))
+    period = src_slots[PORT][t] * T;
+    data   = gmp_data(acc[t], cm_cur[t], period);
+    acc[t] = gmp_next(acc[t], cm_cur[t], period);
+    if (!data)
       return '0;
     src_written[PORT][t]++;
     src_seq[PORT][t]++;

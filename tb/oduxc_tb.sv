@@ -14,6 +14,7 @@ module oduxc_tb;
   oduxc_tb_if bus ();
 
   string      test_name;
+  real        ring_phase;
   logic       core_clk;
   logic       ring_clk;
   logic       rst_n;
@@ -30,9 +31,12 @@ module oduxc_tb;
       ;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    ring_period = test_name == "workload" ? 5.0 : 1.0;
+    // Outside the workload the ring runs on the core clock's edges, which
+    // adds no simulation steps
+    ring_period = test_name == "workload" ? 5.0 : core_period;
+    ring_phase  = test_name == "workload" ? 0.31 : 0.0;
     if ($value$plusargs("ring_ns=%f", ring_period))
-      ;
+      ring_phase = 0.31;
     if ($value$plusargs("max_errors=%d", max_errors))
       ;
     bus.core_clk      = 1'b0;
@@ -41,19 +45,19 @@ module oduxc_tb;
     bus.ring_rst_n    = 1'b0;
     bus.ring_in_data  = '0;
     bus.ring_in_valid = 1'b0;
-  end
-
-  always begin
-    #(core_period / 2.0);
-    bus.core_clk = ~bus.core_clk;
-  end
-
-  initial begin
-    #(0.31);
-    forever begin
-      #(ring_period / 2.0);
-      bus.ring_clk = ~bus.ring_clk;
-    end
+    fork
+      forever begin
+        #(core_period / 2.0);
+        bus.core_clk = ~bus.core_clk;
+      end
+      begin
+        #(ring_phase);
+        forever begin
+          #(ring_period / 2.0);
+          bus.ring_clk = ~bus.ring_clk;
+        end
+      end
+    join_none
   end
 
   always @(negedge core_clk)

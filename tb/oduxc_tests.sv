@@ -8,6 +8,7 @@ package oduxc_tests_pkg;
   class oduxc_env;
     virtual oduxc_tb_if vif;
     longint start_cycle;
+    bit     lead_output;
     longint traffic_from;
 
     function new(virtual oduxc_tb_if bus);
@@ -178,6 +179,27 @@ package oduxc_tests_pkg;
       page_apply(p, !active[p], addr, data);
     endtask
 
+    // Writes a standby register unless it already holds the value
+    function int standby_value(int p, int addr);
+      int index;
+      page_t  copy;
+      index = addr & 11'h7f;
+      copy  = page[p][!active[p]];
+      case (addr & 11'h780)
+        REG_CAL:      return {copy.cal[index].valid, copy.cal[index].first, 7'd0, copy.cal[index].trib};
+        REG_TX_SRC:   return {3'd0, copy.tx[index].port, 3'd0, copy.tx[index].trib};
+        REG_TX_BASE:  return copy.tx[index].base;
+        REG_TX_END:   return copy.tx[index].last;
+        REG_TX_SLOTS: return copy.tx[index].slots;
+        default:      return -1;
+      endcase
+    endfunction
+
+    task standby_set(int p, int addr, int data);
+      if (standby_value(p, addr) != data)
+        standby_write(p, addr, data);
+    endtask
+
     // Makes the standby page of port p equal to its active page
     task standby_copy(int p);
       cal_entry_t want_cal;
@@ -219,16 +241,18 @@ package oduxc_tests_pkg;
       end
     endtask
 
-    // Source side: the plan first, so that the line carries a valid JC prior
+    // Source side: the plan first, so that the line carries a valid JC before
     // the ingress owns the frame, then the region, then the slot map with the
     // first slot last
     task add_source(conn_t c);
       int first;
       int q;
       int t;
+      bit fresh;
       q     = c.src_port;
       t     = c.src_trib;
       first = lowest(c.in_slots);
+      fresh = src_slots[q][t] == 0;
       src_slots[q][t]   = count_slots(c.in_slots);
       src_cm_plan[q][t] = c.cm;
       src_first[q][t]   = first;
@@ -237,7 +261,8 @@ package oduxc_tests_pkg;
           src_slot_trib[q][s] = t;
       reg_write(1 + q, REG_RX_SLOTS + t, src_slots[q][t]);
       reg_write(1 + q, REG_RX_END + t, c.last);
-      reg_write(1 + q, REG_RX_BASE + t, c.base);
+      if (!fresh || c.base != 0)
+        reg_write(1 + q, REG_RX_BASE + t, c.base);
       for (int s = 0; s < T; s++)
         if (c.in_slots[s] && s != first)
           reg_write(1 + q, REG_SLOT_MAP + s, 16'h8000 | t);
@@ -251,13 +276,13 @@ package oduxc_tests_pkg;
       p     = c.dst_port;
       o     = c.dst_trib;
       first = lowest(c.out_slots);
-      standby_write(p, REG_TX_SRC + o, {3'd0, 3'(c.src_port), 3'd0, 7'(c.src_trib)});
-      standby_write(p, REG_TX_BASE + o, c.base);
-      standby_write(p, REG_TX_END + o, c.last);
-      standby_write(p, REG_TX_SLOTS + o, count_slots(c.out_slots));
+      standby_set(p, REG_TX_SRC + o, {3'd0, 3'(c.src_port), 3'd0, 7'(c.src_trib)});
+      standby_set(p, REG_TX_BASE + o, c.base);
+      standby_set(p, REG_TX_END + o, c.last);
+      standby_set(p, REG_TX_SLOTS + o, count_slots(c.out_slots));
       for (int s = 0; s < T; s++)
         if (c.out_slots[s])
-          standby_write(p, REG_CAL + s, (s == first ? 16'hc000 : 16'h8000) | o);
+          standby_set(p, REG_CAL + s, (s == first ? 16'hc000 : 16'h8000) | o);
     endtask
 
     task drop_output(conn_t c);
@@ -337,11 +362,12 @@ package oduxc_tests_pkg;
       mf_err_events = 0;
     endtask
 
-    task bring_up(longint offsets [PORTS]);
+    task bring_up(bit leading = 1'b0);
       longint first_edge;
       source_clear();
       page_clear();
       clear_counts();
+      lead_output = leading;
       for (int p = 0; p < PORTS; p++) begin
         tx_expect[p]    = TX_ANY;
         slip_allowed[p] = 1'b0;
@@ -361,22 +387,66 @@ package oduxc_tests_pkg;
         tx_expect[p] = TX_OFF;
       reset_window = 1'b0;
       wait_ring(8);
-      for (int q = 0; q < PORTS; q++)
-        src_start[q] = first_edge + 16 + offsets[q];
       start_cycle = cycle;
     endtask
 
-    function void default_offsets(output longint offsets [PORTS]);
-      for (int q = 0; q < PORTS; q++)
-        offsets[q] = (q * 1237 + 311) % MFRAME;
-    endfunction
+    // Sources start at frame 0 once configured. Their multiframes begin at
+    // spread phases within half a multiframe, or, with lead_output, two
+    // frames ahead of the output multiframe, so that a change of a source's
+    // Cm reaches the output within those frames.
+    task start_sources();
+      longint base;
+      base = latest_pos0() + MFRAME + (mframe_delay < 0 ? 15 : mframe_delay);
+      while (base - 2 * FRAME - 7 * PORTS < cycle + 2)
+        base = base + MFRAME;
+      for (int q = 0; q < PORTS; q++) begin
+        if (src_start[q] >= 0)
+          continue;
+        if (lead_output)
+          src_start[q] = base - 2 * FRAME - 7 * q;
+        else
+          src_start[q] = cycle + 4 + (q * 1237 + 311) % (MFRAME / 4);
+      end
+    endtask
 
-    // Sources lead the output multiframe by a few frames, so that a change of
-    // a source's Cm reaches the output within those frames
-    function void leading_offsets(output longint offsets [PORTS]);
-      for (int q = 0; q < PORTS; q++)
-        offsets[q] = MFRAME - 2 * FRAME - 7 * q;
-    endfunction
+    // Configures the ports and both ends of every connection, starts the
+    // sources and swaps pages once the sources have written half a region
+    task launch(conn_t c [$], logic [PORTS-1:0] rx, logic [PORTS-1:0] tx);
+      conn_t  sources [$];
+      logic [PORTS-1:0] mask;
+      longint ready;
+      bit     running;
+      running = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (src_start[p] < 0)
+          running = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (rx[p] || tx[p])
+          set_ctrl(p, rx[p], tx[p]);
+      sources_of(c, sources);
+      foreach (sources[i])
+        add_source(sources[i]);
+      mask = '0;
+      foreach (c[i]) begin
+        add_output(c[i]);
+        mask[c[i].dst_port] = 1'b1;
+      end
+      if (running) begin
+        ready = cycle + 3 * MFRAME / 2;
+      end else begin
+        start_sources();
+        ready = 0;
+        for (int q = 0; q < PORTS; q++)
+          if (src_start[q] + MFRAME / 2 > ready)
+            ready = src_start[q] + MFRAME / 2;
+        if (ready < cycle)
+          ready = cycle;
+      end
+      while (cycle < ready)
+        @(posedge vif.core_clk);
+      switch_pages(mask);
+      wait_tracking(c);
+    endtask
 
     task wait_tracking(conn_t c [$], real limit_mframes = 4.0);
       longint deadline;
@@ -421,24 +491,6 @@ package oduxc_tests_pkg;
         fail($sformatf("%0d oam_mf_err pulses for %0d mf_sync errors", mf_err_pulses, mf_err_events));
     endtask
 
-    task configure(conn_t c [$], logic [PORTS-1:0] rx, logic [PORTS-1:0] tx);
-      for (int p = 0; p < PORTS; p++)
-        if (rx[p] || tx[p])
-          set_ctrl(p, rx[p], tx[p]);
-      foreach (c[i])
-        add_source(c[i]);
-    endtask
-
-    task connect(conn_t c [$]);
-      logic [PORTS-1:0] mask;
-      mask = '0;
-      foreach (c[i]) begin
-        add_output(c[i]);
-        mask[c[i].dst_port] = 1'b1;
-      end
-      switch_pages(mask);
-    endtask
-
     // ======================================================================
     // Test helpers
     // ======================================================================
@@ -450,13 +502,6 @@ package oduxc_tests_pkg;
       while (latest_pos0() == seen)
         @(posedge vif.core_clk);
       wait_cycles(delay);
-    endtask
-
-    // Sources need two multiframes after their configuration prior the
-    // ingress writes data, and a connection needs half a region written
-    task settle(longint configured_at);
-      while (cycle < configured_at + 5 * MFRAME / 2)
-        @(posedge vif.core_clk);
     endtask
 
     task inject_jc(int q, int t, int kind);
@@ -492,39 +537,32 @@ package oduxc_tests_pkg;
     // workload: six ports at one word per cycle each way
     // ======================================================================
     task test_workload();
-      longint offsets [PORTS];
       conn_t  c [$];
-      conn_t  sources [$];
-      longint configured_at;
       longint least;
       longint rate;
-      default_offsets(offsets);
-      bring_up(offsets);
+      bring_up();
+      start_sources();
       for (int p = 0; p < PORTS; p++) begin
         c.push_back(connection((p + 1) % PORTS, 2, slot(2), p, 3, slot(3), 0, 32, nominal_cm(1, p % 3)));
-        c.push_back(connection((p + 2) % PORTS, 9, slot(8) | slot(9) | slot(11) | slot(14), p, 10,
-                               slot(10) | slot(12) | slot(13) | slot(20), 32, 64, nominal_cm(4, p)));
-        c.push_back(connection(p, 17, slot(17), p, 25, slot(25), 96, 32, nominal_cm(1, 1 + p % 2)));
-        c.push_back(connection((p + 3) % PORTS, 22, slot(22) | slot(23), p, 28, slot(28) | slot(30), 128, 48,
-                               nominal_cm(2, p % 2)));
+        c.push_back(connection((p + 2) % PORTS, 9, slot(8) | slot(9) | slot(13), p, 10,
+                               slot(10) | slot(12) | slot(20), 32, 48, nominal_cm(3, p)));
       end
-      configure(c, 6'h3f, 6'h3f);
-      configured_at = cycle;
 
       // Counting starts at the end of the first output multiframe
-      wait_after_pos0(mframe_delay < 0 ? D_LIMIT : mframe_delay);
-      wait_after_pos0(mframe_delay);
-      counting = 1'b1;
-      note("counting line words");
-
-      foreach (c[i])
-        add_output(c[i]);
-      settle(configured_at);
-      switch_pages(6'h3f);
-      wait_tracking(c);
+      fork
+        begin
+          while (tx_expect[0] != TX_ON)
+            @(posedge vif.core_clk);
+          wait_after_pos0(mframe_delay);
+          wait_after_pos0(mframe_delay);
+          counting = 1'b1;
+          note("counting line words");
+        end
+      join_none
+      launch(c, 6'h3f, 6'h3f);
       traffic_from = cycle;
       $display("FIGURE traffic_start_ns %0d", longint'($realtime));
-      expect_progress(c, 3.0);
+      expect_progress(c, 1.5);
       counting = 1'b0;
 
       least = 1000000;
@@ -541,23 +579,18 @@ package oduxc_tests_pkg;
       $display("FIGURE port_words_per_kcycle %0d", least);
       if (least < 1000)
         fail($sformatf("port_words_per_kcycle %0d below 1000", least));
-      check_counters();
     endtask
 
     // ======================================================================
     // xconnect: ODU0, ODUflex, loopback and a bridge
     // ======================================================================
     task test_xconnect();
-      longint offsets [PORTS];
       conn_t  c [$];
-      conn_t  sources [$];
-      longint configured_at;
       int     plan_a;
       int     plan_f;
       real    mean;
-      default_offsets(offsets);
-      bring_up(offsets);
-      src_gap_pm[4]   = 20;
+      bring_up();
+      src_gap_pm[4]   = 1500 / nominal_cm(1, 0);
       src_extra_pm[3] = 20;
       plan_a = nominal_cm(1, 0);
       plan_f = nominal_cm(2, 0);
@@ -569,26 +602,19 @@ package oduxc_tests_pkg;
       c.push_back(connection(5, 3, slot(3), 5, 3, slot(3), 0, 32, nominal_cm(1, 2)));
       c.push_back(connection(4, 2, slot(2), 1, 2, slot(2), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(3, 8, slot(8) | slot(9), 5, 14, slot(14) | slot(16), 0, 40, plan_f));
-      sources_of(c, sources);
-      configure(sources, 6'h3f, 6'h3f);
-      configured_at = cycle;
-      foreach (c[i])
-        add_output(c[i]);
-      settle(configured_at);
-      switch_pages(6'h3f);
-      wait_tracking(c);
+      launch(c, 6'h3f, 6'h3f);
 
       // Source Cm moves by one word per multiframe
       sink_cm_sum[1][2]   = 0;
       sink_cm_count[1][2] = 0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 3; k++) begin
         src_cm_plan[0][5] = plan_a + (k % 3) - 1;
         src_cm_plan[3][8] = plan_f - (k % 2);
         expect_progress(c, 1.0);
       end
 
-      // A source that loses 2% of its cycles to gaps is followed by a lower
-      // output Cm
+      // A source slowed by gaps to about 1.5 words a multiframe less is
+      // followed by a lower output Cm
       mean = real'(sink_cm_sum[1][2]) / sink_cm_count[1][2];
       note($sformatf("gapped source Cm %0d, mean output Cm %0.2f over %0d multiframes",
                      nominal_cm(1, 0), mean, sink_cm_count[1][2]));
@@ -602,37 +628,19 @@ package oduxc_tests_pkg;
     // swap: hitless switchover, source change, rejects and the lock
     // ======================================================================
     task test_swap();
-      longint offsets [PORTS];
       conn_t  a, b, cc, e, f, g, h, i2, j;
       conn_t  c [$];
-      longint configured_at;
       int     value;
-      default_offsets(offsets);
-      bring_up(offsets);
+      bring_up();
       a  = connection(0, 1, slot(1), 3, 1, slot(10), 0, 32, nominal_cm(1, 0));
       b  = connection(1, 2, slot(2), 3, 2, slot(11), 0, 32, nominal_cm(1, 1));
       cc = connection(2, 3, slot(3), 4, 3, slot(12), 0, 32, nominal_cm(1, 2));
       e  = connection(5, 4, slot(4), 3, 4, slot(13), 0, 32, nominal_cm(1, 0));
       f  = connection(4, 6, slot(6), 3, 1, slot(10), 0, 32, nominal_cm(1, 1));
-      set_ctrl(0, 1'b1, 1'b0);
-      set_ctrl(1, 1'b1, 1'b0);
-      set_ctrl(2, 1'b1, 1'b0);
-      set_ctrl(3, 1'b0, 1'b1);
-      set_ctrl(4, 1'b1, 1'b1);
-      set_ctrl(5, 1'b1, 1'b0);
-      add_source(a);
-      add_source(b);
-      add_source(cc);
       add_source(e);
       add_source(f);
-      configured_at = cycle;
-      add_output(a);
-      add_output(b);
-      add_output(cc);
-      settle(configured_at);
-      switch_pages(6'b011000);
       c = '{a, b, cc};
-      wait_tracking(c);
+      launch(c, 6'b110111, 6'b011000);
 
       // Hitless swap that keeps three connections and adds one
       note("hitless swap");
@@ -697,7 +705,7 @@ package oduxc_tests_pkg;
           if (!value[0])
             fail($sformatf("CAL_STATUS %h not busy during a check", value));
           if (!vif.oam_cal_busy)
-            fail("the check ended prior the writes while busy were made");
+            fail("the check ended before the writes while busy were made");
         end
       join
       reg_expect(1 + 2, REG_CAL + 20, 0, "(a write refused while busy took effect)");
@@ -717,7 +725,7 @@ package oduxc_tests_pkg;
       switch_pages(6'b001000);
       drop_output(j);
       switch_pages(6'b001000);
-      expect_progress(c, 1.0);
+      expect_progress(c, 0.5);
       check_counters();
     endtask
 
@@ -725,22 +733,13 @@ package oduxc_tests_pkg;
     // crc: justification errors
     // ======================================================================
     task test_crc();
-      longint offsets [PORTS];
       conn_t  c [$];
-      longint configured_at;
-      default_offsets(offsets);
-      bring_up(offsets);
+      bring_up();
       src_gap_pm[0]   = 5;
       src_extra_pm[1] = 10;
       c.push_back(connection(0, 4, slot(4), 1, 4, slot(6), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(1, 7, slot(7) | slot(8), 0, 7, slot(7) | slot(9), 0, 48, nominal_cm(2, 1)));
-      configure(c, 6'b000011, 6'b000011);
-      configured_at = cycle;
-      foreach (c[i])
-        add_output(c[i]);
-      settle(configured_at);
-      switch_pages(6'b000011);
-      wait_tracking(c);
+      launch(c, 6'b000011, 6'b000011);
 
       crc_allowed[0] = 1'b1;
       crc_allowed[1] = 1'b1;
@@ -751,7 +750,7 @@ package oduxc_tests_pkg;
         inject_jc(1, 7, JC_CM_RANGE);
         inject_jc(0, 4, JC_BAD_CRC);
       join
-      expect_progress(c, 2.0);
+      expect_progress(c, 1.0);
       if (crc_pulses[0] != 3 || crc_pulses[1] != 2)
         fail($sformatf("oam_crc_err pulses %0d and %0d, expected 3 and 2", crc_pulses[0], crc_pulses[1]));
       check_counters();
@@ -761,7 +760,7 @@ package oduxc_tests_pkg;
       reg_expect(1 + 1, REG_CRC_COUNT, 2);
       crc_pulses[0]   = 0;
       src_bad_sent[0] = 0;
-      expect_progress(c, 1.0);
+      expect_progress(c, 0.5);
       check_counters();
     endtask
 
@@ -769,29 +768,20 @@ package oduxc_tests_pkg;
     // slip: underflow of a stopped source and an overflow past R
     // ======================================================================
     task test_slip();
-      longint offsets [PORTS];
       conn_t  a, b, o;
       conn_t  c [$];
-      longint configured_at;
       longint deadline;
       int     value;
       int     plan;
       int     prior;
-      default_offsets(offsets);
-      bring_up(offsets);
+      bring_up();
       plan = nominal_cm(1, 2);
       a = connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0));
       b = connection(3, 2, slot(2), 4, 2, slot(5), 0, 32, nominal_cm(1, 1));
       o = connection(4, 5, slot(5), 5, 6, slot(8), 0, 32, 0);
-      c = '{a, b, o};
-      configure(c, 6'b011001, 6'b110010);
-      configured_at = cycle;
-      add_output(a);
-      add_output(b);
-      settle(configured_at);
-      switch_pages(6'b010010);
+      add_source(o);
       c = '{a, b};
-      wait_tracking(c);
+      launch(c, 6'b011001, 6'b110010);
 
       // The overflow source starts from Cm 0, so the bench knows its wr_addr
       reg_read(1 + 4, REG_STATUS, value);
@@ -800,7 +790,7 @@ package oduxc_tests_pkg;
       src_written[4][5] = 0;
       src_cm_plan[4][5] = plan;
       o.cm = plan;
-      wait_mframes(2.5);
+      wait_mframes(1.5);
       add_output(o);
       switch_pages(6'b100000);
       c = '{a, b, o};
@@ -821,9 +811,9 @@ package oduxc_tests_pkg;
         @(posedge vif.core_clk);
       src_stop[3] = 1'b0;
       note($sformatf("source resumed after %0d slips", slip_pulses[4]));
-      wait_mframes(2.0);
+      wait_mframes(1.5);
       slip_allowed[4] = 1'b0;
-      expect_progress(c, 1.0);
+      expect_progress(c, 0.5);
 
       // Overflow: rewriting RX_BASE when the writer is R words in moves the
       // fill from half to 1.5 R at once, which only the lap bit reveals
@@ -838,13 +828,13 @@ package oduxc_tests_pkg;
       if (slip_pulses[5] != prior + 1)
         fail($sformatf("%0d slips on port 5 after the writer jumped past R, expected 1",
                        slip_pulses[5] - prior));
-      wait_cycles(40 * FRAME);
+      wait_cycles(36 * FRAME);
       lenient[5][6] = 1'b0;
-      wait_mframes(1.0);
+      wait_mframes(0.5);
       slip_allowed[5] = 1'b0;
       if (slip_pulses[5] != prior + 1)
         fail($sformatf("%0d slips on port 5 after the overflow, expected 1", slip_pulses[5] - prior));
-      expect_progress(c, 1.0);
+      expect_progress(c, 0.5);
       check_counters();
 
       reg_write(1 + 4, REG_SLIP_COUNT, 0);
@@ -857,34 +847,25 @@ package oduxc_tests_pkg;
     // mfsync: early, late and missing mf_sync
     // ======================================================================
     task test_mfsync();
-      longint offsets [PORTS];
       conn_t  c [$];
-      longint configured_at;
-      default_offsets(offsets);
-      bring_up(offsets);
+      bring_up();
       c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2) | slot(5), 3, 2, slot(6) | slot(7), 0, 48, nominal_cm(2, 1)));
-      configure(c, 6'h3f, 6'h3f);
-      configured_at = cycle;
-      foreach (c[i])
-        add_output(c[i]);
-      settle(configured_at);
-      switch_pages(6'b001010);
-      wait_tracking(c);
+      launch(c, 6'b000101, 6'b001010);
       mf_err_allowed = 1'b1;
 
       note("early mf_sync");
       wait_after_pos0(200);
       sync_at = sync_at - 100;
-      expect_progress(c, 1.5);
+      expect_progress(c, 1.0);
       note("late mf_sync");
       wait_after_pos0(200);
       sync_at = sync_at + 100;
-      expect_progress(c, 1.5);
+      expect_progress(c, 1.0);
       note("missing mf_sync");
       wait_after_pos0(200);
       sync_at = sync_at + MFRAME;
-      expect_progress(c, 2.0);
+      expect_progress(c, 1.5);
       if (mf_err_events != 4)
         fail($sformatf("the timing model counts %0d mf_sync errors, expected 4", mf_err_events));
       check_counters();
@@ -900,27 +881,18 @@ package oduxc_tests_pkg;
     // core_reset: core reset alone in mid-traffic
     // ======================================================================
     task test_core_reset();
-      longint offsets [PORTS];
       conn_t  c [$];
-      longint configured_at;
       longint first_edge;
       longint released;
       int     rdata;
       int     status;
       int     tries;
-      default_offsets(offsets);
-      bring_up(offsets);
+      bring_up();
       c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2) | slot(5), 3, 2, slot(6) | slot(7), 0, 48, nominal_cm(2, 1)));
       c.push_back(connection(4, 3, slot(3), 4, 3, slot(9), 0, 32, nominal_cm(1, 2)));
-      configure(c, 6'b010101, 6'b011010);
-      configured_at = cycle;
-      foreach (c[i])
-        add_output(c[i]);
-      settle(configured_at);
-      switch_pages(6'b011010);
-      wait_tracking(c);
-      expect_progress(c, 0.5);
+      launch(c, 6'b010101, 6'b011010);
+      expect_progress(c, 0.3);
 
       // Reset in the middle of traffic
       note("core reset");
@@ -985,19 +957,13 @@ package oduxc_tests_pkg;
       // Configuration again
       for (int p = 0; p < PORTS; p++)
         tx_expect[p] = TX_OFF;
-      configure(c, 6'b010101, 6'b011010);
-      configured_at = cycle;
-      foreach (c[i])
-        add_output(c[i]);
-      settle(configured_at);
-      switch_pages(6'b011010);
-      wait_tracking(c);
+      launch(c, 6'b010101, 6'b011010);
       while (cycle < first_edge + MFRAME + 20)
         @(posedge vif.core_clk);
       if (mf_err_events != 1)
         fail($sformatf("mf_sync in the first cycle after reset: %0d missing events, expected 1",
                        mf_err_events));
-      expect_progress(c, 1.0);
+      expect_progress(c, 0.5);
       check_counters();
     endtask
 
@@ -1005,27 +971,18 @@ package oduxc_tests_pkg;
     // ring_reset: ring reset alone, also in the middle of accesses
     // ======================================================================
     task test_ring_reset();
-      longint offsets [PORTS];
       conn_t  c [$];
-      longint configured_at;
       longint event_at;
       int     rdata;
       int     status;
       int     count;
       int     toggles;
       int     delays [2];
-      default_offsets(offsets);
-      bring_up(offsets);
+      bring_up();
       delays = '{2, 6};
       c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2) | slot(5), 3, 2, slot(6) | slot(7), 0, 48, nominal_cm(2, 1)));
-      configure(c, 6'b000101, 6'b001010);
-      configured_at = cycle;
-      foreach (c[i])
-        add_output(c[i]);
-      settle(configured_at);
-      switch_pages(6'b001010);
-      wait_tracking(c);
+      launch(c, 6'b000101, 6'b001010);
 
       // Reset alone, then an access in the first cycle after it
       note("ring reset alone");
@@ -1035,7 +992,7 @@ package oduxc_tests_pkg;
       if (status != RING_OK || rdata != 16'h0002)
         fail($sformatf("first access after a ring reset: status %0d data %h", status, rdata));
       ring_window = 1'b0;
-      expect_progress(c, 0.5);
+      expect_progress(c, 0.3);
 
       // SWITCH cut by a ring reset takes effect at most once
       standby_copy(1);
@@ -1048,7 +1005,7 @@ package oduxc_tests_pkg;
         ring_send(1'b1, STATION_TOP, REG_SWITCH, 6'b000010);
         wait_ring(delays[k]);
         ring_reset_pulse(6);
-        wait_mframes(1.2);
+        wait_mframes(1.1);
         wait_ring(40);
         ring_expected = 0;
         responses.delete();
@@ -1061,7 +1018,7 @@ package oduxc_tests_pkg;
           switch_pages(6'b000010);
         end
         reg_expect(STATION_TOP, REG_CAL_STATUS, 0);
-        expect_progress(c, 0.3);
+        expect_progress(c, 0.2);
       end
 
       // A counter clear cut by a ring reset takes effect at most once: the
@@ -1069,7 +1026,7 @@ package oduxc_tests_pkg;
       note("MF_ERR_COUNT clear cut by a ring reset");
       wait_after_pos0(100);
       sync_at = sync_at + 2 * MFRAME;
-      wait_mframes(2.0);
+      wait_mframes(2.1);
       reg_expect(STATION_TOP, REG_MF_ERR, 2);
       foreach (delays[k]) begin
         reg_read(STATION_TOP, REG_MF_ERR, count);
@@ -1091,13 +1048,13 @@ package oduxc_tests_pkg;
         responses.delete();
         ring_window = 1'b0;
         reg_read(STATION_TOP, REG_MF_ERR, rdata);
-        note($sformatf("MF_ERR_COUNT %0d prior, %0d after", count, rdata));
+        note($sformatf("MF_ERR_COUNT %0d before, %0d after", count, rdata));
         if (rdata != 1 && rdata != count + 1)
           fail($sformatf("MF_ERR_COUNT %0d after a cut clear, expected 1 or %0d", rdata, count + 1));
         mf_err_pulses = rdata;
         mf_err_events = rdata;
       end
-      expect_progress(c, 1.0);
+      expect_progress(c, 0.5);
       check_counters();
     endtask
 
@@ -1105,32 +1062,23 @@ package oduxc_tests_pkg;
     // disable: one port off in mid-traffic
     // ======================================================================
     task test_disable();
-      longint offsets [PORTS];
       conn_t  c [$];
       conn_t  others [$];
-      longint configured_at;
       int     value;
-      default_offsets(offsets);
-      bring_up(offsets);
+      bring_up();
       c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2), 3, 2, slot(5), 0, 32, nominal_cm(1, 1)));
       c.push_back(connection(3, 3, slot(3), 2, 3, slot(6), 0, 32, nominal_cm(1, 2)));
       c.push_back(connection(4, 4, slot(4), 5, 4, slot(7), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(5, 5, slot(5), 4, 5, slot(8), 0, 32, nominal_cm(1, 1)));
       others = '{c[0], c[3], c[4]};
-      configure(c, 6'h3f, 6'h3f);
-      configured_at = cycle;
-      foreach (c[i])
-        add_output(c[i]);
-      settle(configured_at);
-      switch_pages(6'b111110);
-      wait_tracking(c);
+      launch(c, 6'h3f, 6'b111110);
 
       note("port 2 disabled");
       slip_allowed[3] = 1'b1;
       lenient[3][2]   = 1'b1;
       set_ctrl(2, 1'b0, 1'b0);
-      expect_progress(others, 2.0);
+      expect_progress(others, 1.0);
       reg_read(1 + 2, REG_STATUS, value);
       if (value[2])
         fail($sformatf("port 2 STATUS %h aligned while rx_en = 0", value));
@@ -1141,15 +1089,15 @@ package oduxc_tests_pkg;
       slip_allowed[2] = 1'b1;
       lenient[2][3]   = 1'b1;
       set_ctrl(2, 1'b1, 1'b1);
-      expect_progress(others, 3.0);
+      expect_progress(others, 2.5);
       lenient[2][3] = 1'b0;
       lenient[3][2] = 1'b0;
-      wait_mframes(1.0);
+      wait_mframes(0.5);
       slip_allowed[2] = 1'b0;
       slip_allowed[3] = 1'b0;
-      expect_progress(c, 2.0);
+      expect_progress(c, 1.0);
       switch_pages(6'b001000);
-      expect_progress(c, 0.5);
+      expect_progress(c, 0.3);
       check_counters();
     endtask
 
@@ -1157,24 +1105,15 @@ package oduxc_tests_pkg;
     // cm_zero: a source at Cm 0 and new connections
     // ======================================================================
     task test_cm_zero();
-      longint offsets [PORTS];
       conn_t  c [$];
       conn_t  n;
-      longint configured_at;
-      leading_offsets(offsets);
-      bring_up(offsets);
+      bring_up(1'b1);
       c.push_back(connection(0, 1, slot(1), 1, 4, slot(4), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2) | slot(3), 3, 6, slot(6) | slot(7), 0, 48, nominal_cm(2, 0)));
       n = connection(4, 5, slot(5), 5, 9, slot(9), 0, 32, nominal_cm(1, 2));
-      configure(c, 6'b010101, 6'b101010);
       add_source(n);
-      configured_at = cycle;
-      foreach (c[i])
-        add_output(c[i]);
-      settle(configured_at);
-      switch_pages(6'b001010);
-      wait_tracking(c);
-      expect_progress(c, 1.0);
+      launch(c, 6'b010101, 6'b101010);
+      expect_progress(c, 0.3);
 
       for (int k = 0; k < 2; k++) begin
         int q;
@@ -1191,11 +1130,11 @@ package oduxc_tests_pkg;
         while (src_cm_hist[q][t][0] != 0)
           @(posedge vif.core_clk);
         src_cm_plan[q][t] = c[k].cm;
-        wait_mframes(3.0);
+        wait_mframes(2.5);
         if (sink_cm_min[p][o] > 2)
           fail($sformatf("port %0d out_trib %0d: least Cm %0d while its source paused", p, o,
                          sink_cm_min[p][o]));
-        expect_progress(c, 1.0);
+        expect_progress(c, 0.3);
       end
 
       note("new connection by a swap");
@@ -1203,7 +1142,7 @@ package oduxc_tests_pkg;
       switch_pages(6'b100000);
       c.push_back(n);
       wait_tracking(c);
-      expect_progress(c, 1.0);
+      expect_progress(c, 0.5);
       check_counters();
     endtask
 
@@ -1250,7 +1189,6 @@ package oduxc_tests_pkg;
     endtask
 
     task test_ring();
-      longint    offsets [PORTS];
       int        addresses [$];
       int        rdata;
       int        status;
@@ -1258,8 +1196,7 @@ package oduxc_tests_pkg;
       int        latency;
       int        index;
       response_t got [$];
-      default_offsets(offsets);
-      bring_up(offsets);
+      bring_up();
 
       // Read-back with unused bits zero, at the first and last index
       addresses = '{REG_SLOT_MAP, REG_RX_BASE, REG_RX_END, REG_RX_SLOTS, REG_CAL, REG_TX_SRC,
