@@ -33,3 +33,9 @@ endef
 # takes OpenROAD's command line and Tcl.
 PNR_EXE       ?= /usr/local/bin/laypnr
 ORFS_TOOLS    := OPENROAD_EXE=$(PNR_EXE)
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+# The project's own checks call the simulator through this hook.
+SIM           ?= $(PROJECT_DIR)/tools/sim.sh
