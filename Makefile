@@ -189,3 +189,40 @@ picture:     doc/images/oduxc_place.png
 
 clean:
 	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(SUMS) $(FLAT)
+
+# ======================================================================
+# Project checks beside the sign-off command
+# ======================================================================
+# Each check reads the files as they stand and fails on one that is
+# missing, so none of them starts a layout run. The netlists and DEFs
+# are the placed ones until the routed views exist; set the variables
+# to check others. Each case target passes only if its check refuses
+# the faulty input in tests/cases.
+OWN_THREADS ?= 4
+OWN         := $(BUILD)/own
+OWN_SIM     := SIM=$(SIM) SIM_THREADS=$(OWN_THREADS)
+
+# ----------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------
+SCAN_NETLIST_oduxc_port ?= $(FLAT)/oduxc_port.v
+SCAN_NETLIST_oduxc      ?= $(FLAT)/oduxc.v
+SCAN_RECORD_oduxc_port  ?= $(BUILD)/oduxc_port/scan/placed.txt
+SCAN_RECORD_oduxc       ?= $(BUILD)/oduxc/scan/placed.txt
+
+.PHONY: check-scan check-scan-port check-scan-top check-scan-case
+check-scan: check-scan-port check-scan-top
+
+check-scan-port:
+	$(OWN_SIM) scripts/scan_shift.sh oduxc_port $(SCAN_NETLIST_oduxc_port) $(SCAN_RECORD_oduxc_port)
+
+check-scan-top:
+	$(OWN_SIM) scripts/scan_shift.sh oduxc $(SCAN_NETLIST_oduxc) $(SCAN_RECORD_oduxc) \
+	  $(SCAN_NETLIST_oduxc_port) $(SCAN_RECORD_oduxc_port)
+
+# Four of the eleven chains are faulty: cut, inverted, too long and on
+# the wrong clock.
+check-scan-case:
+	! $(OWN_SIM) SCAN_WORK=$(OWN)/scan_shift/case scripts/scan_shift.sh oduxc_port \
+	  tests/cases/scan_shift/bad_port.v tests/cases/scan_shift/bad_port_chains.txt
+	grep -q 'FAIL scan shift: 4 of 11 chains wrong' $(OWN)/scan_shift/case/sim.log
