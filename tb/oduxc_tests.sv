@@ -775,10 +775,10 @@ package oduxc_tests_pkg;
       int     plan;
       int     prior;
       bring_up();
-      plan = nominal_cm(1, 2);
+      plan = nominal_cm(3, 2);
       a = connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0));
       b = connection(3, 2, slot(2), 4, 2, slot(5), 0, 32, nominal_cm(1, 1));
-      o = connection(4, 5, slot(5), 5, 6, slot(8), 0, 32, 0);
+      o = connection(4, 5, slot(5) | slot(6) | slot(7), 5, 6, slot(8) | slot(9) | slot(10), 0, 48, 0);
       add_source(o);
       c = '{a, b};
       launch(c, 6'b011001, 6'b110010);
@@ -816,9 +816,11 @@ package oduxc_tests_pkg;
       expect_progress(c, 0.5);
 
       // Overflow: rewriting RX_BASE when the writer is R words in moves the
-      // fill from half to 1.5 R at once, which only the lap bit reveals
+      // fill from half to 1.5 R at once, which only the lap bit reveals. The
+      // reader has three consecutive slots, so the requests behind the one
+      // that slips must be stale.
       note("overflow past R");
-      while (src_written[4][5] % 64 != 32)
+      while (src_written[4][5] % 96 != 48)
         @(posedge vif.core_clk);
       lenient[5][6]   = 1'b1;
       slip_allowed[5] = 1'b1;
@@ -978,8 +980,10 @@ package oduxc_tests_pkg;
       int     count;
       int     toggles;
       int     delays [2];
+      int     switch_delays [2];
       bring_up();
-      delays = '{2, 6};
+      delays        = '{2, 6};
+      switch_delays = '{0, 6};
       c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2) | slot(5), 3, 2, slot(6) | slot(7), 0, 48, nominal_cm(2, 1)));
       launch(c, 6'b000101, 6'b001010);
@@ -996,14 +1000,14 @@ package oduxc_tests_pkg;
 
       // SWITCH cut by a ring reset takes effect at most once
       standby_copy(1);
-      foreach (delays[k]) begin
-        note($sformatf("ring reset %0d ring cycles into a SWITCH", delays[k]));
+      foreach (switch_delays[k]) begin
+        note($sformatf("ring reset %0d ring cycles into a SWITCH", switch_delays[k]));
         wait_after_pos0(100);
         toggles = page_toggles;
         switch_mask    = 6'b000010;
         switch_pending = 1'b1;
         ring_send(1'b1, STATION_TOP, REG_SWITCH, 6'b000010);
-        wait_ring(delays[k]);
+        wait_ring(switch_delays[k]);
         ring_reset_pulse(6);
         wait_mframes(1.1);
         wait_ring(40);
