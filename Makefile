@@ -226,3 +226,16 @@ check-scan-case:
 	! $(OWN_SIM) SCAN_WORK=$(OWN)/scan_shift/case scripts/scan_shift.sh oduxc_port \
 	  tests/cases/scan_shift/bad_port.v tests/cases/scan_shift/bad_port_chains.txt
 	grep -q 'FAIL scan shift: 4 of 11 chains wrong' $(OWN)/scan_shift/case/sim.log
+
+# ----------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------
+.PHONY: check-reset check-reset-case
+check-reset:
+	$(OWN_SIM) scripts/reset_xcheck.sh $(RTL_FILES)
+
+check-reset-case:
+	! $(OWN_SIM) RESET_WORK=$(OWN)/reset_xcheck/case scripts/reset_xcheck.sh tests/cases/reset_xcheck/bad_oduxc.sv
+	for name in 'tx2_frame' 'oam_page\[3\]' 'ring_out_valid'; do \
+	  grep -q "^$$name is x" $(OWN)/reset_xcheck/case/sim.log || exit 1; \
+	done
