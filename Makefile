@@ -202,23 +202,25 @@ OWN_THREADS ?= 4
 OWN         := $(BUILD)/own
 OWN_SIM     := SIM=$(SIM) SIM_THREADS=$(OWN_THREADS)
 
+OWN_DEF_oduxc_port     ?= $(BUILD)/oduxc_port/place/oduxc_port.def
+OWN_DEF_oduxc          ?= $(BUILD)/oduxc/place/oduxc.def
+OWN_NETLIST_oduxc_port ?= $(FLAT)/oduxc_port.v
+OWN_NETLIST_oduxc      ?= $(FLAT)/oduxc.v
+OWN_RECORD_oduxc_port  ?= $(BUILD)/oduxc_port/scan/placed.txt
+OWN_RECORD_oduxc       ?= $(BUILD)/oduxc/scan/placed.txt
+
 # ----------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------
-SCAN_NETLIST_oduxc_port ?= $(FLAT)/oduxc_port.v
-SCAN_NETLIST_oduxc      ?= $(FLAT)/oduxc.v
-SCAN_RECORD_oduxc_port  ?= $(BUILD)/oduxc_port/scan/placed.txt
-SCAN_RECORD_oduxc       ?= $(BUILD)/oduxc/scan/placed.txt
-
 .PHONY: check-scan check-scan-port check-scan-top check-scan-case
 check-scan: check-scan-port check-scan-top
 
 check-scan-port:
-	$(OWN_SIM) scripts/scan_shift.sh oduxc_port $(SCAN_NETLIST_oduxc_port) $(SCAN_RECORD_oduxc_port)
+	$(OWN_SIM) scripts/scan_shift.sh oduxc_port $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port)
 
 check-scan-top:
-	$(OWN_SIM) scripts/scan_shift.sh oduxc $(SCAN_NETLIST_oduxc) $(SCAN_RECORD_oduxc) \
-	  $(SCAN_NETLIST_oduxc_port) $(SCAN_RECORD_oduxc_port)
+	$(OWN_SIM) scripts/scan_shift.sh oduxc $(OWN_NETLIST_oduxc) $(OWN_RECORD_oduxc) \
+	  $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port)
 
 # Four of the eleven chains are faulty: cut, inverted, too long and on
 # the wrong clock.
@@ -239,3 +241,16 @@ check-reset-case:
 	for name in 'tx2_frame' 'oam_page\[3\]' 'ring_out_valid'; do \
 	  grep -q "^$$name is x" $(OWN)/reset_xcheck/case/sim.log || exit 1; \
 	done
+
+# ----------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------
+.PHONY: check-vt check-vt-case
+check-vt:
+	tclsh scripts/vt_mix.tcl oduxc_port $(OWN_DEF_oduxc_port)
+	tclsh scripts/vt_mix.tcl oduxc $(OWN_DEF_oduxc)
+
+check-vt-case:
+	@mkdir -p $(OWN)
+	! tclsh scripts/vt_mix.tcl oduxc_port tests/cases/vt_mix/bad_port.def | tee $(OWN)/vt_mix_case.log
+	grep -q '^FAIL vt mix oduxc_port: SLVT 30.0%' $(OWN)/vt_mix_case.log
