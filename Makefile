@@ -254,3 +254,24 @@ check-vt-case:
 	@mkdir -p $(OWN)
 	! tclsh scripts/vt_mix.tcl oduxc_port tests/cases/vt_mix/bad_port.def | tee $(OWN)/vt_mix_case.log
 	grep -q '^FAIL vt mix oduxc_port: SLVT 30.0%' $(OWN)/vt_mix_case.log
+
+# ----------------------------------------------------------------------
+# Partition utilization and channels at the top
+# ----------------------------------------------------------------------
+# OWN_STAGE names the stage of the DEFs in the report; the limit is the
+# routed partition's either way.
+OWN_STAGE ?= placed
+
+.PHONY: check-util check-util-case
+check-util:
+	UTIL_STAGE=$(OWN_STAGE) tclsh scripts/utilization.tcl oduxc_port $(OWN_DEF_oduxc_port) $(CHECK_LEFS_oduxc_port)
+	tclsh scripts/utilization.tcl oduxc $(OWN_DEF_oduxc) $(CHECK_LEFS_oduxc)
+
+check-util-case:
+	@mkdir -p $(OWN)
+	! tclsh scripts/utilization.tcl oduxc_port tests/cases/utilization/bad_port.def $(CHECK_LEFS_oduxc_port) \
+	  | tee $(OWN)/utilization_case.log
+	! tclsh scripts/utilization.tcl oduxc tests/cases/utilization/bad_top.def tests/cases/utilization/oduxc_port.lef \
+	  | tee -a $(OWN)/utilization_case.log
+	grep -q '^FAIL utilization oduxc_port: 64.3%' $(OWN)/utilization_case.log
+	grep -q '^FAIL channels oduxc: widest channel 15.01 um' $(OWN)/utilization_case.log
