@@ -67,6 +67,16 @@ module oduxc_line_sink
   bit          started      [T];
   bit          resync       [T];
   int unsigned next_seq     [T];
+  int          size         [T];
+  bit          sd_known     [T];
+  int          sd_last      [T];
+
+  // Fill seen by the last responses of each output tributary, as a range:
+  // the source's write position is known only to within a few cycles
+  longint      fill_at      [T][4];
+  int          fill_low     [T][4];
+  int          fill_high    [T][4];
+  int          fill_count   [T];
 
   function automatic string where(int o);
     return $sformatf("port %0d out_trib %0d frame %0d word %0d", PORT, o, frame_index, word_index);
@@ -87,6 +97,8 @@ module oduxc_line_sink
       slot_trib[o]    = -1;
       slot_first[o]   = 1'b0;
       since[o]        = 0;
+      sd_known[o]     = 1'b0;
+      fill_count[o]   = 0;
     end
   endfunction
 
@@ -135,7 +147,8 @@ module oduxc_line_sink
       settings         = page[PORT][page_used].tx[o];
       slots[o]       = settings.slots;
       period[o]      = settings.slots * T;
-      half[o]        = (int'(settings.last) - int'(settings.base) + 1) / 2;
+      size[o]        = int'(settings.last) - int'(settings.base) + 1;
+      half[o]        = size[o] / 2;
       source_port[o] = settings.port;
       source_trib[o] = settings.trib;
       if (!tracked[o] || tracked_port[o] != source_port[o] || tracked_trib[o] != source_trib[o]) begin
@@ -145,6 +158,9 @@ module oduxc_line_sink
         since[o]        = 0;
         started[o]      = 1'b0;
         resync[o]       = 1'b0;
+        sd_known[o]     = 1'b1;
+        sd_last[o]      = 0;
+        fill_count[o]   = 0;
         sink_started[PORT][o] = 1'b0;
       end else begin
         since[o]++;
@@ -154,14 +170,74 @@ module oduxc_line_sink
   endfunction
 
   // ======================================================================
+  // Fill estimates and the sigma-delta rule
+  // ======================================================================
+  // The response of a request that reads word `seq`, or that finds the next
+  // unread word `seq` at a stuff position, reports fill = written - seq
+  function automatic void note_fill(int o, int unsigned seq, longint at);
+    int unsigned written_low;
+    int unsigned written_high;
+    int          index;
+    written_low  = src_next_at(source_port[o], source_trib[o], at - 20);
+    written_high = src_next_at(source_port[o], source_trib[o], at);
+    index = fill_count[o] % 4;
+    fill_at[o][index]   = at;
+    fill_low[o][index]  = int'(written_low - seq);
+    fill_high[o][index] = int'(written_high - seq);
+    fill_count[o]++;
+  endfunction
+
+  // The JC at `at` uses the fill of one of the responses that arrived in
+  // the 12 cycles before it, or of the last one before those
+  function automatic void check_sigma_delta(int o, jc_t jc, longint at);
+    justification_t predicted;
+    int             index;
+    int             latest;
+    bit             found;
+    string          tried;
+    int             src_cm;
+    latest = -1;
+    found  = 1'b0;
+    tried  = "";
+    for (int k = 0; k < 4 && k < fill_count[o]; k++) begin
+      index = (fill_count[o] - 1 - k) % 4;
+      if (fill_at[o][index] > at - 12)
+        continue;
+      latest = index;
+      break;
+    end
+    for (int k = 0; k < 4 && k < fill_count[o]; k++) begin
+      index = (fill_count[o] - 1 - k) % 4;
+      if (fill_at[o][index] <= at - 12 && index != latest)
+        continue;
+      for (int fill = fill_low[o][index]; fill <= fill_high[o][index]; fill++) begin
+        tried = {tried, $sformatf(" %0d", fill)};
+        for (int h = 0; h < 3; h++) begin
+          src_cm = src_cm_hist[source_port[o]][source_trib[o]][h];
+          predicted = sd_step(sd_last[o], fill, size[o], src_cm, period[o]);
+          if (int'(predicted.cm) == int'(jc.cm) && predicted.cnd == jc.cnd)
+            found = 1'b1;
+        end
+      end
+    end
+    sd_checked++;
+    if (!found)
+      fail($sformatf("JC Cm %0d CnD %0d does not follow from sd %0d, fill%s, source Cm %0d/%0d/%0d at %s",
+                     jc.cm, jc.cnd, sd_last[o], tried, src_cm_hist[source_port[o]][source_trib[o]][0],
+                     src_cm_hist[source_port[o]][source_trib[o]][1],
+                     src_cm_hist[source_port[o]][source_trib[o]][2], where(o)));
+  endfunction
+
+  // ======================================================================
   // Justification of output tributary o
   // ======================================================================
-  function automatic void check_jc(int o, logic [127:0] word);
+  function automatic void check_jc(int o, logic [127:0] word, longint at);
     jc_t jc;
     int  low;
     int  high;
     bit  armed;
     jc = jc_unpack(word);
+    jc_checked++;
     if (!jc.crc_ok)
       fail($sformatf("JC with bad CRC-8 (%h) at %s", word[31:0], where(o)));
     if (jc.spare != 0 || word[127:32] != 0)
@@ -188,12 +264,15 @@ module oduxc_line_sink
                          where(o)));
       end
     end
+    if (!armed && sd_known[o] && fill_count[o] > 0 && !lenient[PORT][o] && !slip_window(at) &&
+        source_port[o] < PORTS)
+      check_sigma_delta(o, jc, at);
+    sd_last[o]      = jc.cnd;
+    sd_known[o]     = 1'b1;
     cm_announced[o] = jc.cm;
     cm_known[o]     = 1'b1;
     if (jc.cm < sink_cm_min[PORT][o])
       sink_cm_min[PORT][o] = jc.cm;
-    sink_cm_sum[PORT][o]   += jc.cm;
-    sink_cm_count[PORT][o] += 1;
   endfunction
 
   // ======================================================================
@@ -204,12 +283,15 @@ module oduxc_line_sink
     int unsigned newest;
     int unsigned low;
     if (slip_window(at)) begin
-      for (int i = 0; i < T; i++)
-        resync[i] = present[i];
+      for (int i = 0; i < T; i++) begin
+        resync[i]     = present[i];
+        fill_count[i] = 0;
+      end
       return;
     end
     if (lenient[PORT][o]) begin
-      resync[o] = 1'b1;
+      resync[o]     = 1'b1;
+      fill_count[o] = 0;
       return;
     end
     if (!loose && since[o] == 0) begin
@@ -244,11 +326,16 @@ module oduxc_line_sink
       fail($sformatf("sequence break: seq %0d where %0d is expected at %s",
                      tag.seq, next_seq[o], where(o)));
     end
+    if (!loose && !resync[o])
+      note_fill(o, tag.seq, at);
+    else
+      fill_count[o] = 0;
     started[o]  = 1'b1;
     resync[o]   = 1'b0;
     next_seq[o] = tag.seq + 1;
     sink_started[PORT][o] = 1'b1;
     sink_words[PORT][o]++;
+    words_checked++;
   endfunction
 
   // ======================================================================
@@ -307,7 +394,7 @@ module oduxc_line_sink
     // Overhead word
     if (word_index == 0) begin
       if (slot_first[frame_index])
-        check_jc(slot_trib[frame_index], e.data);
+        check_jc(slot_trib[frame_index], e.data, e.at);
       else if (e.data != 0)
         fail($sformatf("port %0d overhead word of frame %0d not zero: %h", PORT, frame_index, e.data));
       return;
@@ -321,6 +408,7 @@ module oduxc_line_sink
       return;
     end
     if (!cm_cur_known[o]) begin
+      sd_known[o] = 1'b0;
       if (e.data != 0)
         check_data(o, e.data, 1'b1, e.at);
       return;
@@ -331,6 +419,8 @@ module oduxc_line_sink
       check_data(o, e.data, 1'b0, e.at);
     else if (e.data != 0 && !lenient[PORT][o])
       fail($sformatf("stuff word not zero (%h) at %s", e.data, where(o)));
+    else if (since[o] >= 1 && started[o] && !resync[o] && !lenient[PORT][o] && !slip_window(e.at))
+      note_fill(o, next_seq[o], e.at);
   endfunction
 
   // ======================================================================

@@ -94,6 +94,7 @@ module oduxc_line_source
     if (!data)
       return '0;
     src_written[PORT][t]++;
+    src_record(PORT, t, src_seq[PORT][t]);
     src_seq[PORT][t]++;
     return data_word(PORT, t, src_seq[PORT][t] - 1);
   endfunction

@@ -401,6 +401,8 @@ module oduxc_tb;
     env.run(test_name);
     if (ring_expected != 0 || responses.size() != 0)
       fail($sformatf("%0d ring responses missing, %0d unread", ring_expected, responses.size()));
+    note($sformatf("%0d data words, %0d JC words and %0d sigma-delta steps checked", words_checked,
+                   jc_checked, sd_checked));
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE ring_accesses %0d", ring_accesses);
     if (error_count == 0) begin

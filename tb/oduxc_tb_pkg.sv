@@ -58,6 +58,9 @@ package oduxc_tb_pkg;
   int          src_cm_hist    [PORTS][T][3];
   int unsigned src_seq        [PORTS][T];
   int unsigned src_written    [PORTS][T];
+  longint      src_sent_at    [PORTS][T][16];
+  int unsigned src_sent_seq   [PORTS][T][16];
+  int          src_sent_next  [PORTS][T];
   int          src_bad_jc     [PORTS][T];
   int          src_bad_sent   [PORTS];
   int          src_mframes    [PORTS];
@@ -79,9 +82,34 @@ package oduxc_tb_pkg;
         src_cm_hist[q][t]   = '{0, 0, 0};
         src_seq[q][t]       = 32'h100 * (q + 1) + 32'h10000 * (t + 1);
         src_written[q][t]   = 0;
+        src_sent_next[q][t] = 0;
+        for (int i = 0; i < 16; i++) begin
+          src_sent_at[q][t][i]  = -1;
+          src_sent_seq[q][t][i] = src_seq[q][t];
+        end
         src_bad_jc[q][t]    = JC_GOOD;
       end
     end
+  endfunction
+
+  function automatic void src_record(int q, int t, int unsigned seq);
+    src_sent_at[q][t][src_sent_next[q][t]]  = cycle;
+    src_sent_seq[q][t][src_sent_next[q][t]] = seq;
+    src_sent_next[q][t] = (src_sent_next[q][t] + 1) % 16;
+  endfunction
+
+  // Sequence number of the first word a source had not sent by cycle at
+  function automatic int unsigned src_next_at(int q, int t, longint at);
+    int          index;
+    int unsigned result;
+    index  = src_sent_next[q][t];
+    result = src_sent_seq[q][t][index];
+    for (int i = 0; i < 16; i++) begin
+      index = (src_sent_next[q][t] + i) % 16;
+      if (src_sent_at[q][t][index] >= 0 && src_sent_at[q][t][index] <= at)
+        result = src_sent_seq[q][t][index] + 1;
+    end
+    return result;
   endfunction
 
   function automatic int src_cm_min(int q, int t);
@@ -129,8 +157,11 @@ package oduxc_tb_pkg;
   int unsigned sink_mframes  [PORTS];
   int unsigned sink_starts   [PORTS][T];
   int          sink_cm_min   [PORTS][T];
-  longint      sink_cm_sum   [PORTS][T];
-  int          sink_cm_count [PORTS][T];
+
+  // Checks made, for the run summary
+  int unsigned words_checked;
+  int unsigned jc_checked;
+  int unsigned sd_checked;
 
   // OAM pulse counts
   int unsigned slip_pulses   [PORTS];
