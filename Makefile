@@ -275,3 +275,38 @@ check-util-case:
 	  | tee -a $(OWN)/utilization_case.log
 	grep -q '^FAIL utilization oduxc_port: 64.3%' $(OWN)/utilization_case.log
 	grep -q '^FAIL channels oduxc: widest channel 15.01 um' $(OWN)/utilization_case.log
+
+# ----------------------------------------------------------------------
+# Clock insertion delay and skew, flat hierarchy
+# ----------------------------------------------------------------------
+# The hierarchy is read and constrained by the flat timing script, with
+# its reports written beside this check's log.
+OWN_FLAT_DIR ?= $(FLAT)
+OWN_CLOCK    := $(OWN)/clock_skew
+OWN_LIBS     := FLAT_LIBS='$(SYNTH_LIBS) $(MACRO_LIB)'
+
+# run_clock_skew LOG, LOAD: the check on one loaded design, as one command
+run_clock_skew = { mkdir -p $(OWN_CLOCK); echo "clock tree check on $(2), log $(1)"; \
+  $(OWN_LIBS) FLAT_DIR=$(OWN_FLAT_DIR) FLAT_MODE=func FLAT_REPORT=$(OWN_CLOCK)/func_slow.txt CLOCK_LOAD=$(2) \
+  timeout 900 $(PNR_EXE) -threads $(OWN_THREADS) -exit scripts/clock_skew.tcl > $(1) 2>&1; \
+  status=$$?; grep -E '^(clock |core_clk|ring_clk|PASS|FAIL)' $(1); \
+  [ $$status -eq 0 ] && grep -q '^PASS clock tree:' $(1); }
+
+.PHONY: check-clock check-clock-case
+check-clock:
+	@$(call run_clock_skew,$(OWN_CLOCK)/flat.log,scripts/flat_timing.tcl)
+
+# A branch of forty buffers in each partition, and the same hierarchy
+# with ideal clocks
+check-clock-case:
+	@! $(call run_clock_skew,$(OWN_CLOCK)/case_tree.log,tests/cases/clock_skew/tree.tcl)
+	grep -q '^FAIL clock tree core_clk: insertion delay 962.8 ps' $(OWN_CLOCK)/case_tree.log
+	@! $(call run_clock_skew,$(OWN_CLOCK)/case_ideal.log,tests/cases/clock_skew/ideal.tcl)
+	grep -q '^FAIL clock tree: no clock tree yet' $(OWN_CLOCK)/case_ideal.log
+
+# ----------------------------------------------------------------------
+# All project checks
+# ----------------------------------------------------------------------
+.PHONY: own-checks own-check-cases
+own-checks:      check-scan check-reset check-vt check-util check-clock
+own-check-cases: check-scan-case check-reset-case check-vt-case check-util-case check-clock-case
