@@ -20,6 +20,7 @@ set load             [setting CLOCK_LOAD scripts/flat_timing.tcl]
 set insertion_limit  [setting INSERTION_LIMIT 650.0]
 set skew_limit       [setting SKEW_LIMIT 120.0]
 set macro_masters    [setting CLOCK_MACROS fakeregfile_128x64]
+set fanout_limit     [setting CLOCK_FANOUT_LIMIT 200]
 
 if {[catch {source $load} message]} {
     fail_now "cannot load the design with $load: $message"
@@ -49,14 +50,28 @@ if {!$count} {
     fail_now "no flop or macro clock pin found"
 }
 
-set ideal {}
+# A built tree is propagated and leaves no net driving hundreds of
+# clock pins. Either sign of its absence stops the check.
+set missing {}
+set ideal   {}
 foreach clock $clocks {
     if {![get_property $clock is_propagated]} {
         lappend ideal [get_full_name $clock]
     }
 }
 if {[llength $ideal]} {
-    fail_now "no clock tree yet, [join $ideal { and }] ideal in the timing of $count flop and macro clock pins"
+    lappend missing "[join $ideal { and }] ideal"
+}
+set loads {}
+foreach pin $sinks {
+    dict incr loads [get_full_name [get_nets -of_objects $pin]]
+}
+set widest [lrange [lsort -integer -decreasing -stride 2 -index 1 $loads] 0 1]
+if {[lindex $widest 1] > $fanout_limit} {
+    lappend missing "net [lindex $widest 0] drives [lindex $widest 1] clock pins, over $fanout_limit"
+}
+if {[llength $missing]} {
+    fail_now "no clock tree yet, [join $missing {, }], in the timing of $count flop and macro clock pins"
 }
 
 # ----------------------------------------------------------------------
