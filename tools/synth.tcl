@@ -30,7 +30,8 @@ read_rtl -top $top {*}$rtl_args {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out_dir/stages
 
 # Results
 report_results                 > $out_dir/results.rpt
