@@ -232,14 +232,30 @@ check-scan-case:
 # ----------------------------------------------------------------------
 # Four-state reset simulation
 # ----------------------------------------------------------------------
-.PHONY: check-reset check-reset-case
-check-reset:
-	$(OWN_SIM) scripts/reset_xcheck.sh $(RTL_FILES)
+# The RTL top, the partition netlist, and the top netlist with the
+# partitions' netlists in it
+.PHONY: check-reset check-reset-rtl check-reset-port check-reset-top check-reset-case
+check-reset: check-reset-rtl check-reset-port check-reset-top
+
+check-reset-rtl:
+	$(OWN_SIM) RESET_WORK=$(OWN)/reset_xcheck/rtl RESET_LABEL=RTL scripts/reset_xcheck.sh oduxc $(RTL_FILES)
+
+check-reset-port:
+	$(OWN_SIM) RESET_LABEL=$(OWN_NETLIST_oduxc_port) scripts/reset_xcheck.sh oduxc_port \
+	  rtl/fakeregfile_128x64.sv $(OWN_NETLIST_oduxc_port)
+
+check-reset-top:
+	$(OWN_SIM) RESET_LABEL=$(OWN_NETLIST_oduxc) scripts/reset_xcheck.sh oduxc \
+	  rtl/fakeregfile_128x64.sv $(OWN_NETLIST_oduxc_port) $(OWN_NETLIST_oduxc)
 
 check-reset-case:
-	! $(OWN_SIM) RESET_WORK=$(OWN)/reset_xcheck/case scripts/reset_xcheck.sh tests/cases/reset_xcheck/bad_oduxc.sv
+	! $(OWN_SIM) RESET_WORK=$(OWN)/reset_xcheck/case scripts/reset_xcheck.sh oduxc tests/cases/reset_xcheck/bad_oduxc.sv
 	for name in 'tx2_frame' 'oam_page\[3\]' 'ring_out_valid'; do \
 	  grep -q "^$$name is x" $(OWN)/reset_xcheck/case/sim.log || exit 1; \
+	done
+	! $(OWN_SIM) RESET_WORK=$(OWN)/reset_xcheck/case_port scripts/reset_xcheck.sh oduxc_port tests/cases/reset_xcheck/bad_port.v
+	for name in 'stat_page' 'cal_valid' 'ring_out_valid'; do \
+	  grep -q "^$$name is [xz]" $(OWN)/reset_xcheck/case_port/sim.log || exit 1; \
 	done
 
 # ----------------------------------------------------------------------
