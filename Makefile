@@ -8,6 +8,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR     := $(PLATFORM_DIR)/lib/NLDM
 
 include tools/tools.mk
+include tools/equiv.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -62,7 +63,7 @@ sums = $(patsubst %,$(SUMS)/%.sha,$(1))
 # ----------------------------------------------------------------------
 # Per level
 # ----------------------------------------------------------------------
-# level LEVEL, EXTRA_SYNTH_INPUTS, EXTRA_FLOORPLAN_INPUTS
+# level LEVEL, EXTRA_SYNTH_INPUTS, EXTRA_FLOORPLAN_INPUTS, EXTRA_GDS_INPUTS
 define level
 $(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -103,6 +104,37 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/stamps/place $(call sums,flow/report
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 	  PLACE_REPORT_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/place
 	@cat $(BUILD)/$(1)/place/summary.txt
+
+# Clock tree with its timing repair, one database a stage from here on
+$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/stamps/place $$($(1)_STAGE_INPUTS) \
+		$(call sums,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(wildcard flow/$(1)/clock_*.tcl))
+	$$($(1)_ORFS) do-cts
+	touch $$@
+
+# Global route, whose overflow is judged before the detailed route
+$(BUILD)/$(1)/stamps/grt: $(BUILD)/$(1)/stamps/cts $(call sums,flow/route_layers.tcl)
+	$$($(1)_ORFS) do-5_1_grt
+	touch $$@
+
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/stamps/grt
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+# Final database, DEF and netlist
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/stamps/route
+	$$($(1)_ORFS) do-finish
+	touch $$@
+
+$(BUILD)/$(1)/route/summary.txt: $(BUILD)/$(1)/stamps/final $(call sums,flow/report_route.tcl)
+	@mkdir -p $$(@D)
+	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report \
+	  ROUTE_REPORT_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/route
+	@cat $$@
+
+# Stream out, the partitions' layout merged in at the top
+$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/stamps/final $(4)
+	$$($(1)_ORFS) do-gds
+	touch $$@
 endef
 
 $(eval $(call level,oduxc_port,,))
@@ -115,9 +147,9 @@ PORT_VIEWS := $(BUILD)/oduxc_port/views/oduxc_port.lef \
               $(BUILD)/oduxc_port/views/oduxc_port_typical.lib \
               $(BUILD)/oduxc_port/views/oduxc_port_fast.lib
 
-$(eval $(call level,oduxc,$(call sums,$(PORT_VIEWS)),$(call sums,$(PORT_VIEWS))))
+$(eval $(call level,oduxc,$(call sums,$(PORT_VIEWS)),$(call sums,$(PORT_VIEWS)),$(BUILD)/oduxc_port/stamps/gds))
 
-$(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/place $(call sums,flow/write_views.tcl constraints/oduxc_port.sdc)
+$(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/final $(call sums,flow/write_views.tcl constraints/oduxc_port.sdc)
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  $(oduxc_port_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
@@ -183,6 +215,41 @@ doc/images/oduxc_place.png: $(BUILD)/oduxc/place/oduxc.def $(BUILD)/oduxc_port/p
 	  -rd def=$(BUILD)/oduxc/place/oduxc.def -rd block=$(PROJECT_DIR)/$(BUILD)/oduxc_port/place/oduxc_port.def \
 	  -rd png=$(PROJECT_DIR)/$@ -rd width=1400
 
+# ----------------------------------------------------------------------
+# Routed levels
+# ----------------------------------------------------------------------
+# The routed summary is held to the flow's fault rules; an item that
+# fails passes only where signoff/pending lists it.
+.PHONY: cts-port cts-top grt-port grt-top route-port route-top route gds
+.PHONY: equiv equiv-port equiv-top check-flow-case
+cts-port: $(BUILD)/oduxc_port/stamps/cts
+cts-top:  $(BUILD)/oduxc/stamps/cts
+grt-port: $(BUILD)/oduxc_port/stamps/grt
+grt-top:  $(BUILD)/oduxc/stamps/grt
+
+route-port: $(BUILD)/oduxc_port/route/summary.txt
+	python3 scripts/check_flow.py oduxc_port $< signoff/pending
+
+route-top: $(BUILD)/oduxc/route/summary.txt
+	python3 scripts/check_flow.py oduxc $< signoff/pending
+
+route: route-port route-top
+
+gds: $(BUILD)/oduxc_port/stamps/gds $(BUILD)/oduxc/stamps/gds
+
+# A routed summary with known faults, which the check must refuse
+check-flow-case:
+	! python3 scripts/check_flow.py oduxc_port tests/cases/check_flow/bad_summary.txt tests/cases/check_flow/pending
+
+# Each level's final netlist against the RTL
+equiv: equiv-port equiv-top
+
+equiv-port: $(BUILD)/oduxc_port/stamps/final
+	$(call run_equiv,oduxc_port,$(BUILD)/oduxc_port/results/asap7/oduxc_port/base/6_final.v)
+
+equiv-top: $(BUILD)/oduxc/stamps/final
+	$(call run_equiv,oduxc,$(BUILD)/oduxc/results/asap7/oduxc/base/6_final.v)
+
 .PHONY: flat-timing picture
 flat-timing: $(FLAT)/func_slow.txt
 picture:     doc/images/oduxc_place.png
@@ -194,20 +261,54 @@ clean:
 # Project checks beside the sign-off command
 # ======================================================================
 # Each check reads the files as they stand and fails on one that is
-# missing, so none of them starts a layout run. The netlists and DEFs
-# are the placed ones until the routed views exist; set the variables
-# to check others. Each case target passes only if its check refuses
-# the faulty input in tests/cases.
+# missing or older than its level's layout stage, so none of them starts
+# a layout run. OWN_STAGE picks the placed views (the default) or the
+# routed ones; each path can still be set on its own. Each case target
+# passes only if its check refuses the faulty input in tests/cases.
 OWN_THREADS ?= 4
+OWN_STAGE   ?= placed
 OWN         := $(BUILD)/own
 OWN_SIM     := SIM=$(SIM) SIM_THREADS=$(OWN_THREADS)
 
+ifeq ($(OWN_STAGE),routed)
+OWN_DEF_oduxc_port     ?= $(oduxc_port_RESULTS)/6_final.def
+OWN_DEF_oduxc          ?= $(oduxc_RESULTS)/6_final.def
+OWN_NETLIST_oduxc_port ?= $(oduxc_port_RESULTS)/6_final.v
+OWN_NETLIST_oduxc      ?= $(oduxc_RESULTS)/6_final.v
+OWN_STAMP_oduxc_port   ?= $(BUILD)/oduxc_port/stamps/cts
+OWN_STAMP_oduxc        ?= $(BUILD)/oduxc/stamps/cts
+OWN_SPEF_oduxc_port    ?= $(oduxc_port_RESULTS)/6_final.spef
+OWN_SPEF_oduxc         ?= $(oduxc_RESULTS)/6_final.spef
+OWN_TREE               ?= 1
+else
 OWN_DEF_oduxc_port     ?= $(BUILD)/oduxc_port/place/oduxc_port.def
 OWN_DEF_oduxc          ?= $(BUILD)/oduxc/place/oduxc.def
 OWN_NETLIST_oduxc_port ?= $(FLAT)/oduxc_port.v
 OWN_NETLIST_oduxc      ?= $(FLAT)/oduxc.v
-OWN_RECORD_oduxc_port  ?= $(BUILD)/oduxc_port/scan/placed.txt
-OWN_RECORD_oduxc       ?= $(BUILD)/oduxc/scan/placed.txt
+OWN_STAMP_oduxc_port   ?= $(BUILD)/oduxc_port/stamps/place
+OWN_STAMP_oduxc        ?= $(BUILD)/oduxc/stamps/place
+OWN_SPEF_oduxc_port    ?= $(FLAT)/oduxc_port.spef
+OWN_SPEF_oduxc         ?= $(FLAT)/oduxc.spef
+OWN_TREE               ?= 0
+endif
+OWN_RECORD_oduxc_port  ?= $(OWN)/scan/oduxc_port_$(OWN_STAGE).txt
+OWN_RECORD_oduxc       ?= $(OWN)/scan/oduxc_$(OWN_STAGE).txt
+
+# own_fresh CHECK, LEVEL, FILES: fails on a file that is missing or
+# older than the level's stage
+own_fresh = for file in $(3); do \
+  if [ ! -e $$file ] || [ $$file -ot $(OWN_STAMP_$(2)) ]; then \
+    echo "FAIL $(1) $(2): $$file is missing or older than $(OWN_STAMP_$(2))"; exit 1; \
+  fi; done
+
+# own_record LEVEL: the chain record of the level's DEF, traced again by
+# the floorplan check when the record under $(OWN) is older than the DEF
+own_record = case $(OWN_RECORD_$(1)) in $(OWN)/*) \
+  if [ ! $(OWN_RECORD_$(1)) -nt $(OWN_DEF_$(1)) ]; then \
+    mkdir -p $(OWN)/scan; \
+    CHECK_SCAN_RECORD=$(OWN_RECORD_$(1)) $(call check_floorplan,$(1),$(OWN_DEF_$(1))) \
+      > $(OWN_RECORD_$(1)).log 2>&1; \
+  fi;; esac
 
 # ----------------------------------------------------------------------
 # Scan shift simulation
@@ -216,9 +317,15 @@ OWN_RECORD_oduxc       ?= $(BUILD)/oduxc/scan/placed.txt
 check-scan: check-scan-port check-scan-top
 
 check-scan-port:
+	@$(call own_record,oduxc_port)
+	@$(call own_fresh,scan shift,oduxc_port,$(OWN_DEF_oduxc_port) $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port))
 	$(OWN_SIM) scripts/scan_shift.sh oduxc_port $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port)
 
 check-scan-top:
+	@$(call own_record,oduxc_port)
+	@$(call own_record,oduxc)
+	@$(call own_fresh,scan shift,oduxc_port,$(OWN_DEF_oduxc_port) $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port))
+	@$(call own_fresh,scan shift,oduxc,$(OWN_DEF_oduxc) $(OWN_NETLIST_oduxc) $(OWN_RECORD_oduxc))
 	$(OWN_SIM) scripts/scan_shift.sh oduxc $(OWN_NETLIST_oduxc) $(OWN_RECORD_oduxc) \
 	  $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port)
 
@@ -241,10 +348,13 @@ check-reset-rtl:
 	$(OWN_SIM) RESET_WORK=$(OWN)/reset_xcheck/rtl RESET_LABEL=RTL scripts/reset_xcheck.sh oduxc $(RTL_FILES)
 
 check-reset-port:
+	@$(call own_fresh,reset X check,oduxc_port,$(OWN_NETLIST_oduxc_port))
 	$(OWN_SIM) RESET_LABEL=$(OWN_NETLIST_oduxc_port) scripts/reset_xcheck.sh oduxc_port \
 	  rtl/fakeregfile_128x64.sv $(OWN_NETLIST_oduxc_port)
 
 check-reset-top:
+	@$(call own_fresh,reset X check,oduxc_port,$(OWN_NETLIST_oduxc_port))
+	@$(call own_fresh,reset X check,oduxc,$(OWN_NETLIST_oduxc))
 	$(OWN_SIM) RESET_LABEL=$(OWN_NETLIST_oduxc) scripts/reset_xcheck.sh oduxc \
 	  rtl/fakeregfile_128x64.sv $(OWN_NETLIST_oduxc_port) $(OWN_NETLIST_oduxc)
 
@@ -261,9 +371,15 @@ check-reset-case:
 # ----------------------------------------------------------------------
 # Vt mix
 # ----------------------------------------------------------------------
-.PHONY: check-vt check-vt-case
-check-vt:
+.PHONY: check-vt check-vt-port check-vt-top check-vt-case
+check-vt: check-vt-port check-vt-top
+
+check-vt-port:
+	@$(call own_fresh,vt mix,oduxc_port,$(OWN_DEF_oduxc_port))
 	tclsh scripts/vt_mix.tcl oduxc_port $(OWN_DEF_oduxc_port)
+
+check-vt-top:
+	@$(call own_fresh,vt mix,oduxc,$(OWN_DEF_oduxc))
 	tclsh scripts/vt_mix.tcl oduxc $(OWN_DEF_oduxc)
 
 check-vt-case:
@@ -274,13 +390,16 @@ check-vt-case:
 # ----------------------------------------------------------------------
 # Partition utilization and channels at the top
 # ----------------------------------------------------------------------
-# OWN_STAGE names the stage of the DEFs in the report; the limit is the
-# routed partition's either way.
-OWN_STAGE ?= placed
+# The limit is the routed partition's at either stage.
+.PHONY: check-util check-util-port check-util-top check-util-case
+check-util: check-util-port check-util-top
 
-.PHONY: check-util check-util-case
-check-util:
+check-util-port:
+	@$(call own_fresh,utilization,oduxc_port,$(OWN_DEF_oduxc_port))
 	UTIL_STAGE=$(OWN_STAGE) tclsh scripts/utilization.tcl oduxc_port $(OWN_DEF_oduxc_port) $(CHECK_LEFS_oduxc_port)
+
+check-util-top:
+	@$(call own_fresh,channels,oduxc,$(OWN_DEF_oduxc))
 	tclsh scripts/utilization.tcl oduxc $(OWN_DEF_oduxc) $(CHECK_LEFS_oduxc)
 
 check-util-case:
@@ -295,25 +414,37 @@ check-util-case:
 # ----------------------------------------------------------------------
 # Clock insertion delay and skew, flat hierarchy
 # ----------------------------------------------------------------------
-# The hierarchy is read and constrained by the flat timing script, with
-# its reports written beside this check's log.
-OWN_FLAT_DIR ?= $(FLAT)
+# The hierarchy is read and constrained by the flat timing script, from
+# links to the stage's netlists and parasitics, with its reports written
+# beside this check's log. At the routed stage the constraints are read
+# as after the clock tree, with propagated clocks.
 OWN_CLOCK    := $(OWN)/clock_skew
+OWN_VIEWS    := $(OWN_CLOCK)/views
 OWN_LIBS     := FLAT_LIBS='$(SYNTH_LIBS) $(MACRO_LIB)'
 
 # run_clock_skew LOG, LOAD: the check on one loaded design, as one command
 run_clock_skew = { mkdir -p $(OWN_CLOCK); echo "clock tree check on $(2), log $(1)"; \
-  $(OWN_LIBS) FLAT_DIR=$(OWN_FLAT_DIR) FLAT_MODE=func FLAT_REPORT=$(OWN_CLOCK)/func_slow.txt CLOCK_LOAD=$(2) \
+  $(OWN_LIBS) FLAT_DIR=$(OWN_VIEWS) FLAT_MODE=func FLAT_REPORT=$(OWN_CLOCK)/func_slow.txt CLOCK_LOAD=$(2) \
+  CLOCK_TREE_BUILT=$(OWN_TREE) \
   timeout 900 $(PNR_EXE) -threads $(OWN_THREADS) -exit scripts/clock_skew.tcl > $(1) 2>&1; \
   status=$$?; grep -E '^(clock |core_clk|ring_clk|PASS|FAIL)' $(1); \
   [ $$status -eq 0 ] && grep -q '^PASS clock tree:' $(1); }
 
 .PHONY: check-clock check-clock-case
 check-clock:
+	@$(call own_fresh,clock tree,oduxc_port,$(OWN_NETLIST_oduxc_port) $(OWN_SPEF_oduxc_port))
+	@$(call own_fresh,clock tree,oduxc,$(OWN_NETLIST_oduxc) $(OWN_SPEF_oduxc))
+	@mkdir -p $(OWN_VIEWS)
+	@for level in oduxc_port oduxc; do rm -f $(OWN_VIEWS)/$$level.v $(OWN_VIEWS)/$$level.spef; done
+	@ln -s $(abspath $(OWN_NETLIST_oduxc_port)) $(OWN_VIEWS)/oduxc_port.v
+	@ln -s $(abspath $(OWN_SPEF_oduxc_port)) $(OWN_VIEWS)/oduxc_port.spef
+	@ln -s $(abspath $(OWN_NETLIST_oduxc)) $(OWN_VIEWS)/oduxc.v
+	@ln -s $(abspath $(OWN_SPEF_oduxc)) $(OWN_VIEWS)/oduxc.spef
 	@$(call run_clock_skew,$(OWN_CLOCK)/flat.log,scripts/flat_timing.tcl)
 
 # A branch of forty buffers in each partition, and the same hierarchy
 # with ideal clocks
+check-clock-case: OWN_TREE := 0
 check-clock-case:
 	@! $(call run_clock_skew,$(OWN_CLOCK)/case_tree.log,tests/cases/clock_skew/tree.tcl)
 	grep -q '^FAIL clock tree core_clk: insertion delay 962.8 ps' $(OWN_CLOCK)/case_tree.log

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# write_views.tcl               Abstract and timing view of the partition
+# write_views.tcl               Abstract and timing views of the routed partition
 # ----------------------------------------------------------------------
 # One corner a session, so that each view keeps its own clock-to-output.
 # The constraints are read without the port driver, which the model
@@ -11,12 +11,13 @@ set corner_libs [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast
 foreach lib [concat $::env($corner_libs) $::env(ADDITIONAL_LIBS)] {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name oduxc_port_$corner $out/oduxc_port_$corner.lib

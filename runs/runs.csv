@@ -15,3 +15,6 @@ top-07,oduxc,placed and repaired,-14.6,-187.0,15.7,not routed,not routed,126621,
 top-08,oduxc,placed and repaired,16.7,0.0,15.8,not routed,not routed,126535,60.4,SLVT buffers barred in layout; SLVT 10.6%
 port-07,oduxc_port,placed and repaired,20.0,0.0,18.7,not routed,not routed,10464,51.4,scan_en port buffer as the tree root
 top-09,oduxc,placed and repaired,8.5,0.0,18.6,not routed,not routed,126535,60.4,scan_en port buffer; SLVT 11.9%
+port-08,oduxc_port,clock tree,0.7,0.0,9.9,not routed,not routed,,,macro clock pins off the tree left their gates as leaves; macros at 698 ps and 4359 hold buffers
+port-09,oduxc_port,detailed route,,,,0 (9 edges over the adjusted capacity),857,,,SLVT clock buffers at 200-226 ps; spacing and shorts at three macro pin edges
+port-10,oduxc_port,routed and final,25.7,0.0,4.3,0 (19 edges over the adjusted capacity),0,10697,52.6,macros on a 0.432 um grid at one place on the tracks; cal_slot[6] unconstrained

@@ -62,3 +62,34 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_enable.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at the fast one. The
+# buffer macros have one view, which both corners take.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+export CLOCK_WIRE_LAYER     = M5
+export CLOCK_MACRO_MASTERS  = fakeregfile_128x64
+# SLVT clock buffers keep the partition's tree near 220 ps at the slow
+# corner, where RVT and LVT ones took 330 to 345 ps.
+export CLOCK_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                              BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS             = -max_skew 30 -max_slew 65 -buf_list {$(CLOCK_BUFFERS)}
+export PRE_CTS_TCL          = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
+export POST_CTS_TCL         = $(PROJECT_DIR)/flow/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC       = $(SDC_FILE)
+export CLOCK_REPORT_DIR     = $(WORK_HOME)/cts
+export HOLD_SLACK_MARGIN    = 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
