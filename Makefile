@@ -302,12 +302,16 @@ own_fresh = for file in $(3); do \
   fi; done
 
 # own_record LEVEL: the chain record of the level's DEF, traced again by
-# the floorplan check when the record under $(OWN) is older than the DEF
+# the floorplan check when the record under $(OWN) is older than the DEF.
+# The floorplan check's own verdict is not this check's, but its record
+# must come out newer than the DEF.
 own_record = case $(OWN_RECORD_$(1)) in $(OWN)/*) \
   if [ ! $(OWN_RECORD_$(1)) -nt $(OWN_DEF_$(1)) ]; then \
     mkdir -p $(OWN)/scan; \
     CHECK_SCAN_RECORD=$(OWN_RECORD_$(1)) $(call check_floorplan,$(1),$(OWN_DEF_$(1))) \
       > $(OWN_RECORD_$(1)).log 2>&1; \
+    [ $(OWN_RECORD_$(1)) -nt $(OWN_DEF_$(1)) ] || \
+      { echo "FAIL scan record $(1): no chains traced from $(OWN_DEF_$(1)), see $(OWN_RECORD_$(1)).log"; exit 1; }; \
   fi;; esac
 
 # ----------------------------------------------------------------------

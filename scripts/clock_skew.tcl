@@ -22,6 +22,11 @@ set skew_limit       [setting SKEW_LIMIT 120.0]
 set macro_masters    [setting CLOCK_MACROS fakeregfile_128x64]
 set fanout_limit     [setting CLOCK_FANOUT_LIMIT 200]
 
+# CLOCK_TREE_BUILT tells the constraints that the tree exists, so that
+# they propagate the clocks.
+if {[setting CLOCK_TREE_BUILT 0]} {
+    set ::clock_tree_built 1
+}
 if {[catch {source $load} message]} {
     fail_now "cannot load the design with $load: $message"
 }
