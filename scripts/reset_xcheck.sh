@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# reset_xcheck.sh              Four-state reset run of the top
+# reset_xcheck.sh              Four-state reset run of the top or a partition
 # ----------------------------------------------------------------------
 # reset_xcheck.sh LEVEL FILE... runs the top oduxc or the partition
 # oduxc_port from the given sources, the RTL with its package first or
