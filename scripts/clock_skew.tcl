@@ -88,7 +88,9 @@ foreach pin $sinks {
     set name       [get_full_name $pin]
     set pin_clocks [get_property $pin clocks]
     set arrival    [get_property $pin arrival_max_rise]
-    if {![llength $pin_clocks] || ![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    set early      [get_property $pin arrival_min_rise]
+    if {![llength $pin_clocks] || ![string is double -strict $arrival] || abs($arrival) > 1e9
+        || ![string is double -strict $early] || abs($early) > 1e9} {
         lappend unclocked $name
         continue
     }
@@ -96,12 +98,13 @@ foreach pin $sinks {
     foreach clock $pin_clocks {
         set key [list [get_full_name $clock] $region]
         if {![dict exists $figures $key]} {
-            dict set figures $key [list 0 $arrival $name $arrival $name]
+            dict set figures $key [list 0 $arrival $name $arrival $name $early]
         }
-        lassign [dict get $figures $key] sinks_seen low low_pin high high_pin
+        lassign [dict get $figures $key] sinks_seen low low_pin high high_pin earliest
         if {$arrival < $low}  { set low  $arrival; set low_pin  $name }
         if {$arrival > $high} { set high $arrival; set high_pin $name }
-        dict set figures $key [list [incr sinks_seen] $low $low_pin $high $high_pin]
+        set earliest [expr {min($earliest, $early)}]
+        dict set figures $key [list [incr sinks_seen] $low $low_pin $high $high_pin $earliest]
     }
 }
 if {[llength $unclocked]} {
@@ -117,21 +120,25 @@ foreach clock [lmap clock $clocks { get_full_name $clock }] {
     set total 0
     set low   ""
     set high  ""
+    set first ""
     foreach key [lsort [dict keys $figures [list $clock *]]] {
-        lassign [dict get $figures $key] sinks_seen region_low low_pin region_high high_pin
+        lassign [dict get $figures $key] sinks_seen region_low low_pin region_high high_pin region_first
         puts [format "%-10s %-8s %7d %9.1f %9.1f" $clock [lindex $key 1] $sinks_seen $region_low $region_high]
         incr total $sinks_seen
         if {$low eq "" || $region_low < $low} { set low $region_low; set early $low_pin }
         if {$high eq "" || $region_high > $high} { set high $region_high; set late $high_pin }
+        if {$first eq "" || $region_first < $first} { set first $region_first }
     }
     if {!$total} {
         puts "FAIL clock tree $clock: reaches no flop or macro clock pin"
         incr failed
         continue
     }
+    # The skew is judged on the late arrivals alone. The spread against
+    # the early arrivals, which adds the derates, is printed beside it.
     set skew [expr {$high - $low}]
-    set figure [format "insertion delay %.1f ps at most (limit %.0f), skew %.1f ps (limit %.0f) over %d pins, latest %s, earliest %s" \
-        $high $insertion_limit $skew $skew_limit $total $late $early]
+    set figure [format "insertion delay %.1f ps at most (limit %.0f), skew %.1f ps (limit %.0f, %.1f ps with the early derate) over %d pins, latest %s, earliest %s" \
+        $high $insertion_limit $skew $skew_limit [expr {$high - $first}] $total $late $early]
     if {$high > $insertion_limit || $skew > $skew_limit} {
         puts "FAIL clock tree $clock: $figure"
         incr failed
