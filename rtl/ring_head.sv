@@ -52,7 +52,9 @@ module ring_head
   logic                 convert_data;
   logic [RING_BITS-1:0] return_word;
   logic                 delay_valid [2];
+  logic                 delay_last  [2];
   logic [RING_BITS-1:0] delay_data  [2];
+  logic [1:0]           response_sent;
 
   assign return_header     = ring_in_valid & ~return_previous_header;
   assign return_unanswered = return_header & ~ring_in_data[15];
@@ -86,6 +88,9 @@ module ring_head
       ring_out_data          <= '0;
       delay_valid[0]         <= 1'b0;
       delay_valid[1]         <= 1'b0;
+      delay_last[0]          <= 1'b0;
+      delay_last[1]          <= 1'b0;
+      response_sent          <= '0;
       delay_data[0]          <= '0;
       delay_data[1]          <= '0;
       host_out_valid         <= 1'b0;
@@ -96,8 +101,10 @@ module ring_head
       forward_data           <= 1'b0;
       convert_data           <= return_unanswered;
 
-      // the second word of a returning pair ends the access
-      if (ring_in_valid && !return_header) begin
+      // The access ends once the host has had a cycle to take its second
+      // response word, so a request sampled with that word is refused.
+      response_sent <= {response_sent[0], delay_valid[1] & delay_last[1]};
+      if (response_sent[1]) begin
         outstanding <= 1'b0;
       end
 
@@ -124,8 +131,10 @@ module ring_head
 
       // responses out of the ring, through two stages
       delay_valid[0] <= ring_in_valid;
+      delay_last[0]  <= ring_in_valid & ~return_header;
       delay_data[0]  <= return_word;
       delay_valid[1] <= delay_valid[0];
+      delay_last[1]  <= delay_last[0];
       delay_data[1]  <= delay_data[0];
 
       // refusal replies fill the gaps
