@@ -321,15 +321,18 @@ own_record = case $(OWN_RECORD_$(1)) in $(OWN)/*) \
 check-scan: check-scan-port check-scan-top
 
 check-scan-port:
+	@$(call own_fresh,scan shift,oduxc_port,$(OWN_DEF_oduxc_port) $(OWN_NETLIST_oduxc_port))
 	@$(call own_record,oduxc_port)
-	@$(call own_fresh,scan shift,oduxc_port,$(OWN_DEF_oduxc_port) $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port))
+	@$(call own_fresh,scan shift,oduxc_port,$(OWN_RECORD_oduxc_port))
 	$(OWN_SIM) scripts/scan_shift.sh oduxc_port $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port)
 
 check-scan-top:
+	@$(call own_fresh,scan shift,oduxc_port,$(OWN_DEF_oduxc_port) $(OWN_NETLIST_oduxc_port))
+	@$(call own_fresh,scan shift,oduxc,$(OWN_DEF_oduxc) $(OWN_NETLIST_oduxc))
 	@$(call own_record,oduxc_port)
 	@$(call own_record,oduxc)
-	@$(call own_fresh,scan shift,oduxc_port,$(OWN_DEF_oduxc_port) $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port))
-	@$(call own_fresh,scan shift,oduxc,$(OWN_DEF_oduxc) $(OWN_NETLIST_oduxc) $(OWN_RECORD_oduxc))
+	@$(call own_fresh,scan shift,oduxc_port,$(OWN_RECORD_oduxc_port))
+	@$(call own_fresh,scan shift,oduxc,$(OWN_RECORD_oduxc))
 	$(OWN_SIM) scripts/scan_shift.sh oduxc $(OWN_NETLIST_oduxc) $(OWN_RECORD_oduxc) \
 	  $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port)
 
