@@ -189,6 +189,7 @@ module oduxc_tb;
   mf_state_t mf_state;
   longint    mf_err_at [$];
   int        mf_err_latency;
+  bit        trace_timing;
 
   initial begin
     core_high      = 0;
@@ -198,6 +199,7 @@ module oduxc_tb;
     pos0_next      = 0;
     mf_err_latency = -1;
     mframe_delay   = -1;
+    trace_timing   = $test$plusargs("trace_timing");
     mf_sync        = 1'b0;
     reset_window   = 1'b0;
     for (int i = 0; i < 8; i++)
@@ -218,6 +220,8 @@ module oduxc_tb;
 
     if (core_active) begin
       mf_step(mf_state, mf_sync, first, start, error);
+      if (trace_timing && (mf_sync || start || error))
+        note($sformatf("mf_sync %0d, position 0 %0d, error %0d", mf_sync, start, error));
       if (start && mf_state.locked) begin
         pos0_at[pos0_next] = cycle;
         pos0_next = (pos0_next + 1) % 8;
@@ -418,7 +422,7 @@ module oduxc_tb;
   initial begin
     real limit;
     #1;
-    limit = core_period * 60.0 * MFRAME + ring_period * 30.0 * 20000.0;
+    limit = core_period * (40.0 * MFRAME + 60000.0);
     #(limit);
     $display("BENCH FAIL");
     $error("watchdog: test %s still running after %0.0f ns", test_name, limit);

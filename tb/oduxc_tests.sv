@@ -845,14 +845,18 @@ package oduxc_tests_pkg;
       launch(c, 6'b000101, 6'b001010);
       mf_err_allowed = 1'b1;
 
+      // The early mf_sync comes one word after the justification of port 3
+      // out_trib 2 (frame 6), the late one one word after that of port 1
+      // out_trib 1 (frame 3), so that the Cm just announced must govern the
+      // multiframe that the realignment starts
       note("early mf_sync");
-      wait_after_pos0(200);
-      sync_at = sync_at - 100;
+      wait_after_pos0(2);
+      sync_at = latest_pos0() + 6 * FRAME + 1;
       expect_progress(c, 1.0);
       note("late mf_sync");
-      wait_after_pos0(200);
-      sync_at = sync_at + 100;
-      expect_progress(c, 1.0);
+      wait_after_pos0(2);
+      sync_at = latest_pos0() + MFRAME + 3 * FRAME + 1;
+      expect_progress(c, 1.5);
       note("missing mf_sync");
       wait_after_pos0(200);
       sync_at = sync_at + MFRAME;
