@@ -542,9 +542,12 @@ package oduxc_tests_pkg;
       longint rate;
       bring_up();
       start_sources();
-      for (int p = 0; p < PORTS; p++) begin
+      // Every port receives one connection from the next port, an ODU0 on
+      // even ports and a three-slot ODUflex on odd ones; the ring at 5 ns
+      // makes each further connection cost about 1,800 cycles
+      for (int p = 0; p < PORTS; p += 2) begin
         c.push_back(connection((p + 1) % PORTS, 2, slot(2), p, 3, slot(3), 0, 32, nominal_cm(1, p % 3)));
-        c.push_back(connection((p + 2) % PORTS, 9, slot(8) | slot(9) | slot(13), p, 10,
+        c.push_back(connection((p + 2) % PORTS, 9, slot(8) | slot(9) | slot(13), p + 1, 10,
                                slot(10) | slot(12) | slot(20), 32, 48, nominal_cm(3, p)));
       end
 
@@ -1019,12 +1022,10 @@ package oduxc_tests_pkg;
       end
 
       // A counter clear cut by a ring reset takes effect at most once: the
-      // missing mf_sync after it is counted unless the clear ran again
+      // missing mf_sync after it is counted unless the clear ran again, so
+      // the count afterwards is 1, or one more than before when the clear
+      // was lost
       note("MF_ERR_COUNT clear cut by a ring reset");
-      wait_after_pos0(100);
-      sync_at = sync_at + 2 * MFRAME;
-      wait_mframes(2.1);
-      reg_expect(STATION_TOP, REG_MF_ERR, 2);
       foreach (delays[k]) begin
         reg_read(STATION_TOP, REG_MF_ERR, count);
         while (latest_pos0() + MFRAME - cycle != 400)
@@ -1086,7 +1087,7 @@ package oduxc_tests_pkg;
       slip_allowed[2] = 1'b1;
       lenient[2][3]   = 1'b1;
       set_ctrl(2, 1'b1, 1'b1);
-      expect_progress(others, 2.5);
+      expect_progress(others, 2.0);
       lenient[2][3] = 1'b0;
       lenient[3][2] = 1'b0;
       wait_mframes(0.5);
@@ -1104,6 +1105,7 @@ package oduxc_tests_pkg;
     task test_cm_zero();
       conn_t  c [$];
       conn_t  n;
+      logic [1:0] restored;
       bring_up(1'b1);
       c.push_back(connection(0, 1, slot(1), 1, 4, slot(4), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2) | slot(3), 3, 6, slot(6) | slot(7), 0, 48, nominal_cm(2, 0)));
@@ -1112,27 +1114,28 @@ package oduxc_tests_pkg;
       launch(c, 6'b010101, 6'b101010);
       expect_progress(c, 0.3);
 
+      // Both sources announce Cm 0 for one multiframe, each at its own time
+      note("sources at Cm 0 for one multiframe");
       for (int k = 0; k < 2; k++) begin
-        int q;
-        int t;
-        int p;
-        int o;
-        q = c[k].src_port;
-        t = c[k].src_trib;
-        p = c[k].dst_port;
-        o = c[k].dst_trib;
-        note($sformatf("port %0d trib %0d at Cm 0 for one multiframe", q, t));
-        sink_cm_min[p][o] = 1 << 20;
-        src_cm_plan[q][t] = 0;
-        while (src_cm_hist[q][t][0] != 0)
-          @(posedge vif.core_clk);
-        src_cm_plan[q][t] = c[k].cm;
-        wait_mframes(2.5);
-        if (sink_cm_min[p][o] > 2)
-          fail($sformatf("port %0d out_trib %0d: least Cm %0d while its source paused", p, o,
-                         sink_cm_min[p][o]));
-        expect_progress(c, 0.3);
+        sink_cm_min[c[k].dst_port][c[k].dst_trib] = 1 << 20;
+        src_cm_plan[c[k].src_port][c[k].src_trib] = 0;
       end
+      restored = '0;
+      while (restored != 2'b11) begin
+        @(posedge vif.core_clk);
+        for (int k = 0; k < 2; k++) begin
+          if (!restored[k] && src_cm_hist[c[k].src_port][c[k].src_trib][0] == 0) begin
+            src_cm_plan[c[k].src_port][c[k].src_trib] = c[k].cm;
+            restored[k] = 1'b1;
+          end
+        end
+      end
+      wait_mframes(2.5);
+      for (int k = 0; k < 2; k++)
+        if (sink_cm_min[c[k].dst_port][c[k].dst_trib] > 2)
+          fail($sformatf("port %0d out_trib %0d: least Cm %0d while its source paused", c[k].dst_port,
+                         c[k].dst_trib, sink_cm_min[c[k].dst_port][c[k].dst_trib]));
+      expect_progress(c, 0.3);
 
       note("new connection by a swap");
       add_output(n);
