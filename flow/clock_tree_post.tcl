@@ -1,6 +1,13 @@
 # ----------------------------------------------------------------------
 # clock_tree_post.tcl           Macro pins back, budgets and timing repair
 # ----------------------------------------------------------------------
+# From the tree on, repairs take the list of REPAIR_DONT_USE_CELLS where
+# a level gives one.
+if {[info exists ::env(REPAIR_DONT_USE_CELLS)]} {
+    set ::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE_CELLS)
+} else {
+    set ::env(DONT_USE_CELLS) $::layout_dont_use
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 foreach entry $::macro_clock_pins {

@@ -6,9 +6,23 @@
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # The tree's own buffers may be of a threshold that the repairs may not
-# use; the list is set again once the tree stands.
+# use. They leave the stage's dont-use list, which the tree builder reads
+# after this hook, and the whole list is set again once the tree stands.
+set ::layout_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(CLOCK_BUFFERS)]} {
-    unset_dont_use $::env(CLOCK_BUFFERS)
+    set kept {}
+    foreach pattern $::env(DONT_USE_CELLS) {
+        set matches 0
+        foreach buffer $::env(CLOCK_BUFFERS) {
+            if {[string match $pattern $buffer]} {
+                set matches 1
+            }
+        }
+        if {!$matches} {
+            lappend kept $pattern
+        }
+    }
+    set ::env(DONT_USE_CELLS) $kept
 }
 
 # The tree builder would put macros that share a clock net with

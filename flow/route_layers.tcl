@@ -7,3 +7,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
     source $::env(CLOCK_TRUNK_TCL)
 }
+
+# The global route's repairs read the stage's list after this hook
+if {[info exists ::env(REPAIR_DONT_USE_CELLS)]} {
+    set ::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE_CELLS)
+}

@@ -40,7 +40,8 @@ export PARTITION_Y          = 5.184
 export PARTITION_CHANNEL    = 10
 
 export MIN_ROUTING_LAYER    = M2
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets that reach no register stay on M6 and M7 (the trunks).
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER    = M7
 
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/oduxc/floorplan.tcl
@@ -66,3 +67,43 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_enable.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/repair_place.tcl
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at the fast one, each
+# with the partition's view of that corner.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_VIEWS)/oduxc_port_slow.lib
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_VIEWS)/oduxc_port_fast.lib
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+export CLOCK_WIRE_LAYER     = M6
+export CLOCK_TRUNK_TCL      = $(PROJECT_DIR)/flow/oduxc/clock_trunk.tcl
+# The trunks run up to 450 um (core_clk) and 900 um (ring_clk) from
+# their pins. SLVT buffers, barred from the top's repairs, take them to
+# the partitions in about 165 and 360 ps at the slow corner, against 305
+# and 620 ps with RVT and LVT ones.
+export CLOCK_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                              BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS             = -max_skew 40 -max_slew 60 -buf_list {$(CLOCK_BUFFERS)}
+# On the built tree the spine's broadcasts from the centre to the outer
+# partitions missed setup by up to 121 ps at the global route, through
+# ten LVT repeaters over 450 um. The repairs from the tree on may take
+# SLVT buffers, which placement still may not.
+export REPAIR_DONT_USE_CELLS = $(filter-out BUF*_ASAP7_75t_SL,$(DONT_USE_CELLS))
+export PRE_CTS_TCL          = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
+export POST_CTS_TCL         = $(PROJECT_DIR)/flow/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC       = $(SDC_FILE)
+export CLOCK_REPORT_DIR     = $(WORK_HOME)/cts
+export HOLD_SLACK_MARGIN    = 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/oduxc/final_rc.tcl
+export ADDITIONAL_GDS       = $(PROJECT_DIR)/build/oduxc_port/results/asap7/oduxc_port/base/6_final.gds
