@@ -10,7 +10,6 @@ package oduxc_model_pkg;
   localparam int PORTS      = 6;
   localparam int FRAME      = T + 1;
   localparam int MFRAME     = T * (T + 1);
-  localparam int BUF_WORDS  = 512;
 
   // ======================================================================
   // Register map

@@ -166,7 +166,6 @@ module oduxc_line_sink
         since[o]++;
       end
     end
-    sink_mframes[PORT]++;
   endfunction
 
   // ======================================================================

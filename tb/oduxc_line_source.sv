@@ -125,8 +125,6 @@ module oduxc_line_source
             cm_cur[t] = cm_next[t];
             acc[t]    = 0;
           end
-          src_mframes[PORT]++;
-          src_mframe_at[PORT] = cycle;
         end
         word = overhead_word(frame_index);
       end else begin

@@ -326,7 +326,6 @@ module oduxc_tb;
         if (cycle - latest > 24)
           fail($sformatf("page swap %0d cycles after position 0", cycle - latest));
         page_toggles++;
-        page_changed_at = cycle;
         page_seen = oam_page;
         active    = oam_page;
       end

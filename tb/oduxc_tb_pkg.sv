@@ -63,8 +63,6 @@ package oduxc_tb_pkg;
   int          src_sent_next  [PORTS][T];
   int          src_bad_jc     [PORTS][T];
   int          src_bad_sent   [PORTS];
-  int          src_mframes    [PORTS];
-  longint      src_mframe_at  [PORTS];
 
   function automatic void source_clear();
     for (int q = 0; q < PORTS; q++) begin
@@ -73,7 +71,6 @@ package oduxc_tb_pkg;
       src_gap_pm[q]   = 0;
       src_extra_pm[q] = 0;
       src_bad_sent[q] = 0;
-      src_mframes[q]  = 0;
       for (int t = 0; t < T; t++) begin
         src_slot_trib[q][t] = -1;
         src_first[q][t]     = -1;
@@ -147,14 +144,11 @@ package oduxc_tb_pkg;
   bit          lenient       [PORTS][T];
   bit          slip_allowed  [PORTS];
   bit          crc_allowed   [PORTS];
-  bit          mf_err_allowed;
   bit          core_in_reset;
-  bit          ring_in_reset;
 
   // Sink results
   bit          sink_started  [PORTS][T];
   int unsigned sink_words    [PORTS][T];
-  int unsigned sink_mframes  [PORTS];
   int unsigned sink_starts   [PORTS][T];
   int          sink_cm_min   [PORTS][T];
 
@@ -184,7 +178,6 @@ package oduxc_tb_pkg;
   logic [PORTS-1:0] switch_mask;
   bit          switch_pending;
   int          page_toggles;
-  longint      page_changed_at;
 
   function automatic longint latest_pos0();
     longint latest;

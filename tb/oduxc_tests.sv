@@ -7,9 +7,7 @@ package oduxc_tests_pkg;
 
   class oduxc_env;
     virtual oduxc_tb_if vif;
-    longint start_cycle;
     bit     lead_output;
-    longint traffic_from;
 
     function new(virtual oduxc_tb_if bus);
       vif = bus;
@@ -292,14 +290,13 @@ package oduxc_tests_pkg;
     endtask
 
     // Starts a check, waits for its end and compares it with the model
-    task switch_pages(logic [PORTS-1:0] mask, bit quick_write = 1'b0);
+    task switch_pages(logic [PORTS-1:0] mask);
       check_t result;
-      int     status;
       int     waited;
       int     toggles;
       logic [PORTS-1:0] prior;
       result  = cal_check(page, active, mask, rx_en);
-      prior  = vif.oam_page;
+      prior   = vif.oam_page;
       toggles = page_toggles;
       switch_mask    = mask;
       switch_pending = !result.reject;
@@ -387,7 +384,6 @@ package oduxc_tests_pkg;
         tx_expect[p] = TX_OFF;
       reset_window = 1'b0;
       wait_ring(8);
-      start_cycle = cycle;
     endtask
 
     // Sources start at frame 0 once configured. Their multiframes begin at
@@ -563,7 +559,6 @@ package oduxc_tests_pkg;
         end
       join_none
       launch(c, 6'h3f, 6'h3f);
-      traffic_from = cycle;
       $display("FIGURE traffic_start_ns %0d", longint'($realtime));
       expect_progress(c, 1.5);
       counting = 1'b0;
@@ -846,7 +841,6 @@ package oduxc_tests_pkg;
       c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2) | slot(5), 3, 2, slot(6) | slot(7), 0, 48, nominal_cm(2, 1)));
       launch(c, 6'b000101, 6'b001010);
-      mf_err_allowed = 1'b1;
 
       // The early mf_sync comes one word after the justification of port 3
       // out_trib 2 (frame 6), the late one one word after that of port 1
@@ -881,7 +875,6 @@ package oduxc_tests_pkg;
     task test_core_reset();
       conn_t  c [$];
       longint first_edge;
-      longint released;
       int     rdata;
       int     status;
       int     tries;
@@ -933,7 +926,6 @@ package oduxc_tests_pkg;
       rx_en[0] = 1'b1;
       wait_cycles(8);
       reset_window = 1'b0;
-      released = cycle;
 
       // Reset values
       reg_expect(1 + 0, REG_CTRL, 1);
