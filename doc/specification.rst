@@ -13,39 +13,48 @@ filled from any port's buffer through a 6x6 crossbar. Each port moves one word
 per cycle in each direction. The target is ASAP7 at 1.40 GHz (714 ps) at SS,
 0.63 V and 100 C with OCV, and hold is also checked at FF.
 
-The design has two levels, listed below. Their names are used by the RTL, the
-constraints, the flow and the sign-off limits and do not change.
+The design has two levels, listed below with the cell counts of one
+partition after synthesis and after placement (port-07) and of the top's own
+cells (top-09). Their names are used by the RTL, the constraints, the flow and
+the sign-off limits and do not change.
 
-==============================  ==============  ==========================  =================  ==========================
-Level                           Module          Instances                   Planned cells      Macros
-==============================  ==============  ==========================  =================  ==========================
-Port partition, hardened once   ``oduxc_port``  ``u_port0`` to ``u_port5``  47,000 each        8 ``fakeregfile_128x64``
-Top                             ``oduxc``       one                         25,000 of its own  none of its own
-==============================  ==============  ==========================  =================  ==========================
+==============================  ==============  ==========================  ===========  ======  ==========================
+Level                           Module          Instances                   Synthesized  Placed  Macros
+==============================  ==============  ==========================  ===========  ======  ==========================
+Port partition, hardened once   ``oduxc_port``  ``u_port0`` to ``u_port5``  42,153       46,475  8 ``fakeregfile_128x64``
+Top                             ``oduxc``       one                         6,818        15,892  none of its own
+==============================  ==============  ==========================  ===========  ======  ==========================
+
+The top places at 15,892 cells, well under the 25,000 first estimated for it,
+because its function needs no more. It holds the crossbar, the multiframe
+timing, the calendar check, the ring head and the status registers, with 1,505
+registers in all.
 
 The package ``oduxc_pkg`` holds the parameters in the next table.
 
 ===================================  ======================  ==============================================
 Parameter                            Value                   Meaning
 ===================================  ======================  ==============================================
-``NUM_TRIB`` (T below)               80, accepted 32 to 80   Tributaries and slots per port
+``NUM_TRIB`` (T below)               40                      Tributaries and slots per port
 ``NUM_PORTS``                        6                       Ports, partitions and crossbar size
 ``CORE_CHAINS``, ``RING_CHAINS``     10, 1                   Scan chains per partition (section 10)
 ``TOP_CHAINS``                       3                       Scan chains of the top, two core and one ring
 ===================================  ======================  ==============================================
 
-``NUM_TRIB`` is set once, at the first synthesis, to the value whose placed
-partition comes nearest 47,000 cells, at the same port rate. Counts in this
-document are given at T = 80 and scale with T. A figure marked *plan estimate*
-is derived from planned numbers and is replaced by the figure of the run named
-with it. This specification holds no measured figure.
+``NUM_TRIB`` was fixed at the first synthesis of the partition with its
+registers kept, which gave 79,257 cells at T = 80, 57,460 at 56 and 42,586 at
+40, about 930 cells per tributary. At T = 80 the 23,223 core flops would have
+needed scan chains of over 2,000 flops (port-01). At 40 the partition places
+at 46,475 cells, nearest the 47,000 planned for it (port-07). Counts in this
+document are given at T = 40. The per-tributary arrays dominate, so flop and
+cell counts scale almost linearly with T.
 
 2. Frame model
 ==============
 
 A frame is T + 1 words. Word 0 is the overhead word and words 1 to T carry the
 payload slots s = 0 to T − 1. A multiframe is T frames, f = 0 to T − 1, which
-is 6,480 words at T = 80. Only words with ``rx_valid`` = 1 count, and a word
+is 1,640 words at T = 40. Only words with ``rx_valid`` = 1 count, and a word
 with ``rx_valid`` = 0 is ignored as a gap.
 
 A tributary owns one or more slots. An ODU0 takes one and an ODUflex several,
@@ -89,7 +98,7 @@ Unit                Function
 ``buffer_read``     One crossbar request served per cycle, with the source's write state
 ``egress_remap``    Calendar pages, GMP kernel against the output rate, read requests,
                     rate regeneration, output stream
-``ring_station``    One register ring stage on ``ring_clk`` and its crossing into the core
+``ring_station``    Register ring stop on ``ring_clk`` and its crossing into the core
 ==================  ======================================================================
 
 3.1 ingress_demap
@@ -155,8 +164,8 @@ same information.
 
 The returned wr_addr and lap name the word that the write port will write next,
 as seen at the macro read, so the data words before it in the region have been
-written. The ingress keeps a copy delayed to match its write pipeline for this
-lookup. The read side and the crossbar interface are never gated by the port's
+written. The macros capture a write at the same edge as wr_addr advances, so
+the lookup reads the live wr_addr. The read side and the crossbar interface are never gated by the port's
 idle enables, because other ports read through them.
 
 3.4 egress_remap
@@ -184,8 +193,9 @@ sections 6 and 7.
 3.5 ring_station
 ----------------
 
-Each partition holds one station of the register ring, which adds one register
-stage on ``ring_clk``. The ring side takes the requests addressed to its
+Each partition holds one station of the register ring. Its ring stop adds two
+register stages on ``ring_clk``, the input register at the west edge and the
+station's output register. The ring side takes the requests addressed to its
 station and forwards all other words. An access crosses into the core domain
 by a four-phase handshake. The request level and the acknowledge level each
 pass a two-flop ``sync_bit``. Address and write data sit in holding registers
@@ -215,18 +225,24 @@ Unit                   Function
 ``cal_check``          Check of a page set for source conflicts and disabled sources,
                        and the common page swap
 ``ring_head``          Entry and exit of the register ring, one access outstanding, and
-                       the top's station (hop 0)
+                       the top's station (hop 0), which adds one ring stage
 Reset synchronizers    ``rst_n`` and ``ring_rst_n`` synchronized and sent to both levels
                        through equal pipelines
 OAM registers          ``oam_*`` outputs registered at the north edge
 =====================  ==================================================================
 
-The crossbar registers each request at the centre in the column of the source
-port it names (cycle 5 of the read path). When two requesters name one source
-in a cycle, the lower-numbered requester is served and the other gets no
-response. Active pages cannot produce that case, because they change only
-through a passed check. The response multiplexers select with a delayed copy
-of the routing and register at the centre (cycle 9).
+The crossbar decodes each request one-hot by the source port it names and
+registers it at the spine centre in that source's column (cycle 4 of the read
+path). When two requesters name one source in a cycle, the lowest-numbered
+requester is served and the other gets no response. Active pages cannot
+produce that case, because they change only through a passed check. The
+response multiplexers select with a delayed copy of the routing and register
+at the centre (cycle 8).
+
+The request from port 5 crosses about 450 um of spine before this register.
+With a priority chain of fifteen gates behind that wire, the first placed top
+missed setup by 69.6 ps (top-05). The one-hot decode, with the lowest
+requester kept by a plain AND chain, met at +53.6 ps (top-06).
 
 ``mf_timing`` counts positions 0 to T(T + 1) − 1 and issues ``mf_start`` at
 position 0 to the partitions through pipelines of equal length.
@@ -252,9 +268,10 @@ Wrapper        Contents                                         Used for
 ======================
 
 Per-tributary state and configuration are held in flops. The table lists the
-arrays of one partition with their widths per entry. acc is below P ≤ T² = 6,400
-and takes 13 bits. A fill after a response without slip is at most R ≤ 512 and
-takes 10 bits. mode encodes NONE, ACQ, ARMED and TRACK.
+arrays of one partition with their widths per entry. acc takes 13 bits and the
+fill error, fill − half, takes 11 bits with its sign. mode encodes ACQ, ARMED,
+READY and TRACK, and the tracked source has a valid bit beside its port and
+tributary.
 
 =========  =====  ===================================================================  ====
 Unit       Index  Fields and widths                                                    Bits
@@ -265,29 +282,26 @@ Ingress    t      ``RX_BASE`` 9, ``RX_END`` 9, ``RX_SLOTS`` 7, cm_cur 14, cm_nex
 Egress     s      ``CAL`` in two pages, 2 × (valid 1, first 1, out_trib 7)             18
 Egress     o      ``TX_SRC`` 10, ``TX_BASE`` 9, ``TX_END`` 9, ``TX_SLOTS`` 7, in two   70
                   pages
-Egress     o      cm_cur 14, cm_next 14, acc 13, rd_addr 9, rd_lap 1, mode 2,          89
-                  src_cm 14, sd 2, fill 10, tracked source 10
+Egress     o      cm_cur 14, cm_next 14, acc 13, rd_addr 9, rd_lap 1, mode 2,          91
+                  src_cm 14, sd 2, fill error 11, tracked source 11
 =========  =====  ===================================================================  ====
 
-Each index therefore carries 9 + 76 + 18 + 70 + 89 = 262 bits, and the arrays
-take 262 × 80 = 20,960 flops. The rest of the core domain is estimated in the
-next table.
+Each index therefore carries 9 + 76 + 18 + 70 + 91 = 264 bits, and the arrays
+take 264 × 40 = 10,560 flops. The synthesized partition holds the registers
+and clock gates below (port-07).
 
-====================================================================  ===========
-Group                                                                 Flops
-====================================================================  ===========
-Line input and output registers, 2 × 131                              262
-Crossbar interface registers, 21 + 18 + 153 + 153                     345
-Ingress pipeline, three stages of about 150                           450
-Egress in-flight context of cycles 4 to 10, and output stage          320
-Source lookup, bank select, station core side, counters, control      230
-Total besides the arrays                                              about 1,600
-====================================================================  ===========
+=================================================  ======
+Item                                               Count
+=================================================  ======
+``core_clk`` flops                                 12,660
+``ring_clk`` flops                                 89
+Registers in all                                   12,749
+Clock gates                                        529
+=================================================  ======
 
-A partition thus holds about 22,600 core flops (plan estimate, replaced by the
-first synthesis) and about 80 ``ring_clk`` flops. About 400 clock gates serve
-the array entries. The arrays dominate, so the flop count scales almost
-linearly with T.
+The core flops beyond the arrays, about 2,100, are the line registers, the
+crossbar interface registers, the pipelines, the egress in-flight context, the
+counters and the station's core side.
 
 6. Read path
 ============
@@ -295,9 +309,10 @@ linearly with T.
 6.1 Cycle by cycle
 ------------------
 
-A read, from the calendar slot to the data at the output, takes 11 cycles
-against a limit of 13. The two spare cycles are kept for a register that
-floorplanning may need. Each step is registered.
+A read, from the slot counter to the output register, takes 10 cycles against
+a limit of 13. The spare cycles are kept for a register that floorplanning may
+need. Cycle n is the n-th edge after the one at which the slot counter names
+the word, and each step is registered at the edge of its cycle.
 
 =====  ======  ==========================================================================
 Cycle  Place   Step
@@ -306,24 +321,23 @@ Cycle  Place   Step
 1      egress  Calendar entry of the active page registered
 2      egress  Output tributary's state and paged configuration read, with forwarding
 3      egress  GMP kernel decides data or stuff, rd_addr advances on a data read, state
-               written
-4      egress  Request registered at the north edge (``rdq_out_*``)
-5      top     Request routed and registered at the centre
-6      source  Request registered at the north edge beside the macros (``rdq_in_*``)
-7      source  Macro read on a data request, lookup of wr_addr, wr_lap and cm_next
-8      source  Bank selected, response registered (``rdd_out_*``)
-9      top     Response multiplexed and registered at the centre
-10     egress  Response registered at the north edge (``rdd_in_*``)
-11     egress  Word placed in the output register (``tx_*``)
+               written and request registered at the north edge (``rdq_out_*``)
+4      top     Request decoded, arbitrated and registered at the centre
+5      source  Request registered at the north edge beside the macros (``rdq_in_*``)
+6      source  Macro read on a data request, lookup of wr_addr, wr_lap and cm_next
+7      source  Bank selected, response registered (``rdd_out_*``)
+8      top     Response multiplexed and registered at the centre
+9      egress  Response registered at the north edge (``rdd_in_*``)
+10     egress  Word placed in the output register (``tx_*``)
 =====  ======  ==========================================================================
 
 Every valid calendar payload slot issues a request. The data flag is set only
-for a data decision in TRACK mode. A stuff request reads no macro but still
-returns the source's wr_addr, lap and Cm, so a connection whose output Cm is 0
-still learns its source's rate and fill. Pointers are buffer addresses kept by
-the reader and sent with the request, so the source reads the macro straight
-from its request register without an add. All ports share the slot timing, so
-a conflict is two ports naming one source port in the same slot.
+for a data decision in READY or TRACK mode. A stuff request reads no macro but
+still returns the source's wr_addr, lap and Cm, so a connection whose output
+Cm is 0 still learns its source's rate and fill. Pointers are buffer addresses
+kept by the reader and sent with the request, so the source reads the macro
+straight from its request register without an add. All ports share the slot
+timing, so a conflict is two ports naming one source port in the same slot.
 
 6.2 GMP kernel and forwarding
 -----------------------------
@@ -337,17 +351,18 @@ value. wr_addr and rd_addr advance in the same one-cycle structure. The
 ingress kernel has the same form.
 
 A response updates the state of its output tributary once its fill has been
-computed, after cycle 10. The kernel of a word sees all response updates made
-before its cycle 3, through the same forwarding. When a response and the kernel update one output tributary in the
-same cycle and the response rewrites rd_addr, the response's rd_addr wins and
-the kernel's request of that cycle is marked stale. The kernel's other updates
-of that cycle stand.
+computed, at the second edge after cycle 9. The kernel of a word sees all
+response updates made before its cycle 3, through the same forwarding. When a
+response and the kernel update one output tributary in the same cycle and the
+response rewrites rd_addr, the response's rd_addr wins and the kernel's
+request of that cycle is marked stale. The kernel's other updates of that
+cycle stand.
 
 6.3 In-flight context
 ---------------------
 
 The request and the response carry no output tributary. The egress keeps the
-context of each word from cycle 4 to cycle 10 in a delay line: the output
+context of each word from cycle 3 to cycle 9 in a delay line: the output
 tributary, the data flag, the address and lap sent, a valid bit and a stale
 bit. Marking the requests of a tributary stale clears nothing else in flight.
 
@@ -357,27 +372,29 @@ bit. Marking the requests of a tributary stale clears nothing else in flight.
 7.1 Modes and connection start
 ------------------------------
 
-Each output tributary o is in one of the modes NONE (after reset), ACQ, ARMED
-or TRACK. Whenever an access of o, for a payload slot or a justification, finds
+Each output tributary o is in one of the modes ACQ, ARMED, READY or TRACK.
+After reset o is in ACQ and tracks no source, so its first access connects.
+Whenever an access of o, for a payload slot or a justification, finds
 ``TX_SRC[o]`` of the active page different from the source that o tracks, o
-connects. Its mode becomes ACQ, src_cm[o] and sd[o] become 0, the tracked
-source becomes ``TX_SRC[o]`` and the requests of o still in flight are marked
-stale. cm_cur and cm_next are kept, so the Cm already
-announced governs the pattern, and data positions carry zero words until
-TRACK.
+connects. Its mode becomes ACQ, src_cm[o], sd[o] and the fill error become 0
+(the fill is taken as half), the tracked source becomes ``TX_SRC[o]`` and the
+requests of o still in flight are marked stale. cm_cur and cm_next are kept,
+so the Cm already announced governs the pattern, and data positions carry zero
+words until TRACK.
 
-In ACQ and ARMED, requests carry no data flag. Each response that is not
-stale reloads rd_addr[o] and its lap to the position half a region behind the
-returned wr_addr, sets fill[o] to half and takes src_cm[o] from the response.
-The justification of o in ACQ or ARMED sends cm_next = src_cm[o], clamped to
-P_out, with CnD = 0, and sets the mode to ARMED. A justification that itself
-connects o leaves it in ACQ, because no response has yet brought the source's
-Cm. This happens to a tributary whose lowest slot is 0, whose justification
-precedes its payload slots, and delays its start by one multiframe. ARMED
-becomes TRACK at the next multiframe boundary, the overhead word of frame 0,
-before that word's own justification, and the requests of o issued while ARMED
-are marked stale. A connection thus starts reading half a
-region behind the writer, within about one frame of its last reload.
+In ACQ, ARMED and READY, each response that is not stale reloads rd_addr[o]
+and its lap to the position half a region behind the returned wr_addr, pos(wr)
+− half modulo 2R, and takes src_cm[o] from the response. In ACQ and ARMED,
+requests carry no data flag. The justification of o in ACQ, ARMED or READY
+sends cm_next = src_cm[o], clamped to P_out, with CnD = 0, and turns ACQ into
+ARMED. ARMED becomes READY at the next multiframe boundary, the overhead word
+of frame 0, where the Cm it announced comes into force.
+
+In READY the first data decision reads the buffer and the mode becomes TRACK.
+The responses of the requests issued before that read are stale. A READY
+multiframe whose Cm is 0 makes no data decision and stays READY. A connection
+thus starts reading half a region behind the writer, as last seen by a
+response shortly before its first read.
 
 7.2 Read pointer and lap
 ------------------------
@@ -395,9 +412,9 @@ The region of o holds R = ``TX_END[o]`` − ``TX_BASE[o]`` + 1 words, and half
 = floor(R / 2). The position pos(a, l) of an address a with lap l is a −
 ``TX_BASE[o]``, plus R when l = 1. For a response that is not stale the fill is
 (pos(wr, wr_lap) − pos(rd_sent, rd_lap_sent)) modulo 2R, where rd_sent and
-rd_lap_sent are the address and lap sent with the request. At fill R the word read is the next one that the
-writer will replace, and when both happen in one cycle the read gets the old
-word (section 3.2).
+rd_lap_sent are the address and lap sent with the request. At fill R the word
+read is the next one that the writer will replace, and when both happen in one
+cycle the read gets the old word (section 3.2).
 
 7.4 Slip
 --------
@@ -406,8 +423,9 @@ A response of o in TRACK that is not stale is a slip when it answers a data
 request with fill = 0 or fill > R, or a stuff request with fill > R. A slip
 counts in ``SLIP_COUNT``, pulses ``stat_slip`` once, recentres rd_addr[o] to
 pos(wr) − half modulo 2R and marks the requests of o still in flight stale.
-Otherwise fill[o] takes the fill and src_cm[o] the returned Cm. Stale
-responses update nothing.
+Otherwise the fill error of o takes fill − half. Every response that is not
+stale, slip or not, sets src_cm[o] to the returned Cm. Stale responses update
+nothing.
 
 A data position of the output carries the word returned for its request when
 the request had the data flag and a response came back, whether or not that
@@ -420,20 +438,22 @@ nothing and is not a slip.
 
 At the overhead word of frame 0, cm_cur[o] = cm_next[o] for all output
 tributaries, before that word's own justification. The justification of o in
-TRACK computes the new cm_next[o] by a sigma-delta loop on the fill, as
+TRACK computes the new cm_next[o] by a sigma-delta loop on the fill error, as
 follows, with all values signed integers and floor rounding toward minus
 infinity:
 
-* e = fill[o] − half and s = sd[o] + e
+* e = fill error of o and s = sd[o] + e
 * corr = floor(s / 4), clamped to −2 to +2
 * sd[o] = s − 4 × corr, clamped to 0 to 3
 * cm_next[o] = src_cm[o] + corr, clamped to 0 to P_out
 * CnD = the new sd[o], with bits [7:2] at 0
 
 The overhead word sends this cm_next[o] and CnD with their CRC-8. The
-justification uses fill[o] and src_cm[o] as updated by the responses to words
-sent at least J positions before its overhead word, where J = 8 words
-(placeholder, to be confirmed from the RTL).
+justification uses the fill error and src_cm[o] left by the last response of a
+request issued at least J = 9 words before its overhead word. A response is
+written 8 edges after its request is registered (cycle 3), and the
+justification reads the state in its own cycle 2, one edge earlier than its
+cycle 3.
 
 8. Clocking
 ===========
@@ -453,16 +473,18 @@ both clock ports carry the 100 MHz shift clock and ``scan_en`` is 1.
 Insertion delay stays at most 650 ps to each flop and macro clock pin, with 5%
 late derate, to balance with the neighbouring slices' trees. The top's trunk
 takes at most 250 ps and the partition tree at most 330 ps, which leaves 70 ps.
-``core_clk`` enters at the north edge's centre. A balanced trunk with a
-double-width, double-spacing rule runs along the spine on M6 to each
-partition's clock pin at the centre of its north edge, and to the top's
-registers. Vertical runs and drops use M7, because M7 is a vertical layer in
-this kit. Skew is at most 120 ps across partitions and top. Port registers
+``core_clk`` enters at the north edge's centre. A balanced trunk runs along
+the spine on M6, which is horizontal in this kit, to each partition's clock
+pin at the centre of its north edge, and to the top's registers. Its vertical
+segments use M7, the vertical layer above. The trunk takes a double-width,
+double-spacing rule on both layers, which halves its resistance and keeps the
+buses beside it off the clock edges. Skew is at most 120 ps across partitions and top. Port registers
 arrive within 30 ps of their mean, since the port budgets count from that
 mean. The macro clock pins hang on the register tree.
 
-A flop sees at most one clock gate. A port's idle enable is folded into each
-entry gate's enable rather than placed as a second gate in series. ``ring_clk``
+A flop sees at most one clock gate. A disabled direction of a port makes no
+state update, so its entry gates stay closed without a second gate in series.
+``ring_clk``
 enters from the west and runs as its own balanced trunk along the spine to
 every ring station, within the same 650 ps and 120 ps.
 
@@ -491,26 +513,30 @@ repeats it after the reset.
 
 The design has full scan with mux-D flops (``SDFHx1``, whose QN output inverts
 the chain). Chains keep to one clock domain and one level and hold at most
-2,000 flops each. The plan is ten ``core_clk`` chains and one ``ring_clk`` chain
-per partition, and two plus one at the top, which the top brings out as
-``scan_in[68:0]`` and ``scan_out[68:0]``. Scan outputs are tied low in the RTL
-and the chains are stitched in layout by location after the first global
-placement.
+2,000 flops each. Scan outputs are tied low in the RTL and the chains are
+stitched in layout by location after the first global placement. The chains
+as stitched are listed below (port-07, top-09).
 
-Ten chains of 2,000 hold 20,000 flops. The estimate of section 5, about 22,600
-core flops at T = 80, needs twelve chains. The chain count and T are therefore
-fixed together at the first synthesis, either twelve core chains at T = 80 or
-ten at T ≤ 70 ((20,000 − 1,600) / 262 = 70.2), and the count is declared in
-``oduxc_pkg``. The top holds about 1,300 core flops and fits two chains.
+==========  ============  ======  =================
+Level       Clock         Chains  Flops per chain
+==========  ============  ======  =================
+Partition   ``core_clk``  10      1,266
+Partition   ``ring_clk``  1       89
+Top         ``core_clk``  2       663
+Top         ``ring_clk``  1       179
+==========  ============  ======  =================
+
+The top brings the 3 + 6 × 11 = 69 chains out as ``scan_in[68:0]`` and
+``scan_out[68:0]``, and ``oduxc_pkg`` declares the counts.
 
 Clock gates (``clk_gate``, SE tied to ``scan_en``) serve each per-tributary
-state entry, the macros' clocks and a port's datapath while that direction of
-the port is disabled. The idle enable is folded into the entry gates, so a
-disabled direction clocks no array entry, and its pipeline empties by itself
-because the words entered while it is disabled carry no valid bit. The buffer
-read side and the crossbar interface are not
-gated by the idle enables. SLVT cells stay under 28% of cells and LVT is the
-base.
+entry, the copy of cm_next into cm_cur at the ingress, and the read and write
+clocks of each buffer bank, 529 in a partition. An entry's gate opens only for
+an update of that entry, and a disabled direction of a port makes none, since
+the words entered while it is disabled carry no valid bit. The buffer read
+side and the crossbar interface are never gated by a port's enables. SLVT
+cells stay under 28% of cells, and take 8.7% of the routed partition (port-10)
+and 11.9% of the placed top (top-09).
 
 11. Floorplan
 =============
@@ -518,52 +544,55 @@ base.
 11.1 Arrangement
 ----------------
 
-The block is about four times wider than tall. Six partitions stand in a row
-along the south edge, port 0 at the west, with channels of 10 um between them
-(12 um at most). A spine runs the full width above them and holds the top's
-cells, the crossbar and ``mf_timing`` at its centre and the ring head at its
-west end. The spine has one register stage each way at the centre, so its
-longest stage runs from a partition's north edge to the centre, about 480 um.
+The die is 932.202 x 226.800 um, about four times wider than tall. Six
+partitions stand in a row along the south edge, port 0 at the west, with
+channels of 10 um between them. A spine runs the full width above them and
+holds the top's cells, the crossbar and ``mf_timing`` at its centre and the
+ring head at its west end. The spine has one register stage each way at the
+centre, so its longest stage runs from a partition's north edge to the centre,
+about 450 um (top-05).
 
 In a partition the eight macros stand in one row along the north edge. Each
 macro (8.36 x 33.6 um, pins on its west edge on M4) faces a channel of its own
-of about 5 um for pin access and hold buffers, so the row takes 8 × (8.36 + 5)
-= 107 um of the width. The request and response registers sit beside the
-macros. The ingress occupies the south-west and the egress the south-east.
+of about 5 um between two 1 um halos, for pin access and hold buffers. The
+macros stand at a pitch of 15.552 um on a 0.432 um grid, each at the same place
+on the M3 and M5 tracks, which the router needs to close their pin edges
+(port-10). The row takes about 124 um of the width. The request and response
+registers sit beside the macros. The ingress occupies the south-west and the
+egress the south-east.
 
 11.2 Partition outline
 ----------------------
 
 Cell area grows 8% to 24% from the scan netlist to the routed partition on this
 kit, with buffers, tree, taps and hold cells. The outline is therefore sized so
-that the synthesized netlist with scan flops fills about 50%, which keeps the
-routed partition at 60% even at 24% growth. The table estimates the synthesized
-area (plan estimate, replaced by the first synthesis, and the outline by the
-first placement).
+that the synthesized netlist with scan flops fills about half of the core,
+which keeps the routed partition under its limit of 60%. The table gives the
+synthesized area from which the outline was derived (port-03).
 
-===============================  ======  ===========  ==========
-Item                             Count   Each (um²)   Area (um²)
-===============================  ======  ===========  ==========
-Scan flops ``SDFHx1``            22,600  0.3645       8,238
-Clock gates ``ICGx1``            400     0.262        105
-Other cells, assumed mean        24,000  0.080        1,920
-Macros ``fakeregfile_128x64``    8       280.9        2,247
-Synthesized total                                     12,510
-===============================  ======  ===========  ==========
+================================================  ==========
+Item                                              Area (um²)
+================================================  ==========
+Standard cells as synthesized                     6,802
+Scan flops, 12,749 × 0.073 over the plain flop    930
+Eight macros ``fakeregfile_128x64``               2,247
+Together                                          9,978
+Core at 49% fill                                  20,360
+================================================  ==========
 
-At 50% fill the outline is 25,020 um². The routed check gives (10,263 × 1.24 +
-2,247) / 25,020 = 59.8%. The width is 150 um, set by the die width below, so
-the partition is 150 x 167 um (plan estimate). A synthesized area of 11,775 um²
-would give 157 um.
+The core is 2,643 sites by 528 rows (142.7 x 142.6 um), with 0.54 um to the
+die edge on every side, so the partition is 143.802 x 143.640 um. It places
+at 51.4% utilization (port-07) and routes at 52.6% (port-10).
 
 11.3 Die
 --------
 
-The die width is 10 + 6 × 150 + 5 × 10 + 10 = 970 um, with a 10 um margin at
-each end. The die height is 5 + 167 + 75 + 5 = 252 um, with a 5 um margin at
-the south and north edges and the spine of section 11.4. The die is thus about
-970 x 252 um, 3.85 times wider than tall (plan estimate, 970 x 242 um at a
-157 um partition).
+Six partitions of 143.802 um and five channels of 10 um take 912.8 um. About
+9.7 um at each end carry the west pins' wires and the ring's return, so the
+die is 932.202 um wide. The partitions stand 5.184 um above the south edge,
+which leaves a strip for the line pins' wires, and the spine fills the 76.9 um
+between their north edges and the core's north edge, 1.08 um below the die
+edge. The die is thus 226.800 um tall (top-09).
 
 11.4 Spine height
 -----------------
@@ -584,16 +613,14 @@ Top station to ``cal_check`` and ``mf_timing``                             about
 Total                                                                      about 1,200
 =========================================================================  ===============
 
-The long wires run on the horizontal layers M4 and M6. In this kit M4 has a
-horizontal pitch of 48 nm and M6 one of 64 nm (technology LEF and the
-platform's track definition), so a spine of height H offers H × (1/0.048 +
-1/0.064) = 36.46 H tracks, with H in um. The base outline must hold twice the
-tracks that the cut needs, 2,400, which takes 65.8 um. The reduced outline
-must hold 1.5 times, 1,800 tracks, which takes 49.4 um, after giving up 10% of
-the die height. The spine height H therefore satisfies H − 0.1 × (H + 177) ≥
-49.4, which gives 74.6 um, and the spine is 75 um. The margin above twice the
-need at the base outline, 2,734 tracks against 2,400, covers the top's power
-straps and local wiring on those layers.
+The long wires run on the horizontal layers M4 and M6, which offer 20.8 and
+15.6 tracks per um of spine height, 36.4 together. The base outline must hold
+twice the tracks that the cut needs and the reduced outline 1.5 times. For the
+1,100 wires of the ports, which set the flow's spine, that takes 60.4 um now
+and 45.3 um after the outline revision's cut. For the whole cut of 1,200 wires
+it takes 65.9 and 49.5 um. The spine of 76.9 um offers 2,799 tracks, and its
+margin covers the top's power via stacks, which take about one M4 track in six
+under each M7 strap, and the local wiring.
 
 11.5 Layers, pins and power
 ---------------------------
@@ -606,10 +633,9 @@ in port order. Crossbar, timing and status pins of a partition are on its north
 edge and its ``core_clk`` pin at the north edge's centre. Its ``ring_clk``,
 ring input, scan and ``scan_en`` pins are on its west edge and its ring output
 on its east edge, so the ring runs from partition to partition across the
-channels. The top's ring, scan and
-reset pins lie in the lower 80% of the west edge, below the strip that the
-outline revision cedes, and its clock, ``mf_sync`` and OAM pins on the north
-edge.
+channels. The top's ring, scan and reset pins lie in the lower 80% of the
+west edge, below the strip that the outline revision cedes, and its clock,
+``mf_sync`` and OAM pins on the north edge.
 
 Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V. The drops of the
 two levels add, so the partition takes 1.0% (6.3 mV) and the top 2.0%
@@ -619,14 +645,14 @@ two levels add, so the partition takes 1.0% (6.3 mV) and the top 2.0%
 ====================
 
 In the next stepping the north edge moves south by 10% of the block height,
-25.2 um at the planned 252 um. The RTL and the scan-inserted netlist are
-frozen. The floorplan, partition outlines, placement, clock tree and routing
-may be redone, and both revisions are delivered.
+22.68 um of the 226.800 um. The RTL and the scan-inserted netlist are frozen.
+The floorplan, partition outlines, placement, clock tree and routing may be
+redone, and both revisions are delivered.
 
-The spine gives up the strip first. At 75 − 25.2 = 49.8 um it still offers
-1,816 tracks, 1.51 times the cut's 1,200, so the partitions keep their outline
-and stay at 60% against an allowed 66%. A partition is shortened only for what
-the spine cannot give, at the same width and south pins. North pins keep their
-order and x positions, and all other pins stay where they are. The reduced
-revision is proved equivalent to the same RTL, and a pin comparison shows the
-south, west and east edges unchanged.
+The spine gives up the strip first. At 76.9 − 22.68 = 54.2 um it still offers
+1,973 tracks, 1.6 times the cut's 1,200 wires, so the partitions keep their
+outline and their utilization against an allowed 66%. A partition is shortened
+only for what the spine cannot give, at the same width and south pins. North
+pins keep their order and x positions, and all other pins stay where they are.
+The reduced revision is proved equivalent to the same RTL, and a pin
+comparison shows the south, west and east edges unchanged.
