@@ -16,8 +16,7 @@ ring signals on the rising edge of ``ring_clk``. All signals are active high
 except ``rst_n`` and ``ring_rst_n``. Each input is driven by
 ``BUFx4_ASAP7_75t_R`` and each output drives 5 fF. A budget is the share of
 the clock period used outside the block, before an input or after an output,
-counted from the mean clock arrival at the port registers. A value marked
-*placeholder* is set from the RTL and checked by the testbench.
+counted from the mean clock arrival at the port registers.
 
 2. Top ports
 ============
@@ -129,26 +128,26 @@ same cycle on every port. The content of payload and overhead words is given in
 the ODUXC specification, sections 3.4 and 7.
 
 The line timing is fixed by the two constants below, both in ``core_clk``
-cycles.
+cycles. D was measured in simulation of the RTL, and L follows from the
+ingress pipeline of the RTL.
 
-* D = 14 cycles (placeholder). When ``mf_sync`` is sampled at edge n and places
-  the multiframe counter at position 0, the output registers drive
-  ``tx<p>_mframe`` = 1 from edge n + D.
-* L = 9 cycles (placeholder). A data word sampled at ``rx<q>_data`` at edge n
-  is written, and counted in the returned wr_addr, for each read of an output
-  word that is driven at ``tx<p>_data`` from edge n + L on.
+* D = 14. When ``mf_sync`` is first sampled at edge k and places the
+  multiframe counter at position 0, edge k + 14 drives ``tx<p>_mframe`` = 1.
+* L = 4. A data word sampled at ``rx<q>_data`` at edge n is written to the
+  buffer, and counted in the returned wr_addr, at edge n + 4. The macros
+  capture the write at the same edge as wr_addr advances.
 
 5. Crossbar and calendar ports
 ==============================
 
-A request leaves the requester at ``rdq_out_*`` in cycle 4 of the read path.
-The top routes it to the partition named by ``rdq_out_port`` and registers it
-once, so the source registers it at ``rdq_in_*`` two edges later. The source
-drives the response at ``rdd_out_*`` two edges after that, and the top
-returns it through one register, so the requester registers it at ``rdd_in_*``
-six edges after its request left. A response is present (``rdd_in_valid`` = 1)
-for each request that was valid. The info field of a response is packed as
-follows.
+A request leaves the requester at ``rdq_out_*`` in cycle 3 of the read path.
+The top decodes ``rdq_out_port`` one-hot, keeps the lowest-numbered requester
+of each source and registers the request once at the spine centre, so the
+source registers it at ``rdq_in_*`` two edges later. The source drives the
+response at ``rdd_out_*`` two edges after that, and the top returns it through
+one register, so the requester registers it at ``rdd_in_*`` six edges after its
+request left. A response is present (``rdd_in_valid`` = 1) for each request
+that was valid. The info field of a response is packed as follows.
 
 ============  ========  ====================================================
 Bits          Field     Meaning
@@ -195,10 +194,11 @@ The lock is lost only by a core reset.
 ================
 
 The ring carries 16-bit words with a valid bit on ``ring_clk``. Its path is
-``ring_in`` to the head, the top's station (hop 0), the station of port 0
-(hop 1) and so on to port 5 (hop 6), back to the head and out at ``ring_out``.
-Each station adds one register stage. A request and a response are each two
-valid words in consecutive cycles, W0 and then W1, packed as follows.
+``ring_in`` to the head, the top's station (hop 0), the station of port 0 (hop
+1) and so on to port 5 (hop 6), back to the head and out at ``ring_out``. The
+top's station adds one ``ring_clk`` register stage and each partition two, its
+input register and the station's output register. A request and a response are
+each two valid words in consecutive cycles, W0 and then W1, packed as follows.
 
 ==========  ================================  ==========================================
 Bits        Request                           Response
@@ -213,26 +213,30 @@ W1 [15:0]   write data, any value for a read  read data for a read, written data
 ==========  ================================  ==========================================
 
 The host sends a request only after the W1 of the previous response has left
-``ring_out``. The head refuses a request that arrives while one is
-outstanding. It answers it with an error response and does not forward it, so
-a request can never overtake an earlier one. A returning response goes out
-before a refusal reply, and a further request that arrives while a refusal
+``ring_out``. The head ends an access two ``ring_clk`` cycles after it drives
+that W1 onto ``ring_out``, and refuses a request sampled at ``ring_in`` before
+then. It answers such a request with an error response and does not forward
+it, so a request can never overtake an earlier one. A returning response goes
+out before a refusal reply, and a further request that arrives while a refusal
 reply still waits is dropped without a reply. A request for station 7 passes
 all stations and is answered by the head with an error. The response time
 depends on the clock crossing and is not fixed.
 
 A station answers with an error, without effect, an access to an unmapped
 address, a write to a read-only register, a standby write while the pages are
-locked, and any access while its core domain is in reset.
+locked, a write naming a tributary out of range (section 8), and any access
+while its core domain is in reset.
 
 8. Registers
 ============
 
 Registers are 16 bits wide and reset to 0, and unused bits read as 0. Indexes
-s, t and o at T or above are unmapped. The access types are RW (read and
-write), RO (read only), RC (read, and a write of any value clears) and RS (a
-write starts an action, a read returns the last accepted value). Each port
-station (hop 1 + p) holds the registers below.
+s, t and o at T or above are unmapped. A write of ``SLOT_MAP``, ``CAL`` or
+``TX_SRC`` whose tributary field is T or more is refused with an error response
+and not stored, so no state array is indexed out of range. The access types are
+RW (read and write), RO (read only), RC (read, and a write of any value clears)
+and RS (a write starts an action, a read returns the last accepted value). Each
+port station (hop 1 + p) holds the registers below.
 
 ========  ================  ==========================================  ======  ============================================
 Address   Name              Bits                                        Access  Effect of a write
@@ -317,21 +321,22 @@ number of high cycles equals the number of events.
 ==========
 
 A release of ``rst_n`` first sampled high at ``core_clk`` edge k takes the core
-domain out of reset for edge k + 4 (placeholder). The same holds for
-``ring_rst_n`` on ``ring_clk``. Both levels leave reset at the same edge.
+domain out of reset for edge k + 4, and inputs sampled at edge k + 4 or later
+are acted on. The release passes the two flops of the synchronizer, one
+register at the top and one in the partition. The same holds for ``ring_rst_n``
+on ``ring_clk``. Both levels leave reset at the same edge.
 
 A core reset alone drops the line input and returns all core registers to their
 reset values. Both directions of all ports are disabled, both calendar pages
 and all configuration are cleared and ``mf_timing`` is unlocked. The outputs
 ``tx<p>_*`` and ``oam_*`` are 0 and all ring accesses are answered with an
-error. After the
-release, line words are still ignored until software sets ``CTRL.rx_en``, and
-output starts after ``CTRL.tx_en`` is set and the next ``mf_start``. An
-``mf_sync`` at edge k + 4 is taken as the first after reset. A station
-answers with an error until it has synchronized the end of the core reset,
-which takes two to three ``ring_clk`` cycles after edge k + 4 of ``core_clk``.
-An access that reaches it inside that window is either answered with an error
-or executed, and the order is free. A later access is executed.
+error. After the release, line words are still ignored until software sets
+``CTRL.rx_en``, and output starts after ``CTRL.tx_en`` is set and the next
+``mf_start``. An ``mf_sync`` at edge k + 4 is taken as the first after reset. A
+station answers with an error until it has synchronized the end of the core
+reset, which takes two to three ``ring_clk`` cycles after edge k + 4 of
+``core_clk``. An access that reaches it inside that window is either answered
+with an error or executed, and the order is free. A later access is executed.
 
 A ring reset alone leaves traffic, registers and OAM outputs running. Ring
 words in flight and words presented while the ring domain is in reset are
