@@ -10,13 +10,14 @@ requirements. Concrete cases were worked through it step by step, covering
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans and the design's own hazards. The
 budgets were recomputed, and only faults shown by a failing case were kept.
-Nothing was run for the review. Findings R1 to R14 were fixed in the plan
-before the specification was written.
+Nothing was run for the review, and its cases use the plan's 80 tributaries.
+Findings R1 to R14 were fixed in the plan before the specification was
+written.
 
 A second review of the plan, made the same way, found six further cases that
-held for the plan as written. They are R15 to R20 and are fixed in the ODUXC
-specification and interface. A later change of the architecture is reviewed
-the same way.
+held for the plan as written. They are R15 to R20 and are fixed in the
+design. A later change of the architecture is reviewed the same way. Faults
+that runs found in the implementation are recorded with those runs.
 
 2. Findings
 ===========
@@ -80,9 +81,9 @@ other entries are checks of the flow or of the project's own scripts.
        and a second gate in series is about 700 ps, over 650 ps.
      - serious
      - Trunk at most 250 ps with a double-width rule, partition tree at most
-       330 ps, one gate level with the idle enable folded into the entry
-       gates.
-     - flat timing script
+       330 ps, one gate level. A disabled port makes no update, so its
+       entry gates stay closed without a second gate in series.
+     - clock skew script
    * - R7
      - Spine registers above each partition and at the centre make the read
        path 16 cycles. Registers above the partitions alone leave an 800 um
@@ -131,7 +132,7 @@ other entries are checks of the flow or of the project's own scripts.
      - minor
      - A balanced ``ring_clk`` trunk along the spine, within 650 ps and
        120 ps.
-     - flat timing script
+     - clock skew script
    * - R14
      - Contiguous regions fragment. After scattered ODU0s are removed, a large
        ODUflex needs live regions moved.
@@ -166,7 +167,7 @@ other entries are checks of the flow or of the project's own scripts.
      - serious
      - Output Cm is the source's Cm plus a bounded sigma-delta correction on
        the fill, with the residue sent as CnD and a fixed sampling point.
-     - +test=slip, +test=workload
+     - TRACK justification check of every run, +test=xconnect
    * - R18
      - Addresses carried no lap bit. An ODUflex with a 240-word region at
        fill 220 takes a 40-word burst, the true fill of 260 reads as 20, and
@@ -181,7 +182,7 @@ other entries are checks of the flow or of the project's own scripts.
        word about to be overwritten and counts about 17 false slips.
      - serious
      - Every response reloads the pointer half a region behind the writer
-       until TRACK, with slip detection off.
+       until the first data read starts TRACK, with slip detection off.
      - +test=xconnect, +test=cm_zero
    * - R20
      - A switch request sent right behind the last calendar write to port 5
@@ -189,5 +190,6 @@ other entries are checks of the flow or of the project's own scripts.
        and the swap activates a stale entry.
      - serious
      - One access outstanding. The ring head refuses with an error any
-       request that arrives before the previous response has returned.
-     - +test=ring
+       request that arrives before the previous response's last word has
+       left ``ring_out``.
+     - +test=ring, +test=swap
