@@ -7,8 +7,8 @@ ODUXC cross-connect slice, integration
 
 The ODUXC slice (module ``oduxc``) cross-connects lower-order ODUs among six
 100G ports and is one of four slices of the switch. It is a hard block of
-about 970 x 252 um on ASAP7 (plan estimate, ODUXC specification, section
-11.3), timed at SS, 0.63 V, 100 C with hold also at FF. Two revisions are
+932.202 x 226.800 um on ASAP7 (top-09, ODUXC specification, section 11.3),
+timed at SS, 0.63 V, 100 C with hold also at FF. Two revisions are
 delivered, the base outline and the reduced outline that cedes a strip at the
 north edge (section 6). Both come from the same RTL and the same scan-inserted
 netlist.
@@ -16,9 +16,10 @@ netlist.
 2. Deliverables
 ===============
 
-Chip integration receives the views below for each revision. None has been
-produced yet. Each will be built by the Makefile from a clean checkout and
-delivered with the record of the run that made it.
+Chip integration receives the views below for each revision. The partition
+has been routed (port-10) and the block placed (top-09), and none of the
+block's views has been produced yet. Each will be built by the Makefile from a
+clean checkout and delivered with the record of the run that made it.
 
 =========================  ==================================================  ==================
 View                       Content                                             Status
@@ -78,8 +79,9 @@ stays within 3% per rail, 1.0% in each partition and 2.0% at the top, with
 ==============
 
 In the next stepping the north edge of the block moves south by 10% of its
-height, 25.2 um at the planned 252 um, to make room for the grown OAM block.
-In the reduced revision the north pins keep their order and x positions, and
-the south, west and east edges are unchanged, which a pin comparison between
-the two revisions shows. The west pins already lie in the lower 80% of the
-west edge in the base revision, below the ceded strip.
+height, 22.68 um of the 226.800 um, to make room for the grown OAM block. The
+spine above the partitions gives up the strip, so the partitions keep their
+outline. In the reduced revision the north pins keep their order and x
+positions, and the south, west and east edges are unchanged, which a pin
+comparison between the two revisions shows. The west pins already lie in the
+lower 80% of the west edge in the base revision, below the ceded strip.
