@@ -165,8 +165,8 @@ same information.
 The returned wr_addr and lap name the word that the write port will write next,
 as seen at the macro read, so the data words before it in the region have been
 written. The macros capture a write at the same edge as wr_addr advances, so
-the lookup reads the live wr_addr. The read side and the crossbar interface are never gated by the port's
-idle enables, because other ports read through them.
+the lookup reads the live wr_addr. The read side and the crossbar interface
+are never gated by the port's enables, because other ports read through them.
 
 3.4 egress_remap
 ----------------
