@@ -259,7 +259,7 @@ The wrappers below hold all macros, clock gates and synchronizers of the design.
 Wrapper        Contents                                         Used for
 =============  ===============================================  =================================================
 ``buf_ram``    One ``fakeregfile_128x64``, write mask all ones  The eight macros of ``trib_buffer``
-``clk_gate``   One ICGx cell, SE tied to ``scan_en``            Per-entry state, bank clocks, idle datapaths
+``clk_gate``   One ICGx cell, SE tied to ``scan_en``            Per-entry state, bank clocks, the cm copy
 ``sync_bit``   Two flops on the receiving clock                 Reset synchronizers, handshake levels, and
                                                                 ``core_rst`` into ``ring_clk``
 =============  ===============================================  =================================================
