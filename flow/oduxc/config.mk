@@ -92,8 +92,11 @@ export CTS_ARGS             = -max_skew 40 -max_slew 60 -buf_list {$(CLOCK_BUFFE
 # On the built tree the spine's broadcasts from the centre to the outer
 # partitions missed setup by up to 121 ps at the global route, through
 # ten LVT repeaters over 450 um. The repairs from the tree on may take
-# SLVT buffers, which placement still may not.
-export REPAIR_DONT_USE_CELLS = $(filter-out BUF*_ASAP7_75t_SL,$(DONT_USE_CELLS))
+# the strong SLVT buffers, which placement still may not. The small ones
+# stay barred: hold repair took 6,680 of them, 38.6% of the top's cells.
+REPAIR_SMALL_SLVT           = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
+                              BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+export REPAIR_DONT_USE_CELLS = $(filter-out BUF*_ASAP7_75t_SL,$(DONT_USE_CELLS)) $(REPAIR_SMALL_SLVT)
 export PRE_CTS_TCL          = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
 export POST_CTS_TCL         = $(PROJECT_DIR)/flow/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
