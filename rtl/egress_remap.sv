@@ -67,6 +67,15 @@ module egress_remap
   logic [CM_BITS-1:0]   response_cm;
   logic                 response_valid;
   logic [127:0]         response_data;
+  logic                 data_clk;
+
+  // the read data register stops while the egress is disabled
+  clk_gate u_gate_data (
+    .clk         (clk),
+    .enable      (rst | tx_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -82,10 +91,13 @@ module egress_remap
     end
     check_slot    <= cal_slot;
     check_standby <= cal_standby;
-    response_data <= rdd_in_data;
     response_addr <= rdd_in_info[ADDR_BITS-1:0];
     response_lap  <= rdd_in_info[ADDR_BITS];
     response_cm   <= rdd_in_info[INFO_BITS-1:ADDR_BITS+1];
+  end
+
+  always_ff @(posedge data_clk) begin
+    response_data <= rdd_in_data;
   end
 
   // ====================================================================

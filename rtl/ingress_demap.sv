@@ -42,6 +42,15 @@ module ingress_demap
   logic         in_valid;
   logic         in_frame;
   logic         in_mframe;
+  logic         data_clk;
+
+  // the word registers stop while the ingress is disabled
+  clk_gate u_gate_data (
+    .clk         (clk),
+    .enable      (rst | rx_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,9 +58,12 @@ module ingress_demap
     end else begin
       in_valid <= rx_valid;
     end
-    in_data   <= rx_data;
     in_frame  <= rx_frame;
     in_mframe <= rx_mframe;
+  end
+
+  always_ff @(posedge data_clk) begin
+    in_data <= rx_data;
   end
 
   // ====================================================================
@@ -101,7 +113,10 @@ module ingress_demap
     s1_mframe   <= in_frame & in_mframe;
     s1_frame0   <= in_frame ? (next_frame == '0) : (frame_count == '0);
     s1_index    <= in_frame ? next_frame : word_count[SLOT_BITS-1:0];
-    s1_data     <= in_data;
+  end
+
+  always_ff @(posedge data_clk) begin
+    s1_data <= in_data;
   end
 
   // ====================================================================
@@ -190,7 +205,10 @@ module ingress_demap
     s2_overhead <= s1_overhead;
     s2_restart  <= s1_frame0 & map_first[s1_index];
     s2_trib     <= map_trib[s1_index];
-    s2_data     <= s1_data;
+  end
+
+  always_ff @(posedge data_clk) begin
+    s2_data <= s1_data;
   end
 
   // ====================================================================
@@ -397,7 +415,6 @@ module ingress_demap
     end
     s3_overhead <= s2_overhead;
     s3_trib     <= s2_trib;
-    s3_data     <= s2_data;
     s3_cm       <= cm_current[s2_trib];
     s3_acc      <= read_acc;
     s3_period   <= POS_BITS'(read_slots) * POS_BITS'(T);
@@ -405,6 +422,10 @@ module ingress_demap
     s3_wr_lap   <= read_wr_lap;
     s3_base     <= read_base;
     s3_end      <= read_end;
+  end
+
+  always_ff @(posedge data_clk) begin
+    s3_data <= s2_data;
   end
 
   // ====================================================================
