@@ -47,8 +47,10 @@
     "files": [
       "model/oduxc_model_pkg.sv",
       "tb/oduxc_tb_pkg.sv",
+      "tb/oduxc_tb_if.sv",
       "tb/oduxc_line_source.sv",
       "tb/oduxc_line_sink.sv",
+      "tb/oduxc_tests.sv",
       "tb/oduxc_tb.sv"
     ],
     "inc": [],
