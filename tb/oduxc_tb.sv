@@ -185,6 +185,7 @@ module oduxc_tb;
   // Core reset tracking, multiframe timing model and mf_sync
   // ======================================================================
   int        core_high;
+  int        core_low;
   bit        core_active;
   mf_state_t mf_state;
   longint    mf_err_at [$];
@@ -193,6 +194,7 @@ module oduxc_tb;
 
   initial begin
     core_high      = 0;
+    core_low       = 0;
     core_active    = 1'b0;
     mf_state       = '0;
     sync_at        = -1;
@@ -210,10 +212,15 @@ module oduxc_tb;
     bit start;
     bit error;
     bit first;
-    if (!rst_n)
+    if (!rst_n) begin
       core_high = 0;
-    else if (core_high < 1000)
-      core_high = core_high + 1;
+      if (core_low < 1000)
+        core_low = core_low + 1;
+    end else begin
+      core_low = 0;
+      if (core_high < 1000)
+        core_high = core_high + 1;
+    end
     core_active   = core_high >= 5;
     core_in_reset = !core_active;
     first = core_high == 5;
@@ -240,7 +247,8 @@ module oduxc_tb;
       sync_at = sync_at + MFRAME;
   end
 
-  // tx_mframe follows position 0 by a fixed delay on every port
+  // tx_mframe follows position 0 by a fixed delay on every port. The delay
+  // counts to the edge that drives tx_mframe, one before the bench samples it.
   always @(posedge core_clk) begin
     longint latest;
     for (int p = 0; p < PORTS; p++) begin
@@ -252,14 +260,16 @@ module oduxc_tb;
           for (int i = 0; i < 8; i++)
             if (pos0_at[i] <= cycle && pos0_at[i] > latest)
               latest = pos0_at[i];
-          mframe_delay = int'(cycle - latest);
-          note($sformatf("tx_mframe follows position 0 by %0d cycles", mframe_delay));
+          mframe_delay = int'(cycle - 1 - latest);
+          note($sformatf("tx_mframe driven %0d cycles after position 0", mframe_delay));
           if (mframe_delay > D_LIMIT)
             fail($sformatf("tx_mframe %0d cycles after position 0, limit %0d", mframe_delay, D_LIMIT));
-        end else if (!is_pos0(cycle - mframe_delay)) begin
+          if (mframe_delay != D_INTERFACE)
+            fail($sformatf("tx_mframe %0d cycles after position 0, D = %0d", mframe_delay, D_INTERFACE));
+        end else if (!is_pos0(cycle - 1 - mframe_delay)) begin
           fail($sformatf("port %0d tx_mframe not %0d cycles after a position 0", p, mframe_delay));
         end
-      end else if (mframe_delay >= 0 && tx_expect[p] == TX_ON && is_pos0(cycle - mframe_delay)) begin
+      end else if (mframe_delay >= 0 && tx_expect[p] == TX_ON && is_pos0(cycle - 1 - mframe_delay)) begin
         fail($sformatf("port %0d tx_mframe missing %0d cycles after position 0", p, mframe_delay));
       end
     end
@@ -278,6 +288,9 @@ module oduxc_tb;
 
   always @(posedge core_clk) begin
     longint latest;
+    if (core_low > 6 && (oam_cal_busy || oam_cal_reject || oam_mf_err || oam_slip != 0 ||
+                         oam_crc_err != 0 || oam_page != 0))
+      fail("OAM outputs not 0 during a core reset");
     if (reset_window) begin
       page_seen = oam_page;
       active    = oam_page;

@@ -170,6 +170,9 @@ package oduxc_tb_pkg;
   // read may take 13, so tx_mframe follows position 0 by 16 cycles at most
   localparam int D_LIMIT = 16;
 
+  // The line timing constant D of the interface
+  localparam int D_INTERFACE = 14;
+
   longint      sync_at;
   longint      pos0_at [8];
   int          pos0_next;

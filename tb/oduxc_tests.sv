@@ -306,26 +306,29 @@ package oduxc_tests_pkg;
         @(posedge vif.core_clk);
         waited++;
       end
+      // The swap comes at the first or second boundary after the write
       waited = 0;
-      while (vif.oam_cal_busy && waited < 3 * MFRAME) begin
+      while (vif.oam_cal_busy && waited < 2 * MFRAME + 64) begin
+        if (vif.oam_cal_reject)
+          fail("oam_cal_reject high while a check is pending");
         @(posedge vif.core_clk);
         waited++;
       end
       if (vif.oam_cal_busy)
-        fail("vif.oam_cal_busy stays high after a SWITCH");
+        fail("oam_cal_busy still high two multiframes after a SWITCH");
       wait_cycles(4);
       switch_pending = 1'b0;
       reg_expect(STATION_TOP, REG_CAL_STATUS, cal_status(result), "after a SWITCH");
       if (vif.oam_cal_reject != result.reject)
-        fail($sformatf("vif.oam_cal_reject %0d after a SWITCH, expected %0d", vif.oam_cal_reject, result.reject));
+        fail($sformatf("oam_cal_reject %0d after a SWITCH, expected %0d", vif.oam_cal_reject, result.reject));
       if (result.reject) begin
         if (vif.oam_page != prior)
-          fail("vif.oam_page changed after a rejected SWITCH");
+          fail("oam_page changed after a rejected SWITCH");
         note($sformatf("SWITCH %b rejected, conflict %0d disabled %0d", mask, result.conflict,
                        result.disabled));
       end else begin
         if (vif.oam_page != (prior ^ mask) || page_toggles != toggles + 1)
-          fail($sformatf("vif.oam_page %b after a SWITCH of %b from %b", vif.oam_page, mask, prior));
+          fail($sformatf("oam_page %b after a SWITCH of %b from %b", vif.oam_page, mask, prior));
         note($sformatf("SWITCH %b accepted, pages %b", mask, vif.oam_page));
       end
     endtask
@@ -392,7 +395,7 @@ package oduxc_tests_pkg;
     // Cm reaches the output within those frames.
     task start_sources();
       longint base;
-      base = latest_pos0() + MFRAME + (mframe_delay < 0 ? 15 : mframe_delay);
+      base = latest_pos0() + MFRAME + (mframe_delay < 0 ? D_INTERFACE : mframe_delay) + 1;
       while (base - 2 * FRAME - 7 * PORTS < cycle + 2)
         base = base + MFRAME;
       for (int q = 0; q < PORTS; q++) begin
@@ -1282,14 +1285,13 @@ package oduxc_tests_pkg;
         reg_expect(1 + 0, REG_SLOT_MAP + s, 0, "(a refused request took effect)");
       check_counters();
 
-      // Only unmapped addresses, read-only registers and standby writes
-      // while busy are refused, so a tributary number of T or more is stored
-      // as written
+      // A tributary number of T or more is refused and not stored
       addresses = '{REG_SLOT_MAP + 4, REG_CAL + 4, REG_TX_SRC + 4};
       foreach (addresses[i]) begin
-        reg_write(1 + 1, addresses[i], 16'hffff);
-        reg_expect(1 + 1, addresses[i], reg_readback(1 + 1, addresses[i], 16'hffff),
-                   "(a tributary number of T or more)");
+        reg_write(1 + 1, addresses[i], 16'h8000 | (T - 1));
+        reg_refused(1'b1, 1 + 1, addresses[i], 16'hc000 | T);
+        reg_expect(1 + 1, addresses[i], reg_readback(1 + 1, addresses[i], 16'h8000 | (T - 1)),
+                   "(after a refused tributary number of T)");
         reg_write(1 + 1, addresses[i], 0);
       end
     endtask
