@@ -292,6 +292,7 @@ OWN_SPEF_oduxc         ?= $(FLAT)/oduxc.spef
 OWN_TREE               ?= 0
 endif
 OWN_RECORD_oduxc_port  ?= $(OWN)/scan/oduxc_port_$(OWN_STAGE).txt
+OWN_PORT_LEF           ?= $(BUILD)/oduxc_port/views/oduxc_port.lef
 OWN_RECORD_oduxc       ?= $(OWN)/scan/oduxc_$(OWN_STAGE).txt
 
 # own_fresh CHECK, LEVEL, FILES: fails on a file that is missing or
@@ -300,6 +301,11 @@ own_fresh = for file in $(3); do \
   if [ ! -e $$file ] || [ $$file -ot $(OWN_STAMP_$(2)) ]; then \
     echo "FAIL $(1) $(2): $$file is missing or older than $(OWN_STAMP_$(2))"; exit 1; \
   fi; done
+
+# own_hierarchy CHECK: fails when the top's stage predates the
+# partition's views, so that the top was built around another partition
+own_hierarchy = if [ ! $(OWN_STAMP_oduxc) -nt $(OWN_PORT_LEF) ]; then \
+  echo "FAIL $(1) oduxc: $(OWN_STAMP_oduxc) predates $(OWN_PORT_LEF), rebuild the top"; exit 1; fi
 
 # own_record LEVEL: the chain record of the level's DEF, traced again by
 # the floorplan check when the record under $(OWN) is older than the DEF.
@@ -327,6 +333,7 @@ check-scan-port:
 	$(OWN_SIM) scripts/scan_shift.sh oduxc_port $(OWN_NETLIST_oduxc_port) $(OWN_RECORD_oduxc_port)
 
 check-scan-top:
+	@$(call own_hierarchy,scan shift)
 	@$(call own_fresh,scan shift,oduxc_port,$(OWN_DEF_oduxc_port) $(OWN_NETLIST_oduxc_port))
 	@$(call own_fresh,scan shift,oduxc,$(OWN_DEF_oduxc) $(OWN_NETLIST_oduxc))
 	@$(call own_record,oduxc_port)
@@ -360,6 +367,7 @@ check-reset-port:
 	  rtl/fakeregfile_128x64.sv $(OWN_NETLIST_oduxc_port)
 
 check-reset-top:
+	@$(call own_hierarchy,reset X check)
 	@$(call own_fresh,reset X check,oduxc_port,$(OWN_NETLIST_oduxc_port))
 	@$(call own_fresh,reset X check,oduxc,$(OWN_NETLIST_oduxc))
 	$(OWN_SIM) RESET_LABEL=$(OWN_NETLIST_oduxc) scripts/reset_xcheck.sh oduxc \
@@ -406,6 +414,7 @@ check-util-port:
 	UTIL_STAGE=$(OWN_STAGE) tclsh scripts/utilization.tcl oduxc_port $(OWN_DEF_oduxc_port) $(CHECK_LEFS_oduxc_port)
 
 check-util-top:
+	@$(call own_hierarchy,channels)
 	@$(call own_fresh,channels,oduxc,$(OWN_DEF_oduxc))
 	tclsh scripts/utilization.tcl oduxc $(OWN_DEF_oduxc) $(CHECK_LEFS_oduxc)
 
@@ -439,6 +448,7 @@ run_clock_skew = { mkdir -p $(OWN_CLOCK); echo "clock tree check on $(2), log $(
 
 .PHONY: check-clock check-clock-case
 check-clock:
+	@$(call own_hierarchy,clock tree)
 	@$(call own_fresh,clock tree,oduxc_port,$(OWN_NETLIST_oduxc_port) $(OWN_SPEF_oduxc_port))
 	@$(call own_fresh,clock tree,oduxc,$(OWN_NETLIST_oduxc) $(OWN_SPEF_oduxc))
 	@mkdir -p $(OWN_VIEWS)
