@@ -437,21 +437,24 @@ module oduxc_line_sink
       slip_next = (slip_next + 1) % 8;
     end
 
-    if (!tx_valid && (tx_data != 0 || tx_frame || tx_mframe))
+    // Outputs are judged only once the first reset has acted
+    if (line_checks && !tx_valid && (tx_data != 0 || tx_frame || tx_mframe))
       fail($sformatf("port %0d tx_data/tx_frame/tx_mframe not zero while tx_valid = 0", PORT));
-    case (tx_expect[PORT])
-      TX_OFF: if (tx_valid)
-        fail($sformatf("port %0d tx_valid = 1 while the port is disabled or in reset", PORT));
-      TX_ON: if (!tx_valid)
-        fail($sformatf("port %0d tx_valid dropped while enabled", PORT));
-      TX_WAIT: begin
-        if (tx_valid)
-          tx_expect[PORT] = TX_ON;
-        else if (cycle > tx_wait_until[PORT])
-          fail($sformatf("port %0d tx_valid did not rise after tx_en", PORT));
-      end
-      default: ;
-    endcase
+    if (line_checks) begin
+      case (tx_expect[PORT])
+        TX_OFF: if (tx_valid)
+          fail($sformatf("port %0d tx_valid = 1 while the port is disabled or in reset", PORT));
+        TX_ON: if (!tx_valid)
+          fail($sformatf("port %0d tx_valid dropped while enabled", PORT));
+        TX_WAIT: begin
+          if (tx_valid)
+            tx_expect[PORT] = TX_ON;
+          else if (cycle > tx_wait_until[PORT])
+            fail($sformatf("port %0d tx_valid did not rise after tx_en", PORT));
+        end
+        default: ;
+      endcase
+    end
 
     e.data   = tx_data;
     e.valid  = tx_valid;

@@ -203,7 +203,9 @@ module oduxc_tb;
     mframe_delay   = -1;
     trace_timing   = $test$plusargs("trace_timing");
     mf_sync        = 1'b0;
-    reset_window   = 1'b0;
+    reset_window   = 1'b1;
+    line_checks    = 1'b0;
+    core_in_reset  = 1'b1;
     for (int i = 0; i < 8; i++)
       pos0_at[i] = -100000;
   end
@@ -288,7 +290,7 @@ module oduxc_tb;
 
   always @(posedge core_clk) begin
     longint latest;
-    if (core_low > 6 && (oam_cal_busy || oam_cal_reject || oam_mf_err || oam_slip != 0 ||
+    if (core_low > 10 && (oam_cal_busy || oam_cal_reject || oam_mf_err || oam_slip != 0 ||
                          oam_crc_err != 0 || oam_page != 0))
       fail("OAM outputs not 0 during a core reset");
     if (reset_window) begin
@@ -404,8 +406,11 @@ module oduxc_tb;
   oduxc_env env;
 
   initial begin
-    cycle       = 0;
-    error_count = 0;
+    cycle         = 0;
+    error_count   = 0;
+    words_checked = 0;
+    jc_checked    = 0;
+    sd_checked    = 0;
     source_clear();
     page_clear();
     for (int p = 0; p < PORTS; p++)

@@ -145,6 +145,7 @@ package oduxc_tb_pkg;
   bit          slip_allowed  [PORTS];
   bit          crc_allowed   [PORTS];
   bit          core_in_reset;
+  bit          line_checks;
 
   // Sink results
   bit          sink_started  [PORTS][T];

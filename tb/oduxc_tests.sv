@@ -386,6 +386,7 @@ package oduxc_tests_pkg;
       for (int p = 0; p < PORTS; p++)
         tx_expect[p] = TX_OFF;
       reset_window = 1'b0;
+      line_checks  = 1'b1;
       wait_ring(8);
     endtask
 
