@@ -58,7 +58,17 @@
     "seconds": 60,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=xconnect",
+      "+test=swap",
+      "+test=crc",
+      "+test=slip",
+      "+test=mfsync",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=disable",
+      "+test=cm_zero",
+      "+test=ring"
     ],
     "timescale": "1ns/1ps"
   },

@@ -892,7 +892,7 @@ module egress_remap
       cal_valid   <= 1'b0;
       cal_port    <= '0;
     end else begin
-      check_valid <= cal_entry_valid[check_read_page][check_slot];
+      check_valid <= (check_slot < SLOT_BITS'(T)) && cal_entry_valid[check_read_page][check_slot];
       cal_valid   <= check_valid;
       cal_port    <= conn_port[check_page][check_trib];
     end

@@ -32,6 +32,36 @@ name = "shift"
 sdc  = ["constraints/oduxc.sdc"]
 
 # ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_station.request_level", "u_top_station.ack_level"]
+reason = "four-phase request and acknowledge levels of the ring station, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst"]
+reason = "the core reset reaches the ring side through a two-flop sync_bit, so the station answers with an error while its core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_station.hold_write", "u_top_station.hold_addr", "u_top_station.hold_wdata"]
+to     = ["u_top_station.cfg_write", "u_top_station.cfg_addr", "u_top_station.cfg_wdata"]
+reason = "the ring side holds the access while the request level is high; the core side copies it only after it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_station.core_error", "u_top_station.core_rdata"]
+to     = ["u_top_station.reply_error", "u_top_station.reply_data"]
+reason = "the core side holds read data and error while the acknowledge level is high; the ring side takes them only when it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each synchronized in its own domain by a two-flop sync_bit"
+
+# ----------------------------------------------------------------------
 # Scan, added in the layout
 # ----------------------------------------------------------------------
 [[inserted]]

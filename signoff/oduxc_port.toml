@@ -6,7 +6,8 @@ design  = "designs/oduxc_port.json"
 
 [files]
 synth = "build/oduxc_port/synth/oduxc_port.v"
-def   = "build/oduxc_port/place/oduxc_port.def"
+def   = "build/oduxc_port/results/asap7/oduxc_port/base/6_final.def"
+gds   = "build/oduxc_port/results/asap7/oduxc_port/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Macros
@@ -74,6 +75,31 @@ output_pct = [0, 40]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_station.request_level", "u_station.ack_level"]
+reason = "four-phase request and acknowledge levels of the ring station, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst"]
+reason = "the core reset reaches the ring side through a two-flop sync_bit, so the station answers with an error while its core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_station.hold_write", "u_station.hold_addr", "u_station.hold_wdata"]
+to     = ["u_station.cfg_write", "u_station.cfg_addr", "u_station.cfg_wdata"]
+reason = "the ring side holds the access while the request level is high; the core side copies it only after it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_station.core_error", "u_station.core_rdata"]
+to     = ["u_station.reply_error", "u_station.reply_data"]
+reason = "the core side holds read data and error while the acknowledge level is high; the ring side takes them only when it sees the synchronized acknowledge"
 
 # ----------------------------------------------------------------------
 # Scan, added in the layout
