@@ -292,7 +292,6 @@ OWN_SPEF_oduxc         ?= $(FLAT)/oduxc.spef
 OWN_TREE               ?= 0
 endif
 OWN_RECORD_oduxc_port  ?= $(OWN)/scan/oduxc_port_$(OWN_STAGE).txt
-OWN_PORT_LEF           ?= $(BUILD)/oduxc_port/views/oduxc_port.lef
 OWN_RECORD_oduxc       ?= $(OWN)/scan/oduxc_$(OWN_STAGE).txt
 
 # own_fresh CHECK, LEVEL, FILES: fails on a file that is missing or
@@ -302,10 +301,13 @@ own_fresh = for file in $(3); do \
     echo "FAIL $(1) $(2): $$file is missing or older than $(OWN_STAMP_$(2))"; exit 1; \
   fi; done
 
-# own_hierarchy CHECK: fails when the top's stage predates the
-# partition's views, so that the top was built around another partition
-own_hierarchy = if [ ! $(OWN_STAMP_oduxc) -nt $(OWN_PORT_LEF) ]; then \
-  echo "FAIL $(1) oduxc: $(OWN_STAMP_oduxc) predates $(OWN_PORT_LEF), rebuild the top"; exit 1; fi
+# own_hierarchy CHECK: fails when the partition's views differ from the
+# content that the top was last built on, or the top's stage predates
+# that build, so that the top was laid out around another partition
+own_hierarchy = for view in $(PORT_VIEWS); do \
+  if ! sha256sum $$view | cmp -s - $(SUMS)/$$view.sha || [ ! $(OWN_STAMP_oduxc) -nt $(SUMS)/$$view.sha ]; then \
+    echo "FAIL $(1) oduxc: $(OWN_STAMP_oduxc) was not built on the present $$view, rebuild the top"; exit 1; \
+  fi; done
 
 # own_record LEVEL: the chain record of the level's DEF, traced again by
 # the floorplan check when the record under $(OWN) is older than the DEF.
