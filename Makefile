@@ -262,11 +262,11 @@ clean:
 # ======================================================================
 # Each check reads the files as they stand and fails on one that is
 # missing or older than its level's layout stage, so none of them starts
-# a layout run. OWN_STAGE picks the placed views (the default) or the
-# routed ones; each path can still be set on its own. Each case target
+# a layout run. OWN_STAGE picks the routed views (the default) or the
+# placed ones; each path can still be set on its own. Each case target
 # passes only if its check refuses the faulty input in tests/cases.
 OWN_THREADS ?= 4
-OWN_STAGE   ?= placed
+OWN_STAGE   ?= routed
 OWN         := $(BUILD)/own
 OWN_SIM     := SIM=$(SIM) SIM_THREADS=$(OWN_THREADS)
 
@@ -426,7 +426,7 @@ check-util-case:
 	  | tee $(OWN)/utilization_case.log
 	! tclsh scripts/utilization.tcl oduxc tests/cases/utilization/bad_top.def tests/cases/utilization/oduxc_port.lef \
 	  | tee -a $(OWN)/utilization_case.log
-	grep -q '^FAIL utilization oduxc_port: 64.3%' $(OWN)/utilization_case.log
+	grep -q '^FAIL utilization oduxc_port: 64.3% of the core' $(OWN)/utilization_case.log
 	grep -q '^FAIL channels oduxc: widest channel 15.01 um' $(OWN)/utilization_case.log
 
 # ----------------------------------------------------------------------

@@ -151,7 +151,7 @@ if {$level eq "oduxc_port"} {
     puts [format "%-12s macros         %9.1f um2 %7d macros" $level $macro_area $macros]
     puts [format "%-12s core           %9.1f um2 %.1f x %.1f um, %d fillers and decaps not counted" \
         $level $core_area $core_w $core_h $left_out]
-    set figure [format "%.1f%% on the %s design, limit %.0f%% on the routed one (%s)" $share $stage $util_limit $def]
+    set figure [format "%.1f%% of the core, %s, against the routed limit of %.0f%% (%s)" $share $stage $util_limit $def]
     if {$share > $util_limit} {
         puts "FAIL utilization $level: $figure"
         exit 1
