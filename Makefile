@@ -473,6 +473,9 @@ check-clock-case:
 # ----------------------------------------------------------------------
 # All project checks
 # ----------------------------------------------------------------------
+# One check at a time, within the thread count, and with one tracing of
+# each chain record
 .PHONY: own-checks own-check-cases
+.NOTPARALLEL: own-checks own-check-cases check-scan check-reset check-vt check-util
 own-checks:      check-scan check-reset check-vt check-util check-clock
 own-check-cases: check-scan-case check-reset-case check-vt-case check-util-case check-clock-case
