@@ -374,6 +374,7 @@ module egress_remap
 
   // justification results
   logic                 j1_valid;
+  logic                 j1_late;
   logic [TRIB_BITS-1:0] j1_trib;
   logic [CM_BITS-1:0]   justified_cm;
 
@@ -412,16 +413,18 @@ module egress_remap
     logic kernel_hit;
     logic response_hit;
     logic justify_hit;
+    logic late_hit;
     logic state_clk;
     logic cm_clk;
 
     assign kernel_hit   = kernel_active & (s2_trib == TRIB_BITS'(trib));
     assign response_hit = response_write & (p2_trib == TRIB_BITS'(trib));
     assign justify_hit  = j1_valid & (j1_trib == TRIB_BITS'(trib));
+    assign late_hit     = justify_hit & j1_late;
 
     clk_gate u_gate_state (
       .clk         (clk),
-      .enable      (rst | kernel_hit | response_hit | boundary),
+      .enable      (rst | kernel_hit | response_hit | boundary | late_hit),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
@@ -447,8 +450,12 @@ module egress_remap
         fill_error_entry   <= '0;
         cm_current_entry   <= '0;
       end else begin
+        // A multiframe that starts right after a justification, as after a
+        // realigned mf_sync, takes the Cm just announced, not the older one.
         if (boundary) begin
-          cm_current_entry <= cm_next_entry;
+          cm_current_entry <= justify_hit ? justified_cm : cm_next_entry;
+        end else if (late_hit) begin
+          cm_current_entry <= justified_cm;
         end
         if (kernel_hit && kernel_mode_write) begin
           mode_entry <= kernel_mode;
@@ -512,7 +519,12 @@ module egress_remap
   assign forward_response = response_write & (p2_trib == s1_trib);
 
   always_comb begin
-    read_cm           = boundary ? cm_next[s1_trib] : cm_current[s1_trib];
+    read_cm           = cm_current[s1_trib];
+    if (boundary) begin
+      read_cm = (j1_valid && j1_trib == s1_trib) ? justified_cm : cm_next[s1_trib];
+    end else if (j1_valid && j1_late && j1_trib == s1_trib) begin
+      read_cm = justified_cm;
+    end
     read_acc          = acc[s1_trib];
     read_rd_addr      = rd_addr[s1_trib];
     read_rd_lap       = rd_lap[s1_trib];
@@ -674,8 +686,10 @@ module egress_remap
   always_ff @(posedge clk) begin
     if (rst) begin
       j1_valid <= 1'b0;
+      j1_late  <= 1'b0;
     end else begin
       j1_valid <= s2_justify;
+      j1_late  <= s2_justify & boundary;
     end
     j1_trib       <= s2_trib;
     j1_correction <= correction;
