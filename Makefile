@@ -116,7 +116,7 @@ $(BUILD)/$(1)/stamps/grt: $(BUILD)/$(1)/stamps/cts $(call sums,flow/route_layers
 	$$($(1)_ORFS) do-5_1_grt
 	touch $$@
 
-$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/stamps/grt
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/stamps/grt $(call sums,flow/repair_routed.tcl)
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 

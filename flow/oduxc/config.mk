@@ -108,5 +108,6 @@ export HOLD_SLACK_MARGIN    = 10
 # Routing
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/repair_routed.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/oduxc/final_rc.tcl
 export ADDITIONAL_GDS       = $(PROJECT_DIR)/build/oduxc_port/results/asap7/oduxc_port/base/6_final.gds
