@@ -20,12 +20,14 @@ define run_equiv
 	  || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
 	python3 scripts/drop_ports.py $(2) $(EQUIV_DIR)/$(1)/in/net.v $(1) scan_out
 	cp -r $(BUILD)/$(1)/synth/stages $(EQUIV_DIR)/$(1)/in/stages
-	{ echo "input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]"; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: $(1)"; \
 	  echo "verilog_design2_top: $(1)"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [core_clk, ring_clk]"; \
 	  echo "control_rule: off"; \
