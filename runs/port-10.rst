@@ -68,3 +68,10 @@ The latency figures include the 5% late and early derates. The
 unconstrained endpoint is the input ``cal_slot[6]``, which the RTL does
 not read at NUM_TRIB = 40; the placed design still had a port buffer
 on it, which the repairs after the tree removed.
+
+The RTL that reads every calendar slot bit came later; on it the
+partition routes (port-18) at +20.8 ps setup and +7.3 ps hold, 53.2%
+utilization, 5.7% SLVT and 50,939 cells, with no unconstrained
+endpoint and no router violation. core_clk reaches its registers and
+macros in 163 to 225 ps at the slow corner, derates included, and
+ring_clk in 61 to 74 ps.

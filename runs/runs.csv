@@ -18,3 +18,11 @@ top-09,oduxc,placed and repaired,8.5,0.0,18.6,not routed,not routed,126535,60.4,
 port-08,oduxc_port,clock tree,0.7,0.0,9.9,not routed,not routed,,,macro clock pins off the tree left their gates as leaves; macros at 698 ps and 4359 hold buffers
 port-09,oduxc_port,detailed route,,,,0 (9 edges over the adjusted capacity),857,,,SLVT clock buffers at 200-226 ps; spacing and shorts at three macro pin edges
 port-10,oduxc_port,routed and final,25.7,0.0,4.3,0 (19 edges over the adjusted capacity),0,10697,52.6,macros on a 0.432 um grid at one place on the tracks; cal_slot[6] unconstrained
+top-10,oduxc,clock tree and global route,-142.7,,,0 (edges over the adjusted capacity all with free tracks),not routed,,,RVT and LVT tree: core_clk 305 ps and ring_clk 620 ps to the partitions
+top-11,oduxc,global route,-105.5,,,0 (edges over the adjusted capacity all with free tracks),not routed,,,SLVT tree: 164 and 361 ps to the partitions; spine broadcasts through LVT repeaters miss
+top-13,oduxc,routed and final,23.4,0.0,7.8,0 (646 edges over the adjusted capacity),0,126753,60.7,SLVT buffers free in the repairs after the tree; SLVT 38.6%
+top-14,oduxc,routed and final,42.1,0.0,7.7,0,0,126710,60.6,small SLVT buffers barred from the repairs; SLVT 16.8%
+top-15,oduxc,routed and final,-53.4,-4067.8,6.8,0,0,,60.7,RTL gating the egress read data register; global route -167.8 ps over 818 ends
+top-17,oduxc,routed and final,-2.0,-2.0,10.3,0,0,,60.8,repair on the extracted detailed route
+top-18,oduxc,routed and final,2.1,0.0,11.8,0 (1693 edges over the adjusted capacity),0,127103,60.8,more repair rounds on the extracted route aiming 3 ps; SLVT 14.3%
+port-18,oduxc_port,routed and final,20.8,0.0,7.3,0 (15 edges over the adjusted capacity),0,10831,53.2,RTL reading every calendar slot bit: no unconstrained endpoint; SLVT 5.7%
