@@ -301,11 +301,13 @@ own_fresh = for file in $(3); do \
     echo "FAIL $(1) $(2): $$file is missing or older than $(OWN_STAMP_$(2))"; exit 1; \
   fi; done
 
-# own_hierarchy CHECK: fails when the partition's views differ from the
-# content that the top was last built on, or the top's stage predates
-# that build, so that the top was laid out around another partition
+# own_hierarchy CHECK: fails when the partition's views are older than
+# its netlist or differ from the content that the top was last built on,
+# or the top's stage predates that build, so that the top was laid out
+# around another partition
 own_hierarchy = for view in $(PORT_VIEWS); do \
-  if ! sha256sum $$view | cmp -s - $(SUMS)/$$view.sha || [ ! $(OWN_STAMP_oduxc) -nt $(SUMS)/$$view.sha ]; then \
+  if [ $$view -ot $(OWN_NETLIST_oduxc_port) ] || ! sha256sum $$view | cmp -s - $(SUMS)/$$view.sha \
+      || [ ! $(OWN_STAMP_oduxc) -nt $(SUMS)/$$view.sha ]; then \
     echo "FAIL $(1) oduxc: $(OWN_STAMP_oduxc) was not built on the present $$view, rebuild the top"; exit 1; \
   fi; done
 
