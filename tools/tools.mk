@@ -32,7 +32,15 @@ endef
 # OpenROAD-flow-scripts runs every stage on the layout program, which
 # takes OpenROAD's command line and Tcl.
 PNR_EXE       ?= /usr/local/bin/laypnr
-ORFS_TOOLS    := OPENROAD_EXE=$(PNR_EXE)
+
+# The tree builder's own limits on skew and on the slew at the registers,
+# which each level's CTS_ARGS takes in beside its buffer list
+CTS_TOOL_ARGS_oduxc_port := -max_skew 30 -max_slew 65
+CTS_TOOL_ARGS_oduxc      := -max_skew 40 -max_slew 60
+
+ORFS_TOOLS    := OPENROAD_EXE=$(PNR_EXE) \
+                 CTS_TOOL_ARGS_oduxc_port='$(CTS_TOOL_ARGS_oduxc_port)' \
+                 CTS_TOOL_ARGS_oduxc='$(CTS_TOOL_ARGS_oduxc)'
 
 # ----------------------------------------------------------------------
 # Simulation
