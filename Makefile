@@ -107,7 +107,7 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/stamps/place $(call sums,flow/report
 
 # Clock tree with its timing repair, one database a stage from here on
 $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/stamps/place $$($(1)_STAGE_INPUTS) \
-		$(call sums,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(wildcard flow/$(1)/clock_*.tcl))
+		$(call sums,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl tools/clock_trunk.tcl)
 	$$($(1)_ORFS) do-cts
 	touch $$@
 
@@ -116,7 +116,7 @@ $(BUILD)/$(1)/stamps/grt: $(BUILD)/$(1)/stamps/cts $(call sums,flow/route_layers
 	$$($(1)_ORFS) do-5_1_grt
 	touch $$@
 
-$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/stamps/grt $(call sums,flow/repair_routed.tcl)
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/stamps/grt $(call sums,tools/repair_routed.tcl)
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
@@ -125,9 +125,9 @@ $(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/stamps/route
 	$$($(1)_ORFS) do-finish
 	touch $$@
 
-$(BUILD)/$(1)/route/summary.txt: $(BUILD)/$(1)/stamps/final $(call sums,flow/report_route.tcl)
+$(BUILD)/$(1)/route/summary.txt: $(BUILD)/$(1)/stamps/final $(call sums,tools/report_route.tcl)
 	@mkdir -p $$(@D)
-	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report \
+	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/tools/report_route.tcl RUN_LOG_NAME_STEM=6_route_report \
 	  ROUTE_REPORT_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/route
 	@cat $$@
 

@@ -45,7 +45,7 @@ global route at -167.8 ps over 818 ends, and the detailed route at
 route's estimate of these nets was up to 115 ps off the extracted
 wires, in either direction, so the route stage now repairs setup and
 hold once more on the extracted detailed route and routes the changed
-nets again (``flow/repair_routed.tcl``). With three rounds that gave
+nets again (``tools/repair_routed.tcl``). With three rounds that gave
 -2.0 ps at one end (top-17); with more rounds and a 3 ps setup aim
 top-18 meets, at -17.1 ps before the repair and +2.1 ps after it.
 

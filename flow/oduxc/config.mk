@@ -81,14 +81,14 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fake
 # Clock tree
 # ----------------------------------------------------------------------
 export CLOCK_WIRE_LAYER     = M6
-export CLOCK_TRUNK_TCL      = $(PROJECT_DIR)/flow/oduxc/clock_trunk.tcl
+export CLOCK_TRUNK_TCL      = $(PROJECT_DIR)/tools/clock_trunk.tcl
 # The trunks run up to 450 um (core_clk) and 900 um (ring_clk) from
 # their pins. SLVT buffers, barred from the top's repairs, take them to
 # the partitions in about 165 and 360 ps at the slow corner, against 305
 # and 620 ps with RVT and LVT ones.
 export CLOCK_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                               BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_ARGS             = -max_skew 40 -max_slew 60 -buf_list {$(CLOCK_BUFFERS)}
+export CTS_ARGS             = $(CTS_TOOL_ARGS_oduxc) -buf_list {$(CLOCK_BUFFERS)}
 # On the built tree the spine's broadcasts from the centre to the outer
 # partitions missed setup by up to 121 ps at the global route, through
 # ten LVT repeaters over 450 um. The repairs from the tree on may take
@@ -108,6 +108,6 @@ export HOLD_SLACK_MARGIN    = 10
 # Routing
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/repair_routed.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/repair_routed.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/oduxc/final_rc.tcl
 export ADDITIONAL_GDS       = $(PROJECT_DIR)/build/oduxc_port/results/asap7/oduxc_port/base/6_final.gds

@@ -81,7 +81,7 @@ export CLOCK_MACRO_MASTERS  = fakeregfile_128x64
 # corner, where RVT and LVT ones took 330 to 345 ps.
 export CLOCK_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                               BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_ARGS             = -max_skew 30 -max_slew 65 -buf_list {$(CLOCK_BUFFERS)}
+export CTS_ARGS             = $(CTS_TOOL_ARGS_oduxc_port) -buf_list {$(CLOCK_BUFFERS)}
 export PRE_CTS_TCL          = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
 export POST_CTS_TCL         = $(PROJECT_DIR)/flow/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
