@@ -26,3 +26,4 @@ top-15,oduxc,routed and final,-53.4,-4067.8,6.8,0,0,,60.7,RTL gating the egress 
 top-17,oduxc,routed and final,-2.0,-2.0,10.3,0,0,,60.8,repair on the extracted detailed route
 top-18,oduxc,routed and final,2.1,0.0,11.8,0 (1693 edges over the adjusted capacity),0,127103,60.8,more repair rounds on the extracted route aiming 3 ps; SLVT 14.3%
 port-18,oduxc_port,routed and final,20.8,0.0,7.3,0 (15 edges over the adjusted capacity),0,10831,53.2,RTL reading every calendar slot bit: no unconstrained endpoint; SLVT 5.7%
+top-19,oduxc,routed and final,12.2,0.0,10.0,0 (edges over the adjusted capacity all with free tracks),0,126949,60.8,RTL starting a realigned multiframe with the Cm just announced; SLVT 14.1%
