@@ -106,8 +106,11 @@ foreach net {VDD VSS} {
 
 set wiring_faults [check_wiring]
 set routed [design_is_routed]
+# A report that the checker did not write leaves the count unknown,
+# which the flow check refuses.
+file delete -force $out/drc.rpt
 detailed_route -check_only -output_drc $out/drc.rpt -verbose 0
-set drc 0
+set drc unknown
 if {[file exists $out/drc.rpt]} {
     set file [open $out/drc.rpt]
     set drc [regexp -all -line {^\s*violation type:} [read $file]]
