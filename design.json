@@ -67,7 +67,8 @@
       "+test=ring_reset",
       "+test=disable",
       "+test=cm_zero",
-      "+test=ring"
+      "+test=ring",
+      "+test=entries"
     ],
     "timescale": "1ns/1ps"
   },

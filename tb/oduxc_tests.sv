@@ -8,9 +8,14 @@ package oduxc_tests_pkg;
   class oduxc_env;
     virtual oduxc_tb_if vif;
     bit     lead_output;
+    semaphore ring_lock;
+
+    // Ingress registers written since the last core reset, by station and address
+    int     rx_shadow [int];
 
     function new(virtual oduxc_tb_if bus);
-      vif = bus;
+      vif       = bus;
+      ring_lock = new(1);
     endfunction
 
     // ======================================================================
@@ -60,10 +65,13 @@ package oduxc_tests_pkg;
         fail($sformatf("write response to %h carries %h, written %h", addr, r.w1, data));
     endtask
 
+    // Threads of one run take turns, one access at a time
     task ring_access(bit write, int station, int addr, int data, bit may_lose,
                                output int rdata, output int status);
+      ring_lock.get(1);
       ring_send(write, station, addr, data);
       ring_collect(write, addr, data, may_lose, rdata, status);
+      ring_lock.put(1);
     endtask
 
     task reg_write(int station, int addr, int data);
@@ -72,11 +80,14 @@ package oduxc_tests_pkg;
       ring_access(1'b1, station, addr, data, 1'b0, rdata, status);
       if (status != RING_OK)
         fail($sformatf("write %h to station %0d address %h answered with an error", data, station, addr));
+      else if (station >= 1 && station <= PORTS && addr >= REG_SLOT_MAP && addr < REG_CAL)
+        rx_shadow[(station << 11) | addr] = data;
     endtask
 
+    // A read carries write data that the station must ignore
     task reg_read(int station, int addr, output int value);
       int status;
-      ring_access(1'b0, station, addr, 0, 1'b0, value, status);
+      ring_access(1'b0, station, addr, 16'(~addr), 1'b0, value, status);
       if (status != RING_OK)
         fail($sformatf("read of station %0d address %h answered with an error", station, addr));
     endtask
@@ -338,6 +349,7 @@ package oduxc_tests_pkg;
     // ======================================================================
     task core_reset_assert();
       reset_window = 1'b1;
+      rx_shadow.delete();
       for (int p = 0; p < PORTS; p++)
         tx_expect[p] = TX_ANY;
       @(negedge vif.core_clk);
@@ -376,6 +388,7 @@ package oduxc_tests_pkg;
       vif.rst_n      = 1'b0;
       vif.ring_rst_n = 1'b0;
       reset_window = 1'b1;
+      rx_shadow.delete();
       wait_cycles(12);
       wait_ring(4);
       @(negedge vif.ring_clk);
@@ -489,6 +502,27 @@ package oduxc_tests_pkg;
       reg_expect(STATION_TOP, REG_MF_ERR, mf_err_pulses, "(MF_ERR_COUNT against oam_mf_err pulses)");
       if (mf_err_pulses != mf_err_events)
         fail($sformatf("%0d oam_mf_err pulses for %0d mf_sync errors", mf_err_pulses, mf_err_events));
+    endtask
+
+    // Every ingress register of port q against what was written since reset
+    task ingress_readback(int q);
+      int addr;
+      int key;
+      for (int i = 0; i < 4 * T; i++) begin
+        addr = (i < T) ? REG_SLOT_MAP + i : REG_RX_BASE + ((i / T - 1) << 7) + i % T;
+        key  = ((1 + q) << 11) | addr;
+        reg_expect(1 + q, addr, rx_shadow.exists(key) ? reg_readback(1 + q, addr, rx_shadow[key]) : 0,
+                   "(ingress read-back)");
+      end
+    endtask
+
+    // Every entry of the standby page of port p against the page model
+    task standby_readback(int p);
+      int addr;
+      for (int i = 0; i < 5 * T; i++) begin
+        addr = REG_CAL + ((i / T) << 7) + i % T;
+        reg_expect(1 + p, addr, standby_value(p, addr), "(standby read-back)");
+      end
     endtask
 
     // ======================================================================
@@ -1299,6 +1333,170 @@ package oduxc_tests_pkg;
 
 
     // ======================================================================
+    // entries: every tributary of one source and one output port
+    // ======================================================================
+    // Regions of 12 or 13 words share out the whole buffer
+    function int entry_base(int t);
+      return (512 * t) / T;
+    endfunction
+
+    localparam int RESET_FIRST = 0;
+    localparam int RESET_LAST  = 6;
+
+    function conn_t entry_connection(int q, int t, int p, int o, int out_slot);
+      return connection(q, t, slot((t + 3) % T), p, o, slot(out_slot), entry_base(t),
+                        entry_base(t + 1) - entry_base(t), nominal_cm(1, t % 5));
+    endfunction
+
+    // An early mf_sync `words` after the next position 0 realigns the
+    // multiframe right behind the justification of frame 0
+    task realign_after_frame0(int words);
+      while (latest_pos0() + MFRAME - cycle > 40)
+        @(posedge vif.core_clk);
+      sync_at = latest_pos0() + MFRAME + words;
+      wait_cycles(60);
+    endtask
+
+    task test_entries();
+      conn_t  a [$];
+      conn_t  b [$];
+      longint first_edge;
+      int     q;
+      int     p;
+      int     r;
+      int     s;
+      int     value;
+      int     status;
+      int     prior;
+      q = 1;
+      p = 4;
+      r = 2;
+      s = 3;
+      bring_up();
+      start_sources();
+
+      // Page A reads the source tributaries in reverse order and page B
+      // rotated, so every output entry changes its source at the second swap
+      for (int o = 0; o < T; o++) begin
+        a.push_back(entry_connection(q, T - 1 - o, p, o, (o + 7) % T));
+        b.push_back(entry_connection(q, (o + 11) % T, p, o, T - 1 - o));
+      end
+
+      // The ingress stays unaligned without an rx_mframe, here with its line
+      // stopped
+      src_stop[q] = 1'b1;
+      set_ctrl(q, 1'b1, 1'b0);
+      reg_expect(1 + q, REG_STATUS, 0, "(aligned with no rx_mframe)");
+      src_stop[q] = 1'b0;
+      set_ctrl(p, 1'b0, 1'b1);
+      set_ctrl(s, 1'b1, 1'b0);
+
+      // Gaps of 1.5% on page A make the source slower than its Cm, so the
+      // fill errors of its readers turn negative
+      src_gap_pm[q] = 15;
+      foreach (a[i])
+        add_source(a[i]);
+      foreach (a[i])
+        add_output(a[i]);
+
+      // Read-back overlaps the swaps and the waits for tracking; reads of the
+      // standby page stay valid until its swap
+      fork
+        switch_pages(6'(1 << p));
+        ingress_readback(q);
+      join
+      note("page A active");
+      fork
+        wait_tracking(a);
+        begin
+          foreach (b[i])
+            add_output(b[i]);
+          standby_readback(p);
+        end
+      join
+      reg_expect(1 + q, REG_STATUS, 3'b100, "(aligned)");
+      src_gap_pm[q] = 0;
+      switch_pages(6'(1 << p));
+      note("page B active");
+
+      // The check must read out_trib T - 1 in every slot of port r: one bit
+      // less and the source is port 0 (disabled) or port q (a conflict)
+      fork
+        wait_tracking(b);
+        standby_readback(p);
+        begin
+          standby_write(r, REG_TX_SRC + T - 1, {3'd0, 3'(s), 10'd0});
+          standby_write(r, REG_TX_SRC + T - 33, {3'd0, 3'(q), 10'd0});
+          for (int k = 0; k < T; k++)
+            standby_write(r, REG_CAL + k, (k == 0 ? 16'hc000 : 16'h8000) | (T - 1));
+          switch_pages(6'(1 << r));
+        end
+      join
+
+      // Two realignments right behind the justification of frame 0, a
+      // missing mf_sync and a bad JC leave the counters other than 0
+      note("realigned multiframes");
+      crc_allowed[q] = 1'b1;
+      realign_after_frame0(1);
+      realign_after_frame0(2);
+      expect_progress(b, 0.3);
+      wait_after_pos0(200);
+      sync_at = sync_at + MFRAME;
+      inject_jc(q, 5, JC_BAD_CRC);
+      expect_progress(b, 0.5);
+      check_counters();
+
+      // A page rejected for a conflict leaves CAL_STATUS other than 0
+      standby_write(r, REG_TX_SRC, {3'd0, 3'(q), 10'd0});
+      standby_write(r, REG_CAL, 16'hc000);
+      switch_pages(6'(1 << r));
+
+      // Core resets that meet an access of port q at each step of the
+      // station's handshake; the first clears the state written above
+      note("core resets during an access");
+      for (int offset = RESET_FIRST; offset <= RESET_LAST; offset++) begin
+        prior = rx_en[q] | (tx_en[q] << 1);
+        fork
+          begin
+            ring_access(1'b0, 1 + q, REG_CTRL, 16'hffff, 1'b0, value, status);
+            if (status == RING_OK && value != prior && value != 0)
+              fail($sformatf("CTRL reads %h across a core reset, expected %h or 0", value, prior));
+          end
+          begin
+            wait_cycles(offset);
+            core_reset_assert();
+            wait_cycles(12);
+            for (int k = 0; k < PORTS; k++)
+              tx_expect[k] = TX_OFF;
+            page_clear();
+            clear_counts();
+            core_reset_release(first_edge);
+            wait_cycles(12);
+            reset_window = 1'b0;
+          end
+        join
+      end
+      wait_ring(8);
+
+      // Every register and entry written reads 0 after the reset
+      reg_expect(STATION_TOP, REG_SWITCH, 0, "(after a core reset)");
+      reg_expect(STATION_TOP, REG_CAL_STATUS, 0, "(after a core reset)");
+      reg_expect(STATION_TOP, REG_MF_ERR, 0, "(after a core reset)");
+      for (int k = 0; k < 4; k++) begin
+        reg_expect(1 + q, k, 0, "(port register after a core reset)");
+        reg_expect(1 + p, k, 0, "(port register after a core reset)");
+        reg_expect(1 + r, k, 0, "(port register after a core reset)");
+      end
+      standby_readback(p);
+      fork
+        switch_pages(6'(1 << p));
+        ingress_readback(q);
+      join
+      standby_readback(p);
+      check_counters();
+    endtask
+
+    // ======================================================================
     // Run
     // ======================================================================
     task run(string name);
@@ -1314,6 +1512,7 @@ package oduxc_tests_pkg;
         "disable":    test_disable();
         "cm_zero":    test_cm_zero();
         "ring":       test_ring();
+        "entries":    test_entries();
         default:      fail($sformatf("unknown test %s", name));
       endcase
     endtask
