@@ -12,5 +12,7 @@ if {[info exists ::env(REPAIR_DONT_USE_CELLS)]} {
 # The route stage keeps neither the hold margin nor the rules' path
 set hold_margin 10
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -more_rounds -setup_margin 3 -hold_margin $hold_margin \
+# The sign-off's extraction read the top's worst end 14 ps below this
+# flow's, so the repair aims 15 ps past zero.
+repair_routed_timing -more_rounds -setup_margin 15 -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
