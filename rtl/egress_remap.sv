@@ -729,16 +729,20 @@ module egress_remap
   logic                 p1_stale;
 
   // an update of a tributary makes its requests still in flight stale
-  function automatic logic made_stale(input logic [TRIB_BITS-1:0] trib);
-    logic result;
-    result = 1'b0;
-    if (response_move && p2_trib == trib) begin
-      result = 1'b1;
-    end
-    if (kernel_active && (connect || first_read) && s2_trib == trib) begin
-      result = 1'b1;
-    end
-    return result;
+  logic                 moved;
+  logic [TRIB_BITS-1:0] moved_trib;
+  logic                 restarted;
+  logic [TRIB_BITS-1:0] restarted_trib;
+
+  assign moved          = response_move;
+  assign moved_trib     = p2_trib;
+  assign restarted      = kernel_active & (connect | first_read);
+  assign restarted_trib = s2_trib;
+
+  function automatic logic made_stale(input logic [TRIB_BITS-1:0] trib, input logic move_valid,
+                                      input logic [TRIB_BITS-1:0] move_trib, input logic restart_valid,
+                                      input logic [TRIB_BITS-1:0] restart_trib);
+    return (move_valid && move_trib == trib) || (restart_valid && restart_trib == trib);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -755,7 +759,7 @@ module egress_remap
       for (int stage = 1; stage < LINE_DEPTH; stage++) begin
         line_word[stage]    <= line_word[stage-1];
         line_request[stage] <= line_request[stage-1];
-        line_stale[stage]   <= line_stale[stage-1] | made_stale(line_trib[stage-1]);
+        line_stale[stage]   <= line_stale[stage-1] | made_stale(line_trib[stage-1], moved, moved_trib, restarted, restarted_trib);
       end
     end
     line_overhead[0] <= s2_overhead;
@@ -844,7 +848,7 @@ module egress_remap
       p1_stale <= 1'b0;
     end else begin
       p1_valid <= line_request[LINE_DEPTH-1] & response_valid;
-      p1_stale <= line_stale[LINE_DEPTH-1] | made_stale(line_trib[LINE_DEPTH-1]);
+      p1_stale <= line_stale[LINE_DEPTH-1] | made_stale(line_trib[LINE_DEPTH-1], moved, moved_trib, restarted, restarted_trib);
     end
     p1_read        <= line_read[LINE_DEPTH-1];
     p1_mode        <= line_mode[LINE_DEPTH-1];
@@ -864,12 +868,9 @@ module egress_remap
   logic                 p1_current;
   logic                 slip_now;
 
-  function automatic logic made_stale_by_connect(input logic [TRIB_BITS-1:0] trib);
-    return kernel_active & (connect | first_read) & (s2_trib == trib);
-  endfunction
 
   assign fill       = (p1_distance < 12'sd0) ? p1_distance + 12'(p1_size) * 12'sd2 : p1_distance;
-  assign p1_current = p1_valid & ~p1_stale & ~made_stale_by_connect(p1_trib);
+  assign p1_current = p1_valid & ~p1_stale & ~(restarted & (restarted_trib == p1_trib));
   assign slip_now   = p1_current & (p1_mode == TRACK) & ((p1_read & (fill == 12'sd0)) | (fill > 12'(p1_size)));
 
   assign p2_trib             = p1_trib;
