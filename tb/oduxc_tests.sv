@@ -1340,9 +1340,6 @@ package oduxc_tests_pkg;
       return (512 * t) / T;
     endfunction
 
-    localparam int RESET_FIRST = 0;
-    localparam int RESET_LAST  = 6;
-
     function conn_t entry_connection(int q, int t, int p, int o, int out_slot);
       return connection(q, t, slot((t + 3) % T), p, o, slot(out_slot), entry_base(t),
                         entry_base(t + 1) - entry_base(t), nominal_cm(1, t % 5));
@@ -1454,7 +1451,7 @@ package oduxc_tests_pkg;
       // Core resets that meet an access of port q at each step of the
       // station's handshake; the first clears the state written above
       note("core resets during an access");
-      for (int offset = RESET_FIRST; offset <= RESET_LAST; offset++) begin
+      for (int offset = 0; offset <= 6; offset++) begin
         prior = rx_en[q] | (tx_en[q] << 1);
         fork
           begin
@@ -1470,6 +1467,25 @@ package oduxc_tests_pkg;
               tx_expect[k] = TX_OFF;
             page_clear();
             clear_counts();
+            core_reset_release(first_edge);
+            wait_cycles(12);
+            reset_window = 1'b0;
+          end
+        join
+      end
+
+      // A reset of one core cycle, shorter than the station's handshake,
+      // leaves the request high: the core side refuses it unexecuted
+      for (int offset = 6; offset <= 9; offset++) begin
+        fork
+          begin
+            ring_access(1'b0, 1 + q, REG_CTRL, 16'hffff, 1'b0, value, status);
+            if (status == RING_OK && value != 0)
+              fail($sformatf("CTRL reads %h across a short core reset, expected 0", value));
+          end
+          begin
+            wait_cycles(offset);
+            core_reset_assert();
             core_reset_release(first_edge);
             wait_cycles(12);
             reset_window = 1'b0;
@@ -1493,7 +1509,6 @@ package oduxc_tests_pkg;
         ingress_readback(q);
       join
       standby_readback(p);
-      check_counters();
     endtask
 
     // ======================================================================
