@@ -1335,14 +1335,15 @@ package oduxc_tests_pkg;
     // ======================================================================
     // entries: every tributary of one source and one output port
     // ======================================================================
-    // Regions of 12 or 13 words share out the whole buffer
+    // Regions of 12 or 13 words share out the whole buffer. Every eighth
+    // source runs at Cm = P, where a reader's correction upwards is clamped.
     function int entry_base(int t);
       return (512 * t) / T;
     endfunction
 
     function conn_t entry_connection(int q, int t, int p, int o, int out_slot);
       return connection(q, t, slot((t + 3) % T), p, o, slot(out_slot), entry_base(t),
-                        entry_base(t + 1) - entry_base(t), nominal_cm(1, t % 5));
+                        entry_base(t + 1) - entry_base(t), t % 8 == 7 ? T : nominal_cm(1, t % 5));
     endfunction
 
     // An early mf_sync `words` after the next position 0 realigns the
