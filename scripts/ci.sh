@@ -42,12 +42,18 @@ signoff_step top_function signoff/oduxc.toml --only lock,design,bench,mutants
 signoff_step port_function signoff/oduxc_port.toml --only lock,design,bench
 
 # ======================================================================
-# Layout at full size, both levels
+# Layout at full size, both levels, through routing
 # ======================================================================
-step flow_place make place NUM_CORES="$threads"
+# The route targets fail on an unconstrained endpoint, an unmatched
+# constraint, an illegal macro, an unconnected supply, an unrouted net,
+# a router violation or negative slack that signoff/pending does not list.
+step flow_route make route gds NUM_CORES="$threads"
+step flow_check_case make check-flow-case
+step equivalence make equiv NUM_CORES="$threads"
 signoff_step port_early signoff/oduxc_port.toml --early build/oduxc_port/place/oduxc_port.def
 signoff_step top_early signoff/oduxc.toml --early build/oduxc/place/oduxc.def
 step floorplan_check make check-port check-top check-floorplan-case
+step own_checks make own-checks own-check-cases
 
 # ======================================================================
 # Summary
