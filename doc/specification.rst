@@ -530,10 +530,12 @@ The top brings the 3 + 6 × 11 = 69 chains out as ``scan_in[68:0]`` and
 ``scan_out[68:0]``, and ``oduxc_pkg`` declares the counts.
 
 Clock gates (``clk_gate``, SE tied to ``scan_en``) serve each per-tributary
-entry, the copy of cm_next into cm_cur at the ingress, and the read and write
-clocks of each buffer bank, 529 in a partition. An entry's gate opens only for
-an update of that entry, and a disabled direction of a port makes none, since
-the words entered while it is disabled carry no valid bit. The buffer read
+entry, the copy of cm_next into cm_cur at the ingress, the read and write
+clocks of each buffer bank, the ingress word registers and the egress read
+data register, 531 in a partition. An entry's gate opens only for an update of
+that entry, and a disabled direction of a port makes none, since the words
+entered while it is disabled carry no valid bit. The word registers of a
+direction stop while that direction is disabled. The buffer read
 side and the crossbar interface are never gated by a port's enables. SLVT
 cells stay under 28% of cells, and take 8.7% of the routed partition (port-10)
 and 11.9% of the placed top (top-09).
