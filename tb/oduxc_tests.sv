@@ -1421,7 +1421,6 @@ package oduxc_tests_pkg;
       // less and the source is port 0 (disabled) or port q (a conflict)
       fork
         wait_tracking(b);
-        standby_readback(p);
         begin
           standby_write(r, REG_TX_SRC + T - 1, {3'd0, 3'(s), 10'd0});
           standby_write(r, REG_TX_SRC + T - 33, {3'd0, 3'(q), 10'd0});
@@ -1431,17 +1430,23 @@ package oduxc_tests_pkg;
         end
       join
 
-      // Two realignments right behind the justification of frame 0, a
-      // missing mf_sync and a bad JC leave the counters other than 0
+      // Page A is read back while two realignments right behind the
+      // justification of frame 0, a missing mf_sync and a bad JC leave the
+      // counters other than 0
       note("realigned multiframes");
       crc_allowed[q] = 1'b1;
-      realign_after_frame0(1);
-      realign_after_frame0(2);
-      expect_progress(b, 0.3);
-      wait_after_pos0(200);
-      sync_at = sync_at + MFRAME;
-      inject_jc(q, 5, JC_BAD_CRC);
-      expect_progress(b, 0.5);
+      fork
+        standby_readback(p);
+        begin
+          realign_after_frame0(1);
+          realign_after_frame0(2);
+          expect_progress(b, 0.3);
+          wait_after_pos0(200);
+          sync_at = sync_at + MFRAME;
+          inject_jc(q, 5, JC_BAD_CRC);
+          expect_progress(b, 0.5);
+        end
+      join
       check_counters();
 
       // A page rejected for a conflict leaves CAL_STATUS other than 0
