@@ -93,3 +93,7 @@ export HOLD_SLACK_MARGIN    = 10
 # Routing
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+# The tree's repairs left a weak driver on a wide net (12 pins over the
+# 0.32 ns slew limit in the first full sign-off run), so slew, capacitance
+# and timing are repaired once more on the extracted route.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/repair_routed.tcl
