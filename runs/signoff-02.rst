@@ -42,3 +42,12 @@ The net is driven by an INVx1 that the tree's timing repair left with
 eleven loads, ten of them INVx4. The partition had no repair on the
 extracted route, which the top already used; it now runs the same hook,
 which also repairs slew and capacitance limits.
+
+The repair on the extracted route did not remove the violation: on the
+rebuilt partition (commit 3b7d0b3) ``signoff run --only electrical,slack``
+again failed the same 12 pins, worst rebuffer7455/A at 0.3591 ns, and
+passed slack (36 of 36). The net lies on a tree that case analysis holds
+constant in both modes, so the layout program's timer gives it no slew and
+its repairs never see it. The miss stays listed in ``signoff/pending``; the
+fix is to size that tree's drivers with the case analysis lifted, ahead of
+routing.
