@@ -28,3 +28,5 @@ top-18,oduxc,routed and final,2.1,0.0,11.8,0 (1693 edges over the adjusted capac
 port-18,oduxc_port,routed and final,20.8,0.0,7.3,0 (15 edges over the adjusted capacity),0,10831,53.2,RTL reading every calendar slot bit: no unconstrained endpoint; SLVT 5.7%
 top-19,oduxc,routed and final,12.2,0.0,10.0,0 (edges over the adjusted capacity all with free tracks),0,126949,60.8,RTL starting a realigned multiframe with the Cm just announced; SLVT 14.1%
 top-21,oduxc,routed and final,25.2,0.0,10.0,0 (771 edges over the adjusted capacity all with free tracks),0,126961,60.8,repair on the extracted route aiming 15 ps; sign-off slack +7.6 ps setup and +9.7 ps hold
+port-19,oduxc_port,routed and final,20.8,0.0,11.3,0,0,10896,53.6,repair on the extracted route added to the partition; the slew miss on the constant tree stays (signoff-02); SLVT 5.6%
+top-22,oduxc,routed and final,17.9,0.0,12.1,0,0,127022,60.8,rebuilt on the views of port-19; SLVT 15.6%
