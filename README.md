@@ -11,39 +11,40 @@ calendar check and the head of the register ring.
 
 ![Placed slice: six partitions along the south edge, the spine above them](doc/images/oduxc_place.png)
 
-The picture shows the placed top of run top-21 with the placed partition of
-run port-18 drawn in each of its six instances (`make picture`, commit
-a6108ca). Both runs went on through routing.
+The picture shows the placed top with the placed partition drawn in each
+of its six instances (`make picture`, drawn from the placed DEFs of the
+build recorded as port-18 and top-21). Both levels went on through routing.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
 measured so far, with the run that measured it. Timing is at SS, 0.63 V,
 100 C with 5% OCV and 20 ps setup uncertainty, hold at FF, on the routed
-layouts with extracted parasitics. The flow figures come from runs port-18
-and top-21 (RTL 1f58183, whose synthesized netlists are byte for byte those
-of the later, logic-equivalent RTL); the sign-off figures from the sign-off
-command's `--only slack` runs recorded in `runs/signoff-01.rst`.
+layouts with extracted parasitics. Flow figures come from runs port-19 and
+top-22 (commit 3b7d0b3); sign-off figures name their run in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 714 ps | 714 ps in every run | all |
-| Partition setup WNS, routed | not negative | +20.8 ps (flow), +31.6 ps (sign-off) | port-18 |
-| Partition hold WNS, routed, FF | not negative | +7.3 ps (flow), +7.5 ps (sign-off) | port-18 |
-| Top setup WNS, routed | not negative | +25.2 ps (flow), +7.6 ps (sign-off) | top-21 |
-| Top hold WNS, routed, FF | not negative | +10.0 ps (flow), +9.7 ps (sign-off) | top-21 |
+| Partition setup WNS, routed | not negative | +20.8 ps (flow), positive in the sign-off's slack check, 36 of 36 items | port-19, signoff-02 |
+| Partition hold WNS, routed, FF | not negative | +11.3 ps (flow) | port-19 |
+| Top setup WNS, routed | not negative | +17.9 ps (flow); +7.6 ps in sign-off on the earlier top-21 | top-22, signoff-01 |
+| Top hold WNS, routed, FF | not negative | +12.1 ps (flow); +9.7 ps in sign-off on top-21 | top-22, signoff-01 |
 | Flat setup WNS of the placed hierarchy | no worse than -36 ps | +8.6 ps | flat timing, f55e47b |
-| Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 405.4 ps and 461.2 ps | own checks, 08:11 build |
-| Skew across partitions and top, flat | at most 120 ps | 61.6 ps (core_clk), 66.7 ps (ring_clk) | own checks, 08:11 build |
-| Cells per partition | about 47,000 | 42,153 synthesized, 46,475 placed, 50,939 routed | port-07, port-18 |
-| Cells of the top | about 25,000 | 6,818 synthesized, 23,846 routed | top-21 |
-| Partition utilization, routed | at most 60% | 53.2% | port-18 |
-| Channels between partitions | at most 12 um | 10.42 um | own checks |
-| Die | about 4:1, partitions in a row | 932.2 x 226.8 um | top-21 |
-| SLVT share | at most 28% of cells | 5.7% (partition), 14.3% (top) | port-18, top-21 |
+| Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 405.4 ps and 461.2 ps | project-checks-01 |
+| Skew across partitions and top, flat | at most 120 ps | 61.6 ps (core_clk), 66.7 ps (ring_clk) | project-checks-01 |
+| Cells per partition | about 47,000 | 42,153 synthesized, 46,475 placed, 51,775 routed | port-07, port-19 |
+| Cells of the top | about 25,000 | 6,818 synthesized, 23,631 routed | top-09, top-22 |
+| Partition utilization, routed | at most 60% | 53.6% | port-19 |
+| Channels between partitions | at most 12 um | 10.42 um | project-checks-01 |
+| Die | about 4:1, partitions in a row | 932.2 x 226.8 um | top-22 |
+| SLVT share | at most 28% of cells | 5.6% (partition), 15.6% (top) | port-19, top-22 |
 | Scan chains | at most 2,000 flops, one domain | 10 x 1,266 + 1 x 89 per partition; 663, 663, 179 at the top | port-07, top-09 |
-| Router violations, overflow | none | 0 and 0 at both levels | port-18, top-21 |
-| Equivalence of the final netlists to the RTL | proved | equivalent at both levels | equiv-01 |
+| Router violations, overflow | none | 0 and 0 at both levels | port-19, top-22 |
+| Equivalence of the final netlists to the RTL | proved | equivalent at both levels | equiv-01, rebuilt at 3b7d0b3 |
+| Slew at SS | at most 0.32 ns | 12 pins over in the partition, worst 0.359 ns (open) | signoff-02 |
+| Coverage of lines and branches | at least 90% | 100% and 98.0% (partition), 100% and 98.1% (top) | bench with the entries run |
+| Mutants caught, all and control | 85% and 70% | partition 80% and 85%; top 43% and 45% (open) | bench with the entries run |
 | Throughput | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
 
 Insertion delay and skew are judged on the late arrivals at the slow corner.
@@ -54,13 +55,15 @@ Measured against the early arrivals, with both derates, the core_clk skew is
 
 Closed: the specification and its review, the RTL at full size
 (`NUM_TRIB` = 40 from the first cell count), the reference model and the
-self-checking testbench, constraints of both modes, and both levels taken
-through scan, clock trees, routing and GDS at 714 ps, with the final netlists
-proved equal to the RTL and the project's own checks passing.
+self-checking testbench with its twelve runs, constraints of both modes, both
+levels taken through scan, clock trees, routing and GDS at 714 ps with the
+final netlists proved equal to the RTL, the project's own checks, and
+coverage.
 
-Open: the bench does not yet meet the mutant and coverage bars, so the RTL is
-not frozen, the partition's full sign-off run is not PASS and the top's
-level check waits on it; the outline revision has not started. The open
+Open: the partition's slew miss on a tree that case analysis holds constant,
+the mutant bars (the top draws its mutants in each partition instance, and
+the bench exercises every entry of two ports only), the full sign-off run of
+the top, the RTL freeze, `make signoff`, and the outline revision. The open
 sign-off items and their figures are listed in `signoff/pending`. The design
 is not signed off.
 
