@@ -31,12 +31,12 @@ top-22 (commit 3b7d0b3); sign-off figures name their run in `runs/`.
 | Top setup WNS, routed | not negative | +17.9 ps (flow); +7.6 ps in sign-off on the earlier top-21 | top-22, signoff-01 |
 | Top hold WNS, routed, FF | not negative | +12.1 ps (flow); +9.7 ps in sign-off on top-21 | top-22, signoff-01 |
 | Flat setup WNS of the placed hierarchy | no worse than -36 ps | +8.6 ps | flat timing, f55e47b |
-| Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 405.4 ps and 461.2 ps | project-checks-01 |
-| Skew across partitions and top, flat | at most 120 ps | 61.6 ps (core_clk), 66.7 ps (ring_clk) | project-checks-01 |
+| Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 447.1 ps and 483.2 ps | project-checks-02 |
+| Skew across partitions and top, flat | at most 120 ps | 74.1 ps (core_clk), 52.5 ps (ring_clk) | project-checks-02 |
 | Cells per partition | about 47,000 | 42,153 synthesized, 46,475 placed, 51,775 routed | port-07, port-19 |
 | Cells of the top | about 25,000 | 6,818 synthesized, 23,631 routed | top-09, top-22 |
 | Partition utilization, routed | at most 60% | 53.6% | port-19 |
-| Channels between partitions | at most 12 um | 10.42 um | project-checks-01 |
+| Channels between partitions | at most 12 um | 10.42 um | project-checks-02 |
 | Die | about 4:1, partitions in a row | 932.2 x 226.8 um | top-22 |
 | SLVT share | at most 28% of cells | 5.6% (partition), 15.6% (top) | port-19, top-22 |
 | Scan chains | at most 2,000 flops, one domain | 10 x 1,266 + 1 x 89 per partition; 663, 663, 179 at the top | port-07, top-09 |
@@ -49,7 +49,7 @@ top-22 (commit 3b7d0b3); sign-off figures name their run in `runs/`.
 
 Insertion delay and skew are judged on the late arrivals at the slow corner.
 Measured against the early arrivals, with both derates, the core_clk skew is
-110.2 ps, close to the limit (`runs/project-checks-01.rst`).
+125.8 ps and the ring_clk skew 103.2 ps (`runs/project-checks-02.rst`).
 
 ## Status
 
