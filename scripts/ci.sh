@@ -36,12 +36,6 @@ signoff_step() {
 }
 
 # ======================================================================
-# Function
-# ======================================================================
-signoff_step top_function signoff/oduxc.toml --only lock,design,bench,mutants
-signoff_step port_function signoff/oduxc_port.toml --only lock,design,bench
-
-# ======================================================================
 # Layout at full size, both levels, through routing
 # ======================================================================
 # The route targets fail on an unconstrained endpoint, an unmatched
@@ -54,6 +48,12 @@ signoff_step port_early signoff/oduxc_port.toml --early build/oduxc_port/place/o
 signoff_step top_early signoff/oduxc.toml --early build/oduxc/place/oduxc.def
 step floorplan_check make check-port check-top check-floorplan-case
 step own_checks make own-checks own-check-cases
+
+# ======================================================================
+# Function
+# ======================================================================
+signoff_step top_function signoff/oduxc.toml --only lock,design,bench,mutants
+signoff_step port_function signoff/oduxc_port.toml --only lock,design,bench
 
 # ======================================================================
 # Summary
