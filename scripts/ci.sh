@@ -41,7 +41,7 @@ signoff_step() {
 # The route targets fail on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro, an unconnected supply, an unrouted net,
 # a router violation or negative slack that signoff/pending does not list.
-step flow_route make route gds NUM_CORES="$threads"
+step flow_route make place route gds NUM_CORES="$threads"
 step flow_check_case make check-flow-case
 step equivalence make equiv NUM_CORES="$threads"
 signoff_step port_early signoff/oduxc_port.toml --early build/oduxc_port/place/oduxc_port.def
