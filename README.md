@@ -26,8 +26,8 @@ top-22 (commit 3b7d0b3); sign-off figures name their run in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 714 ps | 714 ps in every run | all |
-| Partition setup WNS, routed | not negative | +20.8 ps (flow), positive in the sign-off's slack check, 36 of 36 items | port-19, signoff-02 |
-| Partition hold WNS, routed, FF | not negative | +11.3 ps (flow) | port-19 |
+| Partition setup WNS, routed | not negative | +20.8 ps (flow), +31.6 ps (sign-off) | port-19, signoff-03 |
+| Partition hold WNS, routed, FF | not negative | +11.3 ps (flow), +11.1 ps (sign-off) | port-19, signoff-03 |
 | Top setup WNS, routed | not negative | +17.9 ps (flow); +7.6 ps in sign-off on the earlier top-21 | top-22, signoff-01 |
 | Top hold WNS, routed, FF | not negative | +12.1 ps (flow); +9.7 ps in sign-off on top-21 | top-22, signoff-01 |
 | Flat setup WNS of the placed hierarchy | no worse than -36 ps | +8.6 ps | flat timing, f55e47b |
@@ -42,7 +42,8 @@ top-22 (commit 3b7d0b3); sign-off figures name their run in `runs/`.
 | Scan chains | at most 2,000 flops, one domain | 10 x 1,266 + 1 x 89 per partition; 663, 663, 179 at the top | port-07, top-09 |
 | Router violations, overflow | none | 0 and 0 at both levels | port-19, top-22 |
 | Equivalence of the final netlists to the RTL | proved | equivalent at both levels | equiv-01, rebuilt at 3b7d0b3 |
-| Slew at SS | at most 0.32 ns | 12 pins over in the partition, worst 0.359 ns (open) | signoff-02 |
+| Slew at SS | at most 0.32 ns | 12 pins over in the partition's scan_en tree, worst 0.359 ns (open) | signoff-03 |
+| Static IR drop, partition share | at most 1.0% | 0.58% | signoff-03 |
 | Coverage of lines and branches | at least 90% | 100% and 98.0% (partition), 100% and 98.1% (top) | bench with the entries run |
 | Mutants caught, all and control | 85% and 70% | partition 80% and 85%; top 43% and 45% (open) | bench with the entries run |
 | Throughput | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
@@ -60,7 +61,11 @@ levels taken through scan, clock trees, routing and GDS at 714 ps with the
 final netlists proved equal to the RTL, the project's own checks, and
 coverage.
 
-Open: the partition's slew miss on a tree that case analysis holds constant,
+The partition's full sign-off run ends SIGNOFF OPEN with 25 checks passed
+and two open (`runs/signoff-03.rst`).
+
+Open: the partition's slew miss on the scan_en tree, which case analysis
+holds constant,
 the mutant bars (the top draws its mutants in each partition instance, and
 the bench exercises every entry of two ports only), the full sign-off run of
 the top, the RTL freeze, `make signoff`, and the outline revision. The open
