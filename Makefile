@@ -259,6 +259,32 @@ clean:
 
 # ======================================================================
 # Project checks beside the sign-off command
+# ----------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------
+# Both levels to GDS, the sign-off command on the partition and then on
+# the top, which reads the partition's run, and the project's own checks.
+# Every step runs, and the target fails unless each level ends SIGNOFF
+# PASS and every check passes.
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
+
+# run_signoff LEVEL: the full sign-off of one level, judged on its verdict
+run_signoff = { signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff_$(1).log; \
+  grep -q '^SIGNOFF PASS' $(BUILD)/logs/signoff_$(1).log; }
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds NUM_CORES=$(NUM_CORES)
+	@mkdir -p $(BUILD)/logs
+	@status=0; \
+	$(call run_signoff,oduxc_port) || status=1; \
+	$(call run_signoff,oduxc) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every level signed off"; \
+	else echo "make signoff: not signed off, see build/logs and signoff/pending"; fi; \
+	exit $$status
+
 # ======================================================================
 # Each check reads the files as they stand and fails on one that is
 # missing or older than its level's layout stage, so none of them starts
@@ -442,6 +468,14 @@ OWN_CLOCK    := $(OWN)/clock_skew
 OWN_VIEWS    := $(OWN_CLOCK)/views
 OWN_LIBS     := FLAT_LIBS='$(SYNTH_LIBS) $(MACRO_LIB)'
 
+# own_views: links to the stage's netlists and parasitics of both levels
+own_views = mkdir -p $(OWN_VIEWS); \
+  for level in oduxc_port oduxc; do rm -f $(OWN_VIEWS)/$$level.v $(OWN_VIEWS)/$$level.spef; done; \
+  ln -s $(abspath $(OWN_NETLIST_oduxc_port)) $(OWN_VIEWS)/oduxc_port.v; \
+  ln -s $(abspath $(OWN_SPEF_oduxc_port)) $(OWN_VIEWS)/oduxc_port.spef; \
+  ln -s $(abspath $(OWN_NETLIST_oduxc)) $(OWN_VIEWS)/oduxc.v; \
+  ln -s $(abspath $(OWN_SPEF_oduxc)) $(OWN_VIEWS)/oduxc.spef
+
 # run_clock_skew LOG, LOAD: the check on one loaded design, as one command
 run_clock_skew = { mkdir -p $(OWN_CLOCK); echo "clock tree check on $(2), log $(1)"; \
   $(OWN_LIBS) FLAT_DIR=$(OWN_VIEWS) FLAT_MODE=func FLAT_REPORT=$(OWN_CLOCK)/func_slow.txt CLOCK_LOAD=$(2) \
@@ -455,12 +489,7 @@ check-clock:
 	@$(call own_hierarchy,clock tree)
 	@$(call own_fresh,clock tree,oduxc_port,$(OWN_NETLIST_oduxc_port) $(OWN_SPEF_oduxc_port))
 	@$(call own_fresh,clock tree,oduxc,$(OWN_NETLIST_oduxc) $(OWN_SPEF_oduxc))
-	@mkdir -p $(OWN_VIEWS)
-	@for level in oduxc_port oduxc; do rm -f $(OWN_VIEWS)/$$level.v $(OWN_VIEWS)/$$level.spef; done
-	@ln -s $(abspath $(OWN_NETLIST_oduxc_port)) $(OWN_VIEWS)/oduxc_port.v
-	@ln -s $(abspath $(OWN_SPEF_oduxc_port)) $(OWN_VIEWS)/oduxc_port.spef
-	@ln -s $(abspath $(OWN_NETLIST_oduxc)) $(OWN_VIEWS)/oduxc.v
-	@ln -s $(abspath $(OWN_SPEF_oduxc)) $(OWN_VIEWS)/oduxc.spef
+	@$(call own_views)
 	@$(call run_clock_skew,$(OWN_CLOCK)/flat.log,scripts/flat_timing.tcl)
 
 # A branch of forty buffers in each partition, and the same hierarchy
@@ -473,11 +502,54 @@ check-clock-case:
 	grep -q '^FAIL clock tree: no clock tree yet' $(OWN_CLOCK)/case_ideal.log
 
 # ----------------------------------------------------------------------
+# Flat timing of the hierarchy
+# ----------------------------------------------------------------------
+# Setup at the slow corner and hold at the fast one, in both modes, on
+# the same links as the clock tree check.
+FAST_LIBS := $(foreach vt,$(VTS), \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+OWN_FLAT := $(OWN)/flat_timing
+
+# run_flat MODE, CHECK, LIBS, NAME: one flat timing run, judged
+run_flat = { mkdir -p $(OWN_FLAT); \
+  FLAT_DIR=$(OWN_VIEWS) FLAT_LIBS='$(3) $(MACRO_LIB)' FLAT_MODE=$(1) FLAT_CHECK=$(2) FLAT_TREE=$(OWN_TREE) \
+  FLAT_REPORT=$(OWN_FLAT)/$(4).txt FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC) \
+  timeout 900 $(PNR_EXE) -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(OWN_FLAT)/$(4).log 2>&1; \
+  flat_status=$$?; grep -E '^(PASS|FAIL) flat timing' $(OWN_FLAT)/$(4).log; \
+  [ $$flat_status -eq 0 ] && grep -q '^PASS flat timing' $(OWN_FLAT)/$(4).log; }
+
+.PHONY: check-flat check-flat-case
+check-flat:
+	@$(call own_hierarchy,flat timing)
+	@$(call own_fresh,flat timing,oduxc_port,$(OWN_NETLIST_oduxc_port) $(OWN_SPEF_oduxc_port))
+	@$(call own_fresh,flat timing,oduxc,$(OWN_NETLIST_oduxc) $(OWN_SPEF_oduxc))
+	@$(call own_views)
+	@status=0; \
+	for mode in func shift; do \
+	  $(call run_flat,$$mode,setup,$(SYNTH_LIBS),$${mode}_slow_setup) || status=1; \
+	  $(call run_flat,$$mode,hold,$(FAST_LIBS),$${mode}_fast_hold) || status=1; \
+	done; exit $$status
+
+# The same hierarchy with 100 ps more setup and hold uncertainty
+check-flat-case: FLAT_EXTRA_SDC := $(PROJECT_DIR)/tests/cases/flat_timing/uncertainty.sdc
+check-flat-case: OWN_FLAT := $(OWN)/flat_timing/case
+check-flat-case:
+	@$(call own_views)
+	@! $(call run_flat,func,setup,$(SYNTH_LIBS),func_slow_setup)
+	@! $(call run_flat,func,hold,$(FAST_LIBS),func_fast_hold)
+	grep -q '^FAIL flat timing func setup: worst slack' $(OWN_FLAT)/func_slow_setup.log
+	grep -q '^FAIL flat timing func hold: worst slack' $(OWN_FLAT)/func_fast_hold.log
+
+# ----------------------------------------------------------------------
 # All project checks
 # ----------------------------------------------------------------------
 # One check at a time, within the thread count, and with one tracing of
 # each chain record
 .PHONY: own-checks own-check-cases
-.NOTPARALLEL: own-checks own-check-cases check-scan check-reset check-vt check-util
-own-checks:      check-scan check-reset check-vt check-util check-clock
-own-check-cases: check-scan-case check-reset-case check-vt-case check-util-case check-clock-case
+.NOTPARALLEL: own-checks own-check-cases check-scan check-reset check-vt check-util check-flat
+own-checks:      check-scan check-reset check-vt check-util check-clock check-flat
+own-check-cases: check-scan-case check-reset-case check-vt-case check-util-case check-clock-case check-flat-case
