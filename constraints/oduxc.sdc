@@ -90,20 +90,32 @@ for {set k 0} {$k < 69} {incr k} {
 # ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------
+# The layout may ask more of the ports than their budgets, for the
+# partitions' registers, which the top alone does not see.
+set setup_margin 0.0
+set hold_margin  0.0
+if {[info exists ::env(PORT_SETUP_MARGIN)]} {
+    set setup_margin $::env(PORT_SETUP_MARGIN)
+}
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+    set hold_margin $::env(PORT_HOLD_MARGIN)
+}
+set in_min  [expr {-$hold_margin}]
+
 if {$mode eq "func"} {
     set_input_delay  {*}$core -max [expr {0.36 * $core_period}] $line_in
-    set_input_delay  {*}$core -min 0 $line_in
-    set_output_delay {*}$core -max [expr {0.40 * $core_period}] $line_out
+    set_input_delay  {*}$core -min $in_min $line_in
+    set_output_delay {*}$core -max [expr {0.40 * $core_period + $setup_margin}] $line_out
     set_output_delay {*}$core -min 0 $line_out
 
     set_input_delay  {*}$core -max [expr {0.55 * $core_period}] $timing_in
-    set_input_delay  {*}$core -min 0 $timing_in
-    set_output_delay {*}$core -max [expr {0.50 * $core_period}] $oam_out
+    set_input_delay  {*}$core -min $in_min $timing_in
+    set_output_delay {*}$core -max [expr {0.50 * $core_period + $setup_margin}] $oam_out
     set_output_delay {*}$core -min 0 $oam_out
 
     set_input_delay  {*}$ring -max [expr {0.45 * $ring_period}] $ring_in
-    set_input_delay  {*}$ring -min 0 $ring_in
-    set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_out
+    set_input_delay  {*}$ring -min $in_min $ring_in
+    set_output_delay {*}$ring -max [expr {0.45 * $ring_period + $setup_margin}] $ring_out
     set_output_delay {*}$ring -min 0 $ring_out
 } else {
     set test_budget [expr {0.40 * $core_period}]

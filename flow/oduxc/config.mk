@@ -77,6 +77,15 @@ export CORNERS              = slow fast
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_VIEWS)/oduxc_port_slow.lib
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_VIEWS)/oduxc_port_fast.lib
 
+# The top alone counts its port budgets from its own registers, whose
+# mean clock arrival lies 25 ps (SS) and 15 to 17 ps (FF) after that of
+# every register of the slice. Timed flat, the line outputs missed setup
+# by 13.2 ps where the top alone met it by 9.9 ps, and the ring inputs
+# missed hold by 2.2 ps where it met it by 15.1 ps. The layout therefore
+# asks 30 ps more setup of the outputs and 20 ps more hold of the inputs.
+export PORT_SETUP_MARGIN    = 30
+export PORT_HOLD_MARGIN     = 20
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
