@@ -220,7 +220,8 @@ it, so a request can never overtake an earlier one. A returning response goes
 out before a refusal reply, and a further request that arrives while a refusal
 reply still waits is dropped without a reply. A request for station 7 passes
 all stations and is answered by the head with an error. The response time
-depends on the clock crossing and is not fixed.
+depends on the clock crossing and is not fixed. ``ring_out_data`` is 0 in
+every cycle in which ``ring_out_valid`` is 0, in reset too.
 
 A station answers with an error, without effect, an access to an unmapped
 address, a write to a read-only register, a standby write while the pages are

@@ -390,6 +390,23 @@ module oduxc_tb;
     end
   end
 
+  // ring_out_data is 0 whenever ring_out_valid is, from the first ring
+  // reset that has had time to act
+  int ring_reset_edges = 0;
+  bit ring_out_judged  = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      if (ring_reset_edges >= 5)
+        ring_out_judged = 1'b1;
+    end else begin
+      ring_reset_edges = 0;
+    end
+    if (ring_out_judged && !ring_out_valid && ring_out_data != 0)
+      fail($sformatf("ring_out_data %h without ring_out_valid", ring_out_data));
+  end
+
   always @(posedge core_clk) begin
     if (counting) begin
       count_cycles++;

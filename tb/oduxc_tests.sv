@@ -1228,12 +1228,13 @@ package oduxc_tests_pkg;
       response_t got [$];
       bring_up();
 
-      // Read-back with unused bits zero, at the first and last index
+      // Read-back with unused bits zero, at the first and last index of
+      // every station
       addresses = '{REG_SLOT_MAP, REG_RX_BASE, REG_RX_END, REG_RX_SLOTS, REG_CAL, REG_TX_SRC,
                     REG_TX_BASE, REG_TX_END, REG_TX_SLOTS};
       value = 16'hff80 | (T - 1);
       foreach (addresses[i]) begin
-        for (int station = 1; station <= PORTS; station += PORTS - 1) begin
+        for (int station = 1; station <= PORTS; station++) begin
           for (int k = 0; k < 2; k++) begin
             index = k == 0 ? 0 : T - 1;
             reg_write(station, addresses[i] + index, value);
@@ -1255,8 +1256,10 @@ package oduxc_tests_pkg;
                     11'h380, 11'h400 + T, 11'h480 + T, 11'h500 + T, 11'h580 + T, 11'h600 + T, 11'h680,
                     11'h7ff};
       foreach (addresses[i]) begin
-        reg_refused(1'b1, 1 + (i % PORTS), addresses[i]);
-        reg_refused(1'b0, 1 + (i % PORTS), addresses[i]);
+        for (int station = 1; station <= PORTS; station++) begin
+          reg_refused(1'b1, station, addresses[i]);
+          reg_refused(1'b0, station, addresses[i]);
+        end
       end
       reg_refused(1'b1, STATION_TOP, 11'h003);
       reg_refused(1'b0, STATION_TOP, 11'h003);
@@ -1366,10 +1369,21 @@ package oduxc_tests_pkg;
       int     value;
       int     status;
       int     prior;
+      // +source and +output choose the pair; r and s are the next two
+      // other ports after q
       q = 1;
       p = 4;
-      r = 2;
-      s = 3;
+      void'($value$plusargs("source=%d", q));
+      void'($value$plusargs("output=%d", p));
+      if (q < 0 || q >= PORTS || p < 0 || p >= PORTS || q == p)
+        fail($sformatf("entries: source %0d and output %0d must be two ports", q, p));
+      r = (q + 1) % PORTS;
+      while (r == p)
+        r = (r + 1) % PORTS;
+      s = (r + 1) % PORTS;
+      while (s == p || s == q)
+        s = (s + 1) % PORTS;
+      note($sformatf("entries: source port %0d, output port %0d, ports %0d and %0d", q, p, r, s));
       bring_up();
       start_sources();
 
