@@ -157,6 +157,39 @@ $(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/final $(call sums,flow/write_views.t
 	done
 
 # ----------------------------------------------------------------------
+# Views of the slice and the hand-off
+# ----------------------------------------------------------------------
+# The top's views are timed with the partition's view of each corner.
+TOP_VIEWS := $(BUILD)/oduxc/views/oduxc.lef \
+             $(BUILD)/oduxc/views/oduxc_slow.lib \
+             $(BUILD)/oduxc/views/oduxc_typical.lib \
+             $(BUILD)/oduxc/views/oduxc_fast.lib
+
+$(TOP_VIEWS) &: $(BUILD)/oduxc/stamps/final $(PORT_VIEWS) $(call sums,flow/write_views.tcl constraints/oduxc.sdc)
+	@mkdir -p $(@D)
+	for corner in slow typical fast; do \
+	  $(oduxc_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT_DIR)/$(@D) \
+	    VIEW_MACRO_LIBS="$(MACRO_LIB) $(PROJECT_DIR)/$(BUILD)/oduxc_port/views/oduxc_port_$$corner.lib" || exit 1; \
+	done
+
+# Each level's GDS, netlist, SPEF, DEF, views, constraints and pin table
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: gds $(PORT_VIEWS) $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	for level in oduxc_port oduxc; do \
+	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for kind in gds v spef def; do cp $$results/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  tclsh scripts/pin_list.tcl $$results/6_final.def $(HANDOFF)/$$level/$${level}_pins.csv || exit 1; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# ----------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------
 CHECK_LEFS_oduxc_port := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -255,7 +288,7 @@ flat-timing: $(FLAT)/func_slow.txt
 picture:     doc/images/oduxc_place.png
 
 clean:
-	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(SUMS) $(FLAT)
+	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(SUMS) $(FLAT) $(BUILD)/handoff
 
 # ======================================================================
 # Project checks beside the sign-off command

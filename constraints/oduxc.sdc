@@ -49,7 +49,11 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Views of the slice are written without the port driver, which would
+# otherwise be counted into every arc of the model.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
