@@ -658,3 +658,12 @@ only for what the spine cannot give, at the same width and south pins. North
 pins keep their order and x positions, and all other pins stay where they are.
 The reduced revision is proved equivalent to the same RTL, and a pin
 comparison shows the south, west and east edges unchanged.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit 571e234, the last change to ``rtl/`` ahead of the
+first full sign-off of both levels. From then on an RTL change needs a reason
+from a sign-off or flow report, a review finding or a failing test, which its
+commit message names, and it is followed by a new full sign-off of both
+levels. The testbench, the constraints and the layout scripts are not frozen.
