@@ -158,8 +158,14 @@ package oduxc_model_pkg;
   // ======================================================================
   function automatic logic [127:0] data_word(int port, int trib, int unsigned seq);
     logic [15:0] tag;
-    tag = {5'd0, 3'(port), 1'b0, 7'(trib)};
-    return {16'hd47a, tag, 32'(seq), ~32'(seq), 8'h96, tag, 8'h69};
+    logic [31:0] count;
+    tag   = {5'd0, 3'(port), 1'b0, 7'(trib)};
+    count = 32'(seq);
+    // Each field is mixed with the count, so that every bit of the word
+    // takes both values over a run
+    return {16'hd47a ^ count[15:0], tag ^ count[23:8], count[31:16] ^ count[15:0], count[15:0],
+            ~count ^ {count[15:0], count[31:16]}, 8'h96 ^ count[7:0], tag ^ count[15:0],
+            8'h69 ^ count[15:8]};
   endfunction
 
   typedef struct packed {
@@ -170,13 +176,18 @@ package oduxc_model_pkg;
   } tag_t;
 
   function automatic tag_t data_decode(logic [127:0] word);
-    tag_t tag;
-    tag.port = word[106:104];
-    tag.trib = word[102:96];
-    tag.seq  = word[95:64];
-    tag.ok   = word[127:112] == 16'hd47a && word[111:96] == word[23:8] &&
-               word[63:32] == ~word[95:64] && word[31:24] == 8'h96 &&
-               word[7:0] == 8'h69 && word[111:107] == 5'd0 && word[103] == 1'b0;
+    tag_t        tag;
+    logic [31:0] count;
+    logic [15:0] first;
+    count    = {word[95:80] ^ word[79:64], word[79:64]};
+    first    = word[111:96] ^ count[23:8];
+    tag.port = first[10:8];
+    tag.trib = first[6:0];
+    tag.seq  = count;
+    tag.ok   = word[127:112] == (16'hd47a ^ count[15:0]) &&
+               word[63:32] == (~count ^ {count[15:0], count[31:16]}) &&
+               word[31:24] == (8'h96 ^ count[7:0]) && (word[23:8] ^ count[15:0]) == first &&
+               word[7:0] == (8'h69 ^ count[15:8]) && first[15:11] == 5'd0 && first[7] == 1'b0;
     return tag;
   endfunction
 

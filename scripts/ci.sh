@@ -32,7 +32,7 @@ step() {
 signoff_step() {
     local name="$1"
     shift
-    step "$name" signoff run "$@" --out "build/ci/$name"
+    step "$name" signoff run "$@" -j "$threads" --out "build/ci/$name"
 }
 
 # ======================================================================
@@ -52,8 +52,8 @@ step own_checks make own-checks own-check-cases
 # ======================================================================
 # Function
 # ======================================================================
-signoff_step top_function signoff/oduxc.toml --only lock,design,bench,mutants
-signoff_step port_function signoff/oduxc_port.toml --only lock,design,bench
+signoff_step top_function signoff/oduxc.toml --only lock,design,bench,coverage,mutants
+signoff_step port_function signoff/oduxc_port.toml --only lock,design,bench,coverage
 
 # ======================================================================
 # Summary
