@@ -30,3 +30,8 @@ top-19,oduxc,routed and final,12.2,0.0,10.0,0 (edges over the adjusted capacity 
 top-21,oduxc,routed and final,25.2,0.0,10.0,0 (771 edges over the adjusted capacity all with free tracks),0,126961,60.8,repair on the extracted route aiming 15 ps; sign-off slack +7.6 ps setup and +9.7 ps hold
 port-19,oduxc_port,routed and final,20.8,0.0,11.3,0,0,10896,53.6,repair on the extracted route added to the partition; the slew miss on the constant tree stays (signoff-02); SLVT 5.6%
 top-22,oduxc,routed and final,17.9,0.0,12.1,0,0,127022,60.8,rebuilt on the views of port-19; SLVT 15.6%
+port-20,oduxc_port,routed and final,16.1,0.0,11.6,0,0,10905,53.6,scan_en tree repaired before the global route with its case analysis lifted; no slew miss with the case lifted; SLVT 5.6%
+top-23,oduxc,routed and final,10.0,0.0,12.5,0,0,127087,60.8,rebuilt on the views of port-20; timed flat the line outputs missed setup by 13.2 ps; SLVT 10.4%
+top-24,oduxc,routed and final,15.2,0.0,12.5,0,0,,,30 ps more setup asked of the line outputs in the layout; timed flat the ring inputs missed hold by 2.2 ps
+top-25,oduxc,routed and final,25.4,0.0,10.6,0,0,127182,60.9,30 ps more setup on every output and 20 ps more hold on every input in the layout; flat +16.0 ps setup and +10.6 ps hold; slack read with the margins; SLVT 16.7%
+top-26,oduxc,routed and final,25.4,0.0,10.6,0,0,127182,60.9,constraints without the port driver for the views; equal to top-25 in every figure; the slice's views and the hand-off written
