@@ -63,6 +63,12 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, each synchronized in its own domain by a two-flop sync_bit"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_port*.scan_in"]
+reason = "scan data into the partitions' chain heads: in func scan_en is held at 0, so no flop takes it, and shift mode times each chain on its own clock"
+
 # ----------------------------------------------------------------------
 # Scan, added in the layout
 # ----------------------------------------------------------------------

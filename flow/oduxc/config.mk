@@ -118,5 +118,9 @@ export HOLD_SLACK_MARGIN    = 10
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/repair_routed.tcl
+# The timing repairs after the pre-route scan_en repair upsized flops on
+# the spine, and the routed tree then read 0.345 ns of slew at SS on 36
+# scan enable pins, so the top repairs that tree once more when routed.
+export ROUTED_SCAN_EN_SLEW  = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/oduxc/final_rc.tcl
 export ADDITIONAL_GDS       = $(PROJECT_DIR)/build/oduxc_port/results/asap7/oduxc_port/base/6_final.gds
