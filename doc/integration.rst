@@ -16,23 +16,27 @@ netlist.
 2. Deliverables
 ===============
 
-Chip integration receives the views below for each revision. The partition
-has been routed (port-10) and the block placed (top-09), and none of the
-block's views has been produced yet. Each will be built by the Makefile from a
-clean checkout and delivered with the record of the run that made it.
+``make handoff`` builds both levels from the checkout and gathers the views
+below for each level under ``build/handoff/LEVEL/``. The base revision's
+views come from the layouts of port-20 and top-27, and the reduced
+revision's are not yet produced. The block is not signed off; the open items
+stand in ``signoff/pending``.
 
-=========================  ==================================================  ==================
-View                       Content                                             Status
-=========================  ==================================================  ==================
-GDS                        Merged layout of the block with its partitions      not yet produced
-LEF                        Abstract with pins, blockages and power pins        not yet produced
-Liberty                    Timing views at the slow and fast corners           not yet produced
-Netlist                    Routed, scan-inserted gate-level Verilog            not yet produced
-SPEF                       Parasitics at the slow and fast corners             not yet produced
-SDC                        Constraints for the ``func`` and ``shift`` modes    not yet produced
-Pin file                   Pin names, layers and positions                     not yet produced
-Run records                Sign-off results and the runs behind each figure    not yet produced
-=========================  ==================================================  ==================
+=========================  ==================================================  ====================
+View                       Content                                             File
+=========================  ==================================================  ====================
+GDS                        Merged layout of the block with its partitions      ``LEVEL.gds``
+LEF                        Abstract with pins, blockages and power pins        ``LEVEL.lef``
+Liberty                    Timing views at the slow, typical and fast          ``LEVEL_CORNER.lib``
+                           corners, each written in a session of its own
+Netlist                    Routed, scan-inserted gate-level Verilog            ``LEVEL.v``
+DEF and SPEF               Placed and routed design, extracted parasitics      ``LEVEL.def``,
+                           (one set of RC rules serves every corner)           ``LEVEL.spef``
+SDC                        Constraints for the ``func`` and ``shift`` modes,   ``LEVEL.sdc``
+                           chosen by ``SIGNOFF_MODE``
+Pin file                   Signal pins with direction, layer, centre and edge  ``LEVEL_pins.csv``
+Run records                Sign-off results and the runs behind each figure    ``runs/``
+=========================  ==================================================  ====================
 
 3. Pins
 =======
@@ -61,7 +65,10 @@ Uncertainty is 20 ps for setup and 8 ps for hold. The insertion delay from
 each clock pin to every flop and macro is at most 650 ps, so that the block
 balances with its neighbours' trees, and the skew is at most 120 ps. Port
 budgets count from the mean clock arrival at the port registers, which arrive
-within 30 ps of that mean. The budgets are given as shares of the clock
+within 30 ps of that mean. The block's own views count them from the mean of
+the top's registers, which the clock reaches 15 to 25 ps after the mean of
+all registers of the block; the layout keeps that margin on every port, so
+that the budgets also hold with the block timed flat (run flat-01). The budgets are given as shares of the clock
 period, line inputs 36%, line outputs 40%, ``mf_sync`` 55%, OAM outputs 50%,
 ring ports 45% of ``ring_clk`` and every port 40% in ``shift``. Inputs are
 expected from a ``BUFx4_ASAP7_75t_R`` driver and outputs drive 5 fF.

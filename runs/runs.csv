@@ -35,3 +35,4 @@ top-23,oduxc,routed and final,10.0,0.0,12.5,0,0,127087,60.8,rebuilt on the views
 top-24,oduxc,routed and final,15.2,0.0,12.5,0,0,,,30 ps more setup asked of the line outputs in the layout; timed flat the ring inputs missed hold by 2.2 ps
 top-25,oduxc,routed and final,25.4,0.0,10.6,0,0,127182,60.9,30 ps more setup on every output and 20 ps more hold on every input in the layout; flat +16.0 ps setup and +10.6 ps hold; slack read with the margins; SLVT 16.7%
 top-26,oduxc,routed and final,25.4,0.0,10.6,0,0,127182,60.9,constraints without the port driver for the views; equal to top-25 in every figure; the slice's views and the hand-off written
+top-27,oduxc,routed and final,26.4,0.0,10.6,0,0,127182,60.9,scan enable tree repaired again on the routed wires with its case lifted (0.345 ns over 36 pins before); no slew over 0.32 ns with the case lifted; slack read with the layout's port margins; SLVT 16.7%
