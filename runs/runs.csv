@@ -36,3 +36,4 @@ top-24,oduxc,routed and final,15.2,0.0,12.5,0,0,,,30 ps more setup asked of the 
 top-25,oduxc,routed and final,25.4,0.0,10.6,0,0,127182,60.9,30 ps more setup on every output and 20 ps more hold on every input in the layout; flat +16.0 ps setup and +10.6 ps hold; slack read with the margins; SLVT 16.7%
 top-26,oduxc,routed and final,25.4,0.0,10.6,0,0,127182,60.9,constraints without the port driver for the views; equal to top-25 in every figure; the slice's views and the hand-off written
 top-27,oduxc,routed and final,26.4,0.0,10.6,0,0,127182,60.9,scan enable tree repaired again on the routed wires with its case lifted (0.345 ns over 36 pins before); no slew over 0.32 ns with the case lifted; slack read with the layout's port margins; SLVT 16.7%
+top-28,oduxc,routed and final,20.7,0.0,12.2,0,0,126912,60.7,V6 cuts of the grid's M2 to M7 stacks at a 78 nm pitch (60353 V6 spacing markers at sign-off on top-27); the lighter stacks left room that placement took: 21973 cells; slack read with the layout's port margins; SLVT 12.6%

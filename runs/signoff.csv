@@ -1,4 +1,21 @@
 name,figure,value
+oduxc,bench_cycles,20804
+oduxc,bench_port_words_per_kcycle,1000
+oduxc,bench_ring_accesses,68
+oduxc,bench_traffic_start_ns,13098
+oduxc,cell_area_um2,2850.62
+oduxc,core_area_um2,208925
+oduxc,die_area_um2,211423
+oduxc,excepted_endpoints,298
+oduxc,exceptions,11
+oduxc,hold_slack_ns,0.010377
+oduxc,max_delays_ns,19.1416
+oduxc,period_ns,0.714
+oduxc,power_mw,6.49718
+oduxc,setup_slack_ns,0.016808
+oduxc,synth_cells,6818
+oduxc,timed_endpoints,11849
+oduxc,wire_length_um,735445
 oduxc_port,bench_cycles,20804
 oduxc_port,bench_port_words_per_kcycle,1000
 oduxc_port,bench_ring_accesses,68
