@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 # Run as: gatesyn tools/synth.tcl, with the settings in the environment
 # (SYNTH_TOP, SYNTH_RTL, SYNTH_LIBS, SYNTH_MACRO_LIBS, SYNTH_BLACKBOXES,
-# SYNTH_DONT_USE, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS), as tools.mk sets.
+# SYNTH_DONT_USE, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS, SYNTH_ARRAYS), as
+# tools.mk sets.
 set top     $::env(SYNTH_TOP)
 set out_dir $::env(SYNTH_OUT)
 file mkdir $out_dir
@@ -26,7 +27,10 @@ set rtl_args {}
 foreach box $::env(SYNTH_BLACKBOXES) {
     lappend rtl_args -blackbox $box
 }
-read_rtl -top $top {*}$rtl_args {*}$::env(SYNTH_RTL)
+# With bits, the registers of an unpacked array are named by word and bit
+# as the sign-off's RTL reader names them, so that its register check
+# pairs the crossbar's per-port flags with the right port
+read_rtl -top $top -arrays $::env(SYNTH_ARRAYS) {*}$rtl_args {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -10,6 +10,12 @@
 SYNTH_EXE     ?= gatesyn
 SYNTH_SCRIPT  := $(PROJECT_DIR)/tools/synth.tcl
 
+# Array register names: the top's crossbar flags by word and bit, which
+# the sign-off's register check pairs by port (by element, it crossed
+# ports 0 and 5, 1 and 4, 2 and 3 on twelve flags in signoff-05)
+SYNTH_ARRAYS_oduxc_port := words
+SYNTH_ARRAYS_oduxc      := bits
+
 # run_synth LEVEL: the environment tools/synth.tcl reads, then the run
 define run_synth
 	SYNTH_TOP='$(1)' \
@@ -21,6 +27,7 @@ define run_synth
 	SYNTH_SDC='$(PROJECT_DIR)/constraints/$(1).sdc' \
 	SYNTH_OUT='$(PROJECT_DIR)/$(BUILD)/$(1)/synth' \
 	SYNTH_THREADS='$(NUM_CORES)' \
+	SYNTH_ARRAYS='$(SYNTH_ARRAYS_$(1))' \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-042|ERROR' $(BUILD)/$(1)/synth/synth.log || true
