@@ -80,3 +80,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_port_words_per_kcycle"
 min = 1000
+
+# outline that follows from the partitions at 60% utilization: six in a
+# row with channels of at most 12 um, and the spine above them
+[[goal]]
+figure = "die_area_um2"
+max = 205000

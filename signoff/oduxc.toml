@@ -1,101 +1,9 @@
 # ----------------------------------------------------------------------
 # oduxc.toml                    Sign-off configuration of the top level
 # ----------------------------------------------------------------------
-include = "signoff/oduxc.limits.toml"
-design  = "design.json"
+include = ["signoff/oduxc.limits.toml", "signoff/oduxc_common.toml"]
 
 [files]
 synth = "build/oduxc/synth/oduxc.v"
 def   = "build/oduxc/results/asap7/oduxc/base/6_final.def"
 gds   = "build/oduxc/results/asap7/oduxc/base/6_final.gds"
-
-# ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["rtl/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "oduxc_port"
-lef  = "build/oduxc_port/views/oduxc_port.lef"
-gds  = "build/oduxc_port/results/asap7/oduxc_port/base/6_final.gds"
-lib  = { slow = "build/oduxc_port/views/oduxc_port_slow.lib", typical = "build/oduxc_port/views/oduxc_port_typical.lib", fast = "build/oduxc_port/views/oduxc_port_fast.lib" }
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/oduxc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/oduxc.sdc"]
-
-# ----------------------------------------------------------------------
-# Clock domain crossings
-# ----------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_top_station.request_level", "u_top_station.ack_level"]
-reason = "four-phase request and acknowledge levels of the ring station, each through a two-flop sync_bit"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst"]
-reason = "the core reset reaches the ring side through a two-flop sync_bit, so the station answers with an error while its core is in reset"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_top_station.hold_write", "u_top_station.hold_addr", "u_top_station.hold_wdata"]
-to     = ["u_top_station.cfg_write", "u_top_station.cfg_addr", "u_top_station.cfg_wdata"]
-reason = "the ring side holds the access while the request level is high; the core side copies it only after it sees the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_top_station.core_error", "u_top_station.core_rdata"]
-to     = ["u_top_station.reply_error", "u_top_station.reply_data"]
-reason = "the core side holds read data and error while the acknowledge level is high; the ring side takes them only when it sees the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
-reason = "asynchronous reset pins, each synchronized in its own domain by a two-flop sync_bit"
-
-[[crossing]]
-scheme = "static"
-from   = ["scan_in"]
-to     = ["u_port*.scan_in"]
-reason = "scan data into the partitions' chain heads: in func scan_en is held at 0, so no flop takes it, and shift mode times each chain on its own clock"
-
-# ----------------------------------------------------------------------
-# Registers that rest on the random runs
-# ----------------------------------------------------------------------
-[[retimed]]
-registers = ["u_xbar.pending_valid*", "u_xbar.rdd_in_valid*"]
-reason    = "the register-by-register comparison finds the next states of these twelve crossbar pipeline registers different, although both netlists keep them by name, equivalence proves the routed top equal to the RTL with registers free (equiv-02), and the routed netlist passes every bench run from random starts"
-
-# ----------------------------------------------------------------------
-# Scan, added in the layout
-# ----------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped and stitched after placement"
-
-# ----------------------------------------------------------------------
-# Entries of every port
-# ----------------------------------------------------------------------
-# The main bench's entries run takes port 1's ingress and port 4's two
-# pages. These runs repeat it for the other five pairs, so that every
-# port's ingress and pages are written, read back, reset and carry
-# traffic in every entry.
-[[extra_bench]]
-top      = "oduxc_tb"
-files    = ["model/oduxc_model_pkg.sv", "tb/oduxc_tb_pkg.sv", "tb/oduxc_tb_if.sv", "tb/oduxc_line_source.sv",
-            "tb/oduxc_line_sink.sv", "tb/oduxc_tests.sv", "tb/oduxc_tb.sv"]
-plusargs = ["+test=entries +source=0 +output=3", "+test=entries +source=2 +output=5",
-            "+test=entries +source=3 +output=0", "+test=entries +source=4 +output=1",
-            "+test=entries +source=5 +output=2"]

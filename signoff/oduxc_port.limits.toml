@@ -35,3 +35,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline at 60% utilization, from RTL freeze: the routed partition's
+# cells and macros (10,905 um2 at freeze) over a core of about 18,200 um2
+[[goal]]
+figure = "die_area_um2"
+max = 18750
