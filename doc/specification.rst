@@ -141,8 +141,22 @@ at most one word per cycle and ``buffer_read`` reads at most one. When a read
 and a write address the same word in one cycle, the read returns the word as it
 was before the write. The simulation model of the macro implements this, since
 the collision is part of normal operation (section 7.3). Each bank has one clock
-gate on its write clock and one on its read clock, both on the register tree,
-open for the bank's write or read and during reset.
+gate on its write clock and one on its read clock, both on the register tree.
+The write gate opens for every payload word of a tributary whose wr_addr lies in
+the bank, the read gate for every data request to the bank, and both are open
+during reset.
+
+The macros take 13.6 mW of the partition's 23.9 mW on the workload
+(signoff-04), so they are enabled only for data. Each data word that the
+ingress takes from the line is written once into both macros of its bank, at
+the edge at which wr_addr advances. Stuff words, overhead words, gaps and
+discarded words write no macro. Each data request is read once from both
+macros of its bank, in cycle 6 of the read path. Stuff requests and cycles
+without a request read no macro. A buffer therefore makes exactly two macro
+writes for each data word taken, 2 × Cm per tributary and multiframe, and two
+macro reads for each data request served. Each write carries the word sampled
+at ``rx_data`` L = 4 cycles earlier (ODUXC interface, section 4), and each word
+read leaves at ``tx_data`` of the requesting port in cycle 10.
 
 Each tributary owns a region [base, end] of the buffer, both ends inclusive,
 set by software in ``RX_BASE`` and ``RX_END``. The hardware takes any base ≤
@@ -332,8 +346,8 @@ Cycle  Place   Step
 =====  ======  ==========================================================================
 
 Every valid calendar payload slot issues a request. The data flag is set only
-for a data decision in READY or TRACK mode. A stuff request reads no macro but
-still returns the source's wr_addr, lap and Cm, so a connection whose output
+for a data decision in READY or TRACK mode. A stuff request still returns the
+source's wr_addr, lap and Cm, so a connection whose output
 Cm is 0 still learns its source's rate and fill. Pointers are buffer addresses
 kept by the reader and sent with the request, so the source reads the macro
 straight from its request register without an add. All ports share the slot
@@ -546,7 +560,7 @@ and 11.9% of the placed top (top-09).
 11.1 Arrangement
 ----------------
 
-The die is 932.202 x 226.800 um, about four times wider than tall. Six
+The die is 932.202 x 219.780 um, about four times wider than tall. Six
 partitions stand in a row along the south edge, port 0 at the west, with
 channels of 10 um between them. A spine runs the full width above them and
 holds the top's cells, the crossbar and ``mf_timing`` at its centre and the
@@ -554,37 +568,47 @@ ring head at its west end. The spine has one register stage each way at the
 centre, so its longest stage runs from a partition's north edge to the centre,
 about 450 um (top-05).
 
+The partition keeps the width of the first outline, because the data flow
+runs north and south through it. Line ports enter at the south edge, the
+buffer macros and the crossbar pins stand at the north edge, and the spine
+above carries every crossbar wire east and west. The same width keeps the
+line pin pitch, the macro row and the spine's length as they are. A narrower
+partition would shorten the spine and each crossbar wire by a few percent, but
+the macro row already takes 87% of the core's width and has no room left for
+its pin channels.
+
 In a partition the eight macros stand in one row along the north edge. Each
 macro (8.36 x 33.6 um, pins on its west edge on M4) faces a channel of its own
 of about 5 um between two 1 um halos, for pin access and hold buffers. The
 macros stand at a pitch of 15.552 um on a 0.432 um grid, each at the same place
 on the M3 and M5 tracks, which the router needs to close their pin edges
-(port-10). The row takes about 124 um of the width. The request and response
-registers sit beside the macros. The ingress occupies the south-west and the
-egress the south-east.
+(port-10). The row takes 124.4 um of the 142.7 um core and 143.8 um die width.
+Below the row's halo, 349 rows (94.5 um) remain for the ingress in the
+south-west and the egress in the south-east, and the request and response
+registers sit beside the macros.
 
 11.2 Partition outline
 ----------------------
 
-Cell area grows 8% to 24% from the scan netlist to the routed partition on this
-kit, with buffers, tree, taps and hold cells. The outline is therefore sized so
-that the synthesized netlist with scan flops fills about half of the core,
-which keeps the routed partition under its limit of 60%. The table gives the
-synthesized area from which the outline was derived (port-03).
+The outline is sized for 60% utilization from the routed partition at RTL
+freeze (port-20), whose cells and macros took 10,905 um². The table gives the
+derivation.
 
 ================================================  ==========
 Item                                              Area (um²)
 ================================================  ==========
-Standard cells as synthesized                     6,802
-Scan flops, 12,749 × 0.073 over the plain flop    930
+Standard cells, routed at freeze                  8,658
 Eight macros ``fakeregfile_128x64``               2,247
-Together                                          9,978
-Core at 49% fill                                  20,360
+Together                                          10,905
+Core at 60%                                       18,175
+Core as laid out, 2,643 sites by 478 rows         18,419.7
+Die, with 0.54 um to the core on every side       18,714.4
 ================================================  ==========
 
-The core is 2,643 sites by 528 rows (142.7 x 142.6 um), with 0.54 um to the
-die edge on every side, so the partition is 143.802 x 143.640 um. It places
-at 51.4% utilization (port-07) and routes at 52.6% (port-10).
+The core is 142.722 x 129.060 um and the die 143.802 x 130.140 um, inside the
+goal of 18,750 um². The cells at freeze fill 59.2% of this core, which leaves
+0.8 points for growth under the 60% limit. The first layout of this outline
+routes at 59.1% with 10,877 um² (port-21).
 
 11.3 Die
 --------
@@ -592,9 +616,10 @@ at 51.4% utilization (port-07) and routes at 52.6% (port-10).
 Six partitions of 143.802 um and five channels of 10 um take 912.8 um. About
 9.7 um at each end carry the west pins' wires and the ring's return, so the
 die is 932.202 um wide. The partitions stand 5.184 um above the south edge,
-which leaves a strip for the line pins' wires, and the spine fills the 76.9 um
-between their north edges and the core's north edge, 1.08 um below the die
-edge. The die is thus 226.800 um tall (top-09).
+which leaves a strip for the line pins' wires, and the spine fills the
+83.376 um between their north edges (135.324 um) and the core's north edge,
+1.08 um below the die edge. The die is thus 219.780 um tall and 204,879 um²,
+inside the goal of 205,000 um².
 
 11.4 Spine height
 -----------------
@@ -615,14 +640,33 @@ Top station to ``cal_check`` and ``mf_timing``                             about
 Total                                                                      about 1,200
 =========================================================================  ===============
 
-The long wires run on the horizontal layers M4 and M6, which offer 20.8 and
-15.6 tracks per um of spine height, 36.4 together. The base outline must hold
-twice the tracks that the cut needs and the reduced outline 1.5 times. For the
-1,100 wires of the ports, which set the flow's spine, that takes 60.4 um now
-and 45.3 um after the outline revision's cut. For the whole cut of 1,200 wires
-it takes 65.9 and 49.5 um. The spine of 76.9 um offers 2,799 tracks, and its
-margin covers the top's power via stacks, which take about one M4 track in six
-under each M7 strap, and the local wiring.
+The long wires run on the horizontal layers M4 and M6, whose pitches give 20.8
+and 15.6 tracks per um of spine height, 36.4 together. Every long wire also
+crosses an M7 supply strap each 10.8 um, and under each strap the supply via
+stacks from M2 to M7 stand on that strap's rails, one each 0.54 um. Their M4
+and M6 landings, with the layers' spacing, take 2 M4 and 2.5 M6 tracks a
+stack. The clock trunks on M6 take 3 tracks each under their double-width,
+double-spacing rule. The strap column with the fewest free tracks therefore
+leaves about 28.1 tracks per um, 17.1 on M4 and 11.0 on M6 (top-28 and top-29,
+counted by ``make spine-tracks``).
+
+The base outline must hold twice the tracks that the cut's 1,100 port wires
+need, and the reduced outline 1.5 times. That takes 78.3 um in the base outline
+and 58.7 um in the reduced one. The spine is sized for the reduced outline:
+with the strip of 22.14 um taken, 83.376 um leaves 61.236 um. The table gives
+the free tracks as counted on the layouts and their ratio to each wire count.
+
+=====================  ===========  ===========  ==================  ===================
+Outline                Spine (um)   Free tracks  Port wires (1,100)  Whole cut (1,200)
+=====================  ===========  ===========  ==================  ===================
+Base (top-29)          83.376       2,344        2.13                1.95
+Reduced (top-r01)      61.236       1,718        1.56                1.43
+=====================  ===========  ===========  ==================  ===================
+
+Against the whole cut of 1,200 wires the reduced spine holds 1.43 times its
+tracks, not 1.5. The die goal of 205,000 um² allows no taller spine, so
+the local wires of the top and the scan, ring and reset wires rely on the
+router's detours around the stacks, which the routed reduced revision shows.
 
 11.5 Layers, pins and power
 ---------------------------
@@ -646,18 +690,29 @@ two levels add, so the partition takes 1.0% (6.3 mV) and the top 2.0%
 12. Outline revision
 ====================
 
-In the next stepping the north edge moves south by 10% of the block height,
-22.68 um of the 226.800 um. The RTL and the scan-inserted netlist are frozen.
-The floorplan, partition outlines, placement, clock tree and routing may be
-redone, and both revisions are delivered.
+In the next stepping the north edge moves south by 10% of the block height.
+Of the base revision's 219.780 um that is 21.978 um, which the revision takes
+as 82 rows, 22.14 um, so the reduced die is 932.202 x 197.640 um (184,240 um²).
+The RTL and the scan-inserted netlist of each level are frozen. The floorplan,
+partition outlines, placement, clock tree and routing may be redone, and both
+revisions are delivered.
 
-The spine gives up the strip first. At 76.9 − 22.68 = 54.2 um it still offers
-1,973 tracks, 1.6 times the cut's 1,200 wires, so the partitions keep their
-outline and their utilization against an allowed 66%. A partition is shortened
-only for what the spine cannot give, at the same width and south pins. North
-pins keep their order and x positions, and all other pins stay where they are.
+The spine gives up the strip first. It keeps 61.236 um, which still offers 1.5
+times the tracks of the port wires (section 11.4), so the partitions keep their
+outline and layout, at 59.1% utilization against the 66% allowed. A partition
+would be shortened only for what the spine could not give, at the same width
+and south pins.
+
+The reduced top is laid out again from the base revision's netlist as written
+right after scan insertion and stitching, so synthesis, the flop swap and the
+stitch are not run again and the chains keep their order. The partitions
+stand where they stood. South, west and east pins stay where they are, since
+the west pins keep to the lower 75% of the base revision's height. North pins
+keep their order and x positions on the new north edge.
+
 The reduced revision is proved equivalent to the same RTL, and a pin
-comparison shows the south, west and east edges unchanged.
+comparison shows the south, west and east edges unchanged and the north pins
+in their order at their x positions.
 
 13. RTL freeze
 ==============

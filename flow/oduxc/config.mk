@@ -28,14 +28,18 @@ export GDS_ALLOW_EMPTY      = fake.*
 # a spine above them for the top's cells and the crossbar wires.
 #   width   6 x 143.80 + 5 x 10 = 912.8 um, with about 9.7 um either side
 #           for the west pins' wires and the ring's return: 932.2 um
-#   spine   the centre cut carries about 1,100 wires; twice their tracks
-#           on M4 (20.8 a um) and M6 (15.6 a um) need 60.4 um. The
-#           outline revision takes 10% of the height off the north edge
-#           and the spine must then keep 1.5 times (45.3 um), so it
-#           starts at about 75 um: 76.9 um over a 5.2 um south strip for
-#           the line pins' wires and 143.6 um partitions gives 226.8 um.
-export DIE_AREA             = 0 0 932.202 226.800
-export CORE_AREA            = 1.080 1.080 931.122 225.720
+#   spine   the centre cut carries about 1,100 port wires and 1,200 in
+#           all. With the supply stacks and the clock trunks counted, a
+#           strap column leaves about 28.1 long-wire tracks a um on M4
+#           and M6. The outline revision takes 10% of the height off the
+#           north edge, and the spine must then keep 1.5 times the port
+#           wires' tracks (58.7 um), so the base spine is 83.4 um: over
+#           a 5.2 um south strip for the line pins' wires and 130.1 um
+#           partitions that gives 219.78 um, 204,879 um2.
+export DIE_AREA             = 0 0 932.202 219.780
+export CORE_AREA            = 1.080 1.080 931.122 218.700
+# West pins are placed against this height in both revisions
+export PIN_HEIGHT           = 219.780
 export PARTITION_Y          = 5.184
 export PARTITION_CHANNEL    = 10
 

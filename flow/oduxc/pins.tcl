@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 # Line pins stand straight below the partition pin they feed. West pins
 # keep to the lower 80% of the edge, below the strip that the outline
-# revision cedes, with margin: they end at 75%.
+# revision cedes, with margin: they end at 75% of the base revision's
+# height (PIN_HEIGHT), so that both revisions place them alike.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set die_w [ord::dbu_to_microns [$die dx]]
@@ -64,4 +65,5 @@ set west_names [port_names {ring_clk ring_rst_n rst_n ring_in_* ring_out_* scan_
 foreach name [port_names {scan_in[*]}] {
     lappend west_names $name [string map {scan_in scan_out} $name]
 }
-place_along $west_names west [expr {0.05 * $die_h}] [expr {0.75 * $die_h}]
+set pin_h $::env(PIN_HEIGHT)
+place_along $west_names west [expr {0.05 * $pin_h}] [expr {0.75 * $pin_h}]

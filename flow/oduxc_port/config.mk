@@ -23,16 +23,15 @@ export GDS_ALLOW_EMPTY      = fake.*
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-# The netlist with scan flops fills about half of the core. From the
-# first synthesis at NUM_TRIB = 40:
-#   standard cells           6,802 um2
-#   scan flops, 12,749 x 0.073 um2 over the plain flop    930 um2
-#   eight macros             2,247 um2
-#   together                 9,978 um2, at 49% a core of 20,360 um2
-# The core is 2,643 sites by 528 rows (142.7 x 142.6 um), with 0.54 um
-# to the die edge on every side.
-export DIE_AREA             = 0 0 143.802 143.640
-export CORE_AREA            = 0.540 0.540 143.262 143.100
+# Sized for 60% utilization from the routed partition at RTL freeze
+# (port-20): 8,658 um2 of standard cells and 2,247 um2 of macros, 10,905
+# um2 together, need a core of 18,175 um2. The width stays 143.802 um,
+# which keeps the line pin pitch, the macro row and the spine; the core
+# is 2,643 sites by 478 rows (142.722 x 129.060 um = 18,419.7 um2, 59.2%
+# at freeze) with 0.54 um to the die edge on every side, so the die is
+# 143.802 x 130.140 um = 18,714.4 um2 (specification section 11.2).
+export DIE_AREA             = 0 0 143.802 130.140
+export CORE_AREA            = 0.540 0.540 143.262 129.600
 
 export MIN_ROUTING_LAYER    = M2
 export MIN_CLK_ROUTING_LAYER = M4
