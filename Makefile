@@ -61,34 +61,32 @@ $(SUMS)/%.sha: %
 sums = $(patsubst %,$(SUMS)/%.sha,$(1))
 
 # ----------------------------------------------------------------------
-# Per level
+# Per level and revision
 # ----------------------------------------------------------------------
-# level LEVEL, EXTRA_SYNTH_INPUTS, EXTRA_FLOORPLAN_INPUTS, EXTRA_GDS_INPUTS
+# A layout is named by its build folder: the level's own name for the
+# base revision, LEVEL_reduced for the outline revision, which lays out
+# the base revision's scan-inserted netlist again in its own config.
+# level NAME, DESIGN, CONFIG, NETLIST, EXTRA_FLOORPLAN_INPUTS, EXTRA_GDS_INPUTS
 define level
-$(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(2)/base
 $(1)_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+                  DESIGN_CONFIG=$(PROJECT_DIR)/$(3) PROJECT_DIR=$(PROJECT_DIR) \
                   NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS) SKIP_REPORT_METRICS=1 \
-                  DONT_USE_CELLS='$(LAYOUT_DONT_USE) $(LAYOUT_DONT_USE_$(1))' \
-                  -o $(PROJECT_DIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
-                  -o $(PROJECT_DIR)/$(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
-$(1)_STAGE_INPUTS := $(call sums,flow/$(1)/config.mk)
-
-# Synthesis
-$(BUILD)/$(1)/synth/$(1).v: $(call sums,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/$(1).sdc) $(2)
-	@mkdir -p $$(@D)
-	$$(call run_synth,$(1))
+                  DONT_USE_CELLS='$(LAYOUT_DONT_USE) $(LAYOUT_DONT_USE_$(2))' \
+                  -o $(PROJECT_DIR)/$(BUILD)/$(1)/results/asap7/$(2)/base/1_2_yosys.v \
+                  -o $(PROJECT_DIR)/$(BUILD)/$(1)/results/asap7/$(2)/base/1_2_yosys.sdc
+$(1)_STAGE_INPUTS := $(call sums,flow/$(2)/config.mk $(3))
 
 # Netlist into the layout flow, only where its content changed
-$(BUILD)/$(1)/stamps/netlist: $(call sums,$(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc)
+$(BUILD)/$(1)/stamps/netlist: $(call sums,$(4) constraints/$(2).sdc)
 	@mkdir -p $$($(1)_RESULTS) $$(@D)
-	cp $(BUILD)/$(1)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
-	cp constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	cp $(4) $$($(1)_RESULTS)/1_2_yosys.v
+	cp constraints/$(2).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
 	touch $$@
 
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/stamps/netlist $$($(1)_STAGE_INPUTS) \
-		$(call sums,$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl flow/tapcell.tcl) $(3)
+		$(call sums,$(wildcard flow/$(2)/*.tcl) flow/scan_swap.tcl flow/tapcell.tcl) $(5)
 	$$($(1)_ORFS) do-floorplan
 	touch $$@
 
@@ -99,7 +97,7 @@ $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/stamps/floorplan $$($(1)_STAGE_INPUTS)
 	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)_RESULTS)/3_place.odb
 	touch $$@
 
-$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/stamps/place $(call sums,flow/report_place.tcl)
+$(BUILD)/$(1)/place/$(2).def: $(BUILD)/$(1)/stamps/place $(call sums,flow/report_place.tcl)
 	@mkdir -p $$(@D)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 	  PLACE_REPORT_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/place
@@ -132,12 +130,27 @@ $(BUILD)/$(1)/route/summary.txt: $(BUILD)/$(1)/stamps/final $(call sums,tools/re
 	@cat $$@
 
 # Stream out, the partitions' layout merged in at the top
-$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/stamps/final $(4)
+$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/stamps/final $(6)
 	$$($(1)_ORFS) do-gds
 	touch $$@
 endef
 
-$(eval $(call level,oduxc_port,,))
+# Synthesis of one level
+# synth LEVEL, EXTRA_INPUTS
+define synth
+$(BUILD)/$(1)/synth/$(1).v: $(call sums,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/$(1).sdc) $(2)
+	@mkdir -p $$(@D)
+	$$(call run_synth,$(1))
+endef
+
+# The scan-inserted netlist, written by the base revision's placement
+$(BUILD)/oduxc_port/scan/oduxc_port_scan.v: $(BUILD)/oduxc_port/stamps/place
+	@test -s $@ || { echo "no scan-inserted netlist $@"; exit 1; }
+$(BUILD)/oduxc/scan/oduxc_scan.v: $(BUILD)/oduxc/stamps/place
+	@test -s $@ || { echo "no scan-inserted netlist $@"; exit 1; }
+
+$(eval $(call synth,oduxc_port,))
+$(eval $(call level,oduxc_port,oduxc_port,flow/oduxc_port/config.mk,$(BUILD)/oduxc_port/synth/oduxc_port.v,,))
 
 # ----------------------------------------------------------------------
 # Partition views for the top
@@ -147,7 +160,9 @@ PORT_VIEWS := $(BUILD)/oduxc_port/views/oduxc_port.lef \
               $(BUILD)/oduxc_port/views/oduxc_port_typical.lib \
               $(BUILD)/oduxc_port/views/oduxc_port_fast.lib
 
-$(eval $(call level,oduxc,$(call sums,$(PORT_VIEWS)),$(call sums,$(PORT_VIEWS)),$(BUILD)/oduxc_port/stamps/gds))
+$(eval $(call synth,oduxc,$(call sums,$(PORT_VIEWS))))
+$(eval $(call level,oduxc,oduxc,flow/oduxc/config.mk,$(BUILD)/oduxc/synth/oduxc.v,$(call sums,$(PORT_VIEWS)),$(BUILD)/oduxc_port/stamps/gds))
+$(eval $(call level,oduxc_reduced,oduxc,flow/oduxc/reduced.mk,$(BUILD)/oduxc/scan/oduxc_scan.v,$(call sums,$(PORT_VIEWS)),$(BUILD)/oduxc_port/stamps/gds))
 
 $(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/final $(call sums,flow/write_views.tcl constraints/oduxc_port.sdc)
 	@mkdir -p $(@D)
@@ -157,35 +172,54 @@ $(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/final $(call sums,flow/write_views.t
 	done
 
 # ----------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------
+# REVISION=reduced picks the outline revision's top for the top's
+# targets, its views and the project's checks. Its partitions are the
+# base revision's, since the spine gives up the whole strip.
+REVISION ?= base
+ifeq ($(REVISION),base)
+TOP := oduxc
+else ifeq ($(REVISION),reduced)
+TOP := oduxc_reduced
+else
+$(error REVISION must be base or reduced, not $(REVISION))
+endif
+TOP_RESULTS := $($(TOP)_RESULTS)
+
+# ----------------------------------------------------------------------
 # Views of the slice and the hand-off
 # ----------------------------------------------------------------------
 # The top's views are timed with the partition's view of each corner.
-TOP_VIEWS := $(BUILD)/oduxc/views/oduxc.lef \
-             $(BUILD)/oduxc/views/oduxc_slow.lib \
-             $(BUILD)/oduxc/views/oduxc_typical.lib \
-             $(BUILD)/oduxc/views/oduxc_fast.lib
+TOP_VIEWS := $(BUILD)/$(TOP)/views/oduxc.lef \
+             $(BUILD)/$(TOP)/views/oduxc_slow.lib \
+             $(BUILD)/$(TOP)/views/oduxc_typical.lib \
+             $(BUILD)/$(TOP)/views/oduxc_fast.lib
 
-$(TOP_VIEWS) &: $(BUILD)/oduxc/stamps/final $(PORT_VIEWS) $(call sums,flow/write_views.tcl constraints/oduxc.sdc)
+$(TOP_VIEWS) &: $(BUILD)/$(TOP)/stamps/final $(PORT_VIEWS) $(call sums,flow/write_views.tcl constraints/oduxc.sdc)
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
-	  $(oduxc_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	  $($(TOP)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT_DIR)/$(@D) \
 	    VIEW_MACRO_LIBS="$(MACRO_LIB) $(PROJECT_DIR)/$(BUILD)/oduxc_port/views/oduxc_port_$$corner.lib" || exit 1; \
 	done
 
-# Each level's GDS, netlist, SPEF, DEF, views, constraints and pin table
-HANDOFF := $(BUILD)/handoff
+# Each level's GDS, netlist, SPEF, DEF, views, constraints and pin table,
+# under the revision's name; the partition is the same in both
+HANDOFF := $(BUILD)/handoff/$(REVISION)
 
 .PHONY: handoff
-handoff: gds $(PORT_VIEWS) $(TOP_VIEWS)
+handoff: $(BUILD)/oduxc_port/stamps/gds $(BUILD)/$(TOP)/stamps/gds $(PORT_VIEWS) $(TOP_VIEWS)
 	rm -rf $(HANDOFF)
 	for level in oduxc_port oduxc; do \
-	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
+	  name=$$([ $$level = oduxc ] && echo $(TOP) || echo $$level); \
+	  results=$(BUILD)/$$name/results/asap7/$$level/base; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  for kind in gds v spef def; do cp $$results/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
+	  cp $(BUILD)/$$name/views/$$level.lef $(BUILD)/$$name/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
 	  cp constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  tclsh scripts/pin_list.tcl $$results/6_final.def $(HANDOFF)/$$level/$${level}_pins.csv || exit 1; \
+	  git log -1 --format='%H %cd' > $(HANDOFF)/$$level/commit.txt; \
 	done
 	@ls -l $(HANDOFF)/*
 
@@ -211,15 +245,15 @@ synth-port:    $(BUILD)/oduxc_port/synth/oduxc_port.v
 place-port:    $(BUILD)/oduxc_port/place/oduxc_port.def
 abstract-port: $(PORT_VIEWS)
 synth-top:     $(BUILD)/oduxc/synth/oduxc.v
-place-top:     $(BUILD)/oduxc/place/oduxc.def
+place-top:     $(BUILD)/$(TOP)/place/oduxc.def
 synth:         synth-port synth-top
 place:         place-port place-top
 
 check-port: $(BUILD)/oduxc_port/place/oduxc_port.def
 	CHECK_SCAN_RECORD=$(BUILD)/oduxc_port/scan/placed.txt $(call check_floorplan,oduxc_port,$<)
 
-check-top: $(BUILD)/oduxc/place/oduxc.def
-	CHECK_SCAN_RECORD=$(BUILD)/oduxc/scan/placed.txt $(call check_floorplan,oduxc,$<)
+check-top: $(BUILD)/$(TOP)/place/oduxc.def
+	CHECK_SCAN_RECORD=$(BUILD)/$(TOP)/scan/placed.txt $(call check_floorplan,oduxc,$<)
 
 # A partition floorplan with known faults, which the check must refuse
 check-floorplan-case:
@@ -256,19 +290,19 @@ doc/images/oduxc_place.png: $(BUILD)/oduxc/place/oduxc.def $(BUILD)/oduxc_port/p
 .PHONY: cts-port cts-top grt-port grt-top route-port route-top route gds
 .PHONY: equiv equiv-port equiv-top check-flow-case
 cts-port: $(BUILD)/oduxc_port/stamps/cts
-cts-top:  $(BUILD)/oduxc/stamps/cts
+cts-top:  $(BUILD)/$(TOP)/stamps/cts
 grt-port: $(BUILD)/oduxc_port/stamps/grt
-grt-top:  $(BUILD)/oduxc/stamps/grt
+grt-top:  $(BUILD)/$(TOP)/stamps/grt
 
 route-port: $(BUILD)/oduxc_port/route/summary.txt
 	python3 scripts/check_flow.py oduxc_port $< signoff/pending
 
-route-top: $(BUILD)/oduxc/route/summary.txt
-	python3 scripts/check_flow.py oduxc $< signoff/pending
+route-top: $(BUILD)/$(TOP)/route/summary.txt
+	python3 scripts/check_flow.py $(TOP) $< signoff/pending oduxc
 
 route: route-port route-top
 
-gds: $(BUILD)/oduxc_port/stamps/gds $(BUILD)/oduxc/stamps/gds
+gds: $(BUILD)/oduxc_port/stamps/gds $(BUILD)/$(TOP)/stamps/gds
 
 # A routed summary with known faults, which the check must refuse
 check-flow-case:
@@ -280,41 +314,55 @@ equiv: equiv-port equiv-top
 equiv-port: $(BUILD)/oduxc_port/stamps/final
 	$(call run_equiv,oduxc_port,$(BUILD)/oduxc_port/results/asap7/oduxc_port/base/6_final.v)
 
-equiv-top: $(BUILD)/oduxc/stamps/final
-	$(call run_equiv,oduxc,$(BUILD)/oduxc/results/asap7/oduxc/base/6_final.v)
+equiv-top: $(BUILD)/$(TOP)/stamps/final
+	$(call run_equiv,oduxc,$(TOP_RESULTS)/6_final.v,$(TOP))
+
+# Free long-wire tracks across the routed top's spine
+.PHONY: spine-tracks
+spine-tracks: $(BUILD)/$(TOP)/stamps/final
+	SPINE_ODB=$(TOP_RESULTS)/6_final.odb $(PNR_EXE) -exit -no_init -threads 2 scripts/spine_tracks.tcl \
+	  | grep -E '^(spine|M[46] |free|FAIL|[0-9]+ M7)'
 
 .PHONY: flat-timing picture
 flat-timing: $(FLAT)/func_slow.txt
 picture:     doc/images/oduxc_place.png
 
 clean:
-	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(SUMS) $(FLAT) $(BUILD)/handoff
+	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(BUILD)/oduxc_reduced $(SUMS) $(FLAT) $(BUILD)/handoff
 
 # ======================================================================
 # Project checks beside the sign-off command
 # ----------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------
-# Both levels to GDS, the sign-off command on the partition and then on
-# the top, which reads the partition's run, and the project's own checks.
-# Every step runs, and the target fails unless each level ends SIGNOFF
-# PASS and every check passes.
+# Both revisions to GDS, the sign-off command on the partition, then on
+# the base top, the reduced revision's partition and the reduced top side
+# by side, since each top reads the partition's run, and the project's
+# own checks on both revisions. Every step runs, and the target fails
+# unless each level ends SIGNOFF PASS and every check passes.
 SIGNOFF_CORES ?= 8
+SIGNOFF_SIDE_CORES ?= 4
 SIGNOFF_ARGS  ?=
 
-# run_signoff LEVEL: the full sign-off of one level, judged on its verdict
-run_signoff = { signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff_$(1).log; \
-  grep -q '^SIGNOFF PASS' $(BUILD)/logs/signoff_$(1).log; }
+# run_signoff CONFIG, CORES: the full sign-off of one level, judged on its verdict
+run_signoff = { signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_$(1).log 2>&1; \
+  tail -3 $(BUILD)/logs/signoff_$(1).log; grep -q '^SIGNOFF PASS' $(BUILD)/logs/signoff_$(1).log; }
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds NUM_CORES=$(NUM_CORES)
+	$(MAKE) gds REVISION=reduced NUM_CORES=$(NUM_CORES)
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(call run_signoff,oduxc_port) || status=1; \
-	$(call run_signoff,oduxc) || status=1; \
+	$(call run_signoff,oduxc_port,$(SIGNOFF_CORES)) || status=1; \
+	( $(call run_signoff,oduxc,$(SIGNOFF_SIDE_CORES)) ) & top=$$!; \
+	( $(call run_signoff,oduxc_port_reduced,$(SIGNOFF_SIDE_CORES)) ) & port_reduced=$$!; \
+	( $(call run_signoff,oduxc_reduced,$(SIGNOFF_SIDE_CORES)) ) & top_reduced=$$!; \
+	wait $$top || status=1; wait $$port_reduced || status=1; wait $$top_reduced || status=1; \
 	$(MAKE) own-checks || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: every level signed off"; \
+	$(MAKE) own-checks REVISION=reduced || status=1; \
+	$(MAKE) check-pins || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every level of both revisions signed off"; \
 	else echo "make signoff: not signed off, see build/logs and signoff/pending"; fi; \
 	exit $$status
 
@@ -326,26 +374,26 @@ signoff:
 # passes only if its check refuses the faulty input in tests/cases.
 OWN_THREADS ?= 4
 OWN_STAGE   ?= routed
-OWN         := $(BUILD)/own
+OWN         := $(BUILD)/own/$(REVISION)
 OWN_SIM     := SIM=$(SIM) SIM_THREADS=$(OWN_THREADS)
 
 ifeq ($(OWN_STAGE),routed)
 OWN_DEF_oduxc_port     ?= $(oduxc_port_RESULTS)/6_final.def
-OWN_DEF_oduxc          ?= $(oduxc_RESULTS)/6_final.def
+OWN_DEF_oduxc          ?= $(TOP_RESULTS)/6_final.def
 OWN_NETLIST_oduxc_port ?= $(oduxc_port_RESULTS)/6_final.v
-OWN_NETLIST_oduxc      ?= $(oduxc_RESULTS)/6_final.v
+OWN_NETLIST_oduxc      ?= $(TOP_RESULTS)/6_final.v
 OWN_STAMP_oduxc_port   ?= $(BUILD)/oduxc_port/stamps/cts
-OWN_STAMP_oduxc        ?= $(BUILD)/oduxc/stamps/cts
+OWN_STAMP_oduxc        ?= $(BUILD)/$(TOP)/stamps/cts
 OWN_SPEF_oduxc_port    ?= $(oduxc_port_RESULTS)/6_final.spef
-OWN_SPEF_oduxc         ?= $(oduxc_RESULTS)/6_final.spef
+OWN_SPEF_oduxc         ?= $(TOP_RESULTS)/6_final.spef
 OWN_TREE               ?= 1
 else
 OWN_DEF_oduxc_port     ?= $(BUILD)/oduxc_port/place/oduxc_port.def
-OWN_DEF_oduxc          ?= $(BUILD)/oduxc/place/oduxc.def
+OWN_DEF_oduxc          ?= $(BUILD)/$(TOP)/place/oduxc.def
 OWN_NETLIST_oduxc_port ?= $(FLAT)/oduxc_port.v
 OWN_NETLIST_oduxc      ?= $(FLAT)/oduxc.v
 OWN_STAMP_oduxc_port   ?= $(BUILD)/oduxc_port/stamps/place
-OWN_STAMP_oduxc        ?= $(BUILD)/oduxc/stamps/place
+OWN_STAMP_oduxc        ?= $(BUILD)/$(TOP)/stamps/place
 OWN_SPEF_oduxc_port    ?= $(FLAT)/oduxc_port.spef
 OWN_SPEF_oduxc         ?= $(FLAT)/oduxc.spef
 OWN_TREE               ?= 0
@@ -468,13 +516,16 @@ check-vt-case:
 # ----------------------------------------------------------------------
 # Partition utilization and channels at the top
 # ----------------------------------------------------------------------
-# The limit is the routed partition's at either stage.
+# The limit is the routed partition's at either stage: 60% in the base
+# revision and 66% in the reduced one.
+UTIL_LIMIT_base    := 60
+UTIL_LIMIT_reduced := 66
 .PHONY: check-util check-util-port check-util-top check-util-case
 check-util: check-util-port check-util-top
 
 check-util-port:
 	@$(call own_fresh,utilization,oduxc_port,$(OWN_DEF_oduxc_port))
-	UTIL_STAGE=$(OWN_STAGE) tclsh scripts/utilization.tcl oduxc_port $(OWN_DEF_oduxc_port) $(CHECK_LEFS_oduxc_port)
+	UTIL_STAGE=$(OWN_STAGE) UTIL_LIMIT=$(UTIL_LIMIT_$(REVISION)) tclsh scripts/utilization.tcl oduxc_port $(OWN_DEF_oduxc_port) $(CHECK_LEFS_oduxc_port)
 
 check-util-top:
 	@$(call own_hierarchy,channels)
@@ -578,6 +629,52 @@ check-flat-case:
 	grep -q '^FAIL flat timing func hold: worst slack' $(OWN_FLAT)/func_fast_hold.log
 
 # ----------------------------------------------------------------------
+# Pins of the two revisions
+# ----------------------------------------------------------------------
+# Each level's pin tables of both revisions, then their comparison. The
+# reduced revision's partition is the base revision's own layout.
+PINS                    := $(BUILD)/own/pins
+PINS_BASE_oduxc_port    ?= $(oduxc_port_RESULTS)/6_final.def
+PINS_BASE_oduxc         ?= $(oduxc_RESULTS)/6_final.def
+PINS_REDUCED_oduxc_port ?= $(oduxc_port_RESULTS)/6_final.def
+PINS_REDUCED_oduxc      ?= $(oduxc_reduced_RESULTS)/6_final.def
+PIN_CASES               := tests/cases/pin_compare
+
+# pin_compare LEVEL, BASE DEF, REDUCED DEF
+pin_compare = for def in $(2) $(3); do \
+    [ -s $$def ] || { echo "FAIL pin comparison $(1): no DEF $$def"; exit 1; }; done; \
+  mkdir -p $(PINS) && \
+  tclsh scripts/pin_list.tcl $(2) $(PINS)/$(1)_base.csv && \
+  tclsh scripts/pin_list.tcl $(3) $(PINS)/$(1)_reduced.csv && \
+  python3 scripts/pin_compare.py $(1) $(PINS)/$(1)_base.csv $(PINS)/$(1)_reduced.csv \
+    | tee $(PINS)/$(1)_compare.log
+
+.PHONY: check-pins check-pins-port check-pins-top check-pins-case
+check-pins: check-pins-port check-pins-top
+
+check-pins-port:
+	@$(call pin_compare,oduxc_port,$(PINS_BASE_oduxc_port),$(PINS_REDUCED_oduxc_port))
+
+check-pins-top:
+	@$(call pin_compare,oduxc,$(PINS_BASE_oduxc),$(PINS_REDUCED_oduxc))
+
+# A west pin moved and two north pins swapped, and unreadable tables
+check-pins-case:
+	@mkdir -p $(PINS)
+	python3 scripts/pin_compare.py oduxc $(PIN_CASES)/base.csv $(PIN_CASES)/good_reduced.csv \
+	  | tee $(PINS)/case.log
+	! python3 scripts/pin_compare.py oduxc $(PIN_CASES)/base.csv $(PIN_CASES)/bad_reduced.csv \
+	  | tee -a $(PINS)/case.log
+	grep -qF 'pin ring_in_data[1]: west moved, centre (0.042, 5.532) -> (0.042, 5.772) um' $(PINS)/case.log
+	grep -qF 'north order: place 1 from the west holds mf_sync -> core_clk' $(PINS)/case.log
+	grep -q '^FAIL pin comparison oduxc: 5 differences' $(PINS)/case.log
+	for input in empty missing_column bad_row; do \
+	  ! python3 scripts/pin_compare.py oduxc $(PIN_CASES)/base.csv $(PIN_CASES)/$$input.csv \
+	    | tee -a $(PINS)/case.log || exit 1; \
+	done
+	test $$(grep -c '^FAIL pin comparison oduxc: unreadable input' $(PINS)/case.log) -eq 3
+
+# ----------------------------------------------------------------------
 # All project checks
 # ----------------------------------------------------------------------
 # One check at a time, within the thread count, and with one tracing of
@@ -585,4 +682,5 @@ check-flat-case:
 .PHONY: own-checks own-check-cases
 .NOTPARALLEL: own-checks own-check-cases check-scan check-reset check-vt check-util check-flat
 own-checks:      check-scan check-reset check-vt check-util check-clock check-flat
-own-check-cases: check-scan-case check-reset-case check-vt-case check-util-case check-clock-case check-flat-case
+own-check-cases: check-scan-case check-reset-case check-vt-case check-util-case check-clock-case check-flat-case \
+                 check-pins-case

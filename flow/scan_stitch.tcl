@@ -224,3 +224,11 @@ foreach k [lsort -integer [dict keys $order]] {
 close $record
 close $listing
 utl::info FLW 946 "scan_stitch: [dict size $order] chains written to $::env(SCAN_RECORD)/chains.txt"
+
+# The scan-inserted netlist, frozen for the outline revision, which lays
+# out this netlist again without a new synthesis, swap or stitch. The
+# DEF keeps the outline and pins that the revision's sign-off compares.
+set frozen $::env(SCAN_RECORD)/$::env(DESIGN_NAME)_scan
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $frozen.v
+write_def $frozen.def
+utl::info FLW 948 "scan_stitch: scan-inserted netlist written to $frozen.v"

@@ -216,7 +216,9 @@ if {$level eq "oduxc_port"} {
     }
     expect_side ring_out_* east
 } else {
-    set west_top [expr {0.80 * $die_h}]
+    # West pins stay below the strip that the outline revision cedes, so
+    # the bound is 80% of the base revision's height in both revisions
+    set west_top [expr {0.80 * [setting PIN_HEIGHT]}]
     foreach pattern {ring_* rst_n scan_*} {
         expect_side $pattern west 0 $west_top
     }

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------
 # check_flow.py                 Routed level against the flow's fault rules
 # ----------------------------------------------------------------------
-"""Run as: python3 scripts/check_flow.py LEVEL SUMMARY PENDING
+"""Run as: python3 scripts/check_flow.py LEVEL SUMMARY PENDING [DESIGN]
 
-SUMMARY is the routed summary that flow/report_route.tcl writes. Each
+SUMMARY is the routed summary that flow/report_route.tcl writes, of
+DESIGN, which is LEVEL unless given (oduxc for the level oduxc_reduced). Each
 rule below names an item; a failing item passes the check only if its
 name opens a line of PENDING. The exit status is 1 if any item fails
 unlisted, and 2 if an input cannot be read or a figure is missing.
@@ -61,13 +62,14 @@ def read_pending(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        stop("usage: check_flow.py LEVEL SUMMARY PENDING")
-    level, summary_path, pending_path = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        stop("usage: check_flow.py LEVEL SUMMARY PENDING [DESIGN]")
+    level, summary_path, pending_path = sys.argv[1:4]
+    design = sys.argv[4] if len(sys.argv) == 5 else level
     figures = read_summary(summary_path)
     pending = read_pending(pending_path)
-    if figures.get("design") != level:
-        stop(f"{summary_path} is of design {figures.get('design')}, not {level}")
+    if figures.get("design") != design:
+        stop(f"{summary_path} is of design {figures.get('design')}, not {design}")
 
     failed = 0
     for item, keys, fails in RULES:

@@ -1,5 +1,9 @@
 # ----------------------------------------------------------------------
 # floorplan.tcl                 Partition floorplan: scan flops and pins
 # ----------------------------------------------------------------------
-source $::env(PROJECT_DIR)/flow/scan_swap.tcl
+# The outline revision starts from the scan-inserted netlist of the
+# base revision (SCAN_FROZEN), whose flops are already swapped.
+if {![info exists ::env(SCAN_FROZEN)]} {
+    source $::env(PROJECT_DIR)/flow/scan_swap.tcl
+}
 source $::env(PROJECT_DIR)/flow/oduxc_port/pins.tcl

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# oduxc_reduced.toml            Sign-off of the reduced-outline top
+# ----------------------------------------------------------------------
+include = ["signoff/oduxc.limits.toml", "signoff/oduxc_common.toml"]
+
+[files]
+synth = "build/oduxc/synth/oduxc.v"
+def   = "build/oduxc_reduced/results/asap7/oduxc/base/6_final.def"
+gds   = "build/oduxc_reduced/results/asap7/oduxc/base/6_final.gds"
+
+# The layout starts from the base revision's netlist as written after
+# scan insertion and stitching. Its north edge moves, so pin shapes and
+# the outline are compared by the project's pin comparison instead.
+[frozen]
+start  = "build/oduxc/scan/oduxc_scan.def"
+keep   = ["logic", "ports", "pin_order"]
+reason = "the outline revision lays out the frozen scan-inserted netlist again, with every pin on its edge in its order"
+
+# North edge 22.14 um lower: 932.202 x 197.640 um
+[[goal]]
+figure = "die_area_um2"
+max    = 184300
