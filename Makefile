@@ -61,6 +61,22 @@ $(SUMS)/%.sha: %
 sums = $(patsubst %,$(SUMS)/%.sha,$(1))
 
 # ----------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------
+# REVISION=reduced picks the outline revision's partition and top for
+# the level targets, the views and the project's checks.
+REVISION ?= base
+ifeq ($(REVISION),base)
+PORT := oduxc_port
+TOP  := oduxc
+else ifeq ($(REVISION),reduced)
+PORT := oduxc_port_reduced
+TOP  := oduxc_reduced
+else
+$(error REVISION must be base or reduced, not $(REVISION))
+endif
+
+# ----------------------------------------------------------------------
 # Per level and revision
 # ----------------------------------------------------------------------
 # A layout is named by its build folder: the level's own name for the
@@ -77,8 +93,9 @@ $(1)_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   -o $(PROJECT_DIR)/$(BUILD)/$(1)/results/asap7/$(2)/base/1_2_yosys.sdc
 $(1)_STAGE_INPUTS := $(call sums,flow/$(2)/config.mk $(3))
 
-# Netlist into the layout flow, only where its content changed
-$(BUILD)/$(1)/stamps/netlist: $(call sums,$(4) constraints/$(2).sdc)
+# Netlist into the layout flow, only where its content changed. The
+# flow's first database holds the cells' and partitions' LEF as well.
+$(BUILD)/$(1)/stamps/netlist: $(call sums,$(4) constraints/$(2).sdc) $$($(1)_STAGE_INPUTS) $(5)
 	@mkdir -p $$($(1)_RESULTS) $$(@D)
 	cp $(4) $$($(1)_RESULTS)/1_2_yosys.v
 	cp constraints/$(2).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
@@ -151,41 +168,37 @@ $(BUILD)/oduxc/scan/oduxc_scan.v: $(BUILD)/oduxc/stamps/place
 
 $(eval $(call synth,oduxc_port,))
 $(eval $(call level,oduxc_port,oduxc_port,flow/oduxc_port/config.mk,$(BUILD)/oduxc_port/synth/oduxc_port.v,,))
+$(eval $(call level,oduxc_port_reduced,oduxc_port,flow/oduxc_port/reduced.mk,$(BUILD)/oduxc_port/scan/oduxc_port_scan.v,,))
 
 # ----------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------
-PORT_VIEWS := $(BUILD)/oduxc_port/views/oduxc_port.lef \
-              $(BUILD)/oduxc_port/views/oduxc_port_slow.lib \
-              $(BUILD)/oduxc_port/views/oduxc_port_typical.lib \
-              $(BUILD)/oduxc_port/views/oduxc_port_fast.lib
+# Each corner's view is written in a session of its own.
+# port_views NAME: the partition layout's LEF and Liberty
+define port_views
+$(1)_VIEWS := $(BUILD)/$(1)/views/oduxc_port.lef \
+              $(BUILD)/$(1)/views/oduxc_port_slow.lib \
+              $(BUILD)/$(1)/views/oduxc_port_typical.lib \
+              $(BUILD)/$(1)/views/oduxc_port_fast.lib
 
-$(eval $(call synth,oduxc,$(call sums,$(PORT_VIEWS))))
-$(eval $(call level,oduxc,oduxc,flow/oduxc/config.mk,$(BUILD)/oduxc/synth/oduxc.v,$(call sums,$(PORT_VIEWS)),$(BUILD)/oduxc_port/stamps/gds))
-$(eval $(call level,oduxc_reduced,oduxc,flow/oduxc/reduced.mk,$(BUILD)/oduxc/scan/oduxc_scan.v,$(call sums,$(PORT_VIEWS)),$(BUILD)/oduxc_port/stamps/gds))
-
-$(PORT_VIEWS) &: $(BUILD)/oduxc_port/stamps/final $(call sums,flow/write_views.tcl constraints/oduxc_port.sdc)
-	@mkdir -p $(@D)
+$$($(1)_VIEWS) &: $(BUILD)/$(1)/stamps/final $(call sums,flow/write_views.tcl constraints/oduxc_port.sdc)
+	@mkdir -p $(BUILD)/$(1)/views
 	for corner in slow typical fast; do \
-	  $(oduxc_port_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT_DIR)/$(@D) || exit 1; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=3_views_$$$$corner \
+	    VIEW_CORNER=$$$$corner VIEW_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/views || exit 1; \
 	done
+endef
 
-# ----------------------------------------------------------------------
-# Revision
-# ----------------------------------------------------------------------
-# REVISION=reduced picks the outline revision's top for the top's
-# targets, its views and the project's checks. Its partitions are the
-# base revision's, since the spine gives up the whole strip.
-REVISION ?= base
-ifeq ($(REVISION),base)
-TOP := oduxc
-else ifeq ($(REVISION),reduced)
-TOP := oduxc_reduced
-else
-$(error REVISION must be base or reduced, not $(REVISION))
-endif
-TOP_RESULTS := $($(TOP)_RESULTS)
+$(eval $(call port_views,oduxc_port))
+$(eval $(call port_views,oduxc_port_reduced))
+PORT_VIEWS := $($(PORT)_VIEWS)
+
+$(eval $(call synth,oduxc,$(call sums,$(oduxc_port_VIEWS))))
+$(eval $(call level,oduxc,oduxc,flow/oduxc/config.mk,$(BUILD)/oduxc/synth/oduxc.v,$(call sums,$(oduxc_port_VIEWS)),$(BUILD)/oduxc_port/stamps/gds))
+$(eval $(call level,oduxc_reduced,oduxc,flow/oduxc/reduced.mk,$(BUILD)/oduxc/scan/oduxc_scan.v,$(call sums,$(oduxc_port_reduced_VIEWS)),$(BUILD)/oduxc_port_reduced/stamps/gds))
+
+PORT_RESULTS := $($(PORT)_RESULTS)
+TOP_RESULTS  := $($(TOP)_RESULTS)
 
 # ----------------------------------------------------------------------
 # Views of the slice and the hand-off
@@ -201,7 +214,7 @@ $(TOP_VIEWS) &: $(BUILD)/$(TOP)/stamps/final $(PORT_VIEWS) $(call sums,flow/writ
 	for corner in slow typical fast; do \
 	  $($(TOP)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT_DIR)/$(@D) \
-	    VIEW_MACRO_LIBS="$(MACRO_LIB) $(PROJECT_DIR)/$(BUILD)/oduxc_port/views/oduxc_port_$$corner.lib" || exit 1; \
+	    VIEW_MACRO_LIBS="$(MACRO_LIB) $(PROJECT_DIR)/$(BUILD)/$(PORT)/views/oduxc_port_$$corner.lib" || exit 1; \
 	done
 
 # Each level's GDS, netlist, SPEF, DEF, views, constraints and pin table,
@@ -209,10 +222,10 @@ $(TOP_VIEWS) &: $(BUILD)/$(TOP)/stamps/final $(PORT_VIEWS) $(call sums,flow/writ
 HANDOFF := $(BUILD)/handoff/$(REVISION)
 
 .PHONY: handoff
-handoff: $(BUILD)/oduxc_port/stamps/gds $(BUILD)/$(TOP)/stamps/gds $(PORT_VIEWS) $(TOP_VIEWS)
+handoff: $(BUILD)/$(PORT)/stamps/gds $(BUILD)/$(TOP)/stamps/gds $(PORT_VIEWS) $(TOP_VIEWS)
 	rm -rf $(HANDOFF)
 	for level in oduxc_port oduxc; do \
-	  name=$$([ $$level = oduxc ] && echo $(TOP) || echo $$level); \
+	  name=$$([ $$level = oduxc ] && echo $(TOP) || echo $(PORT)); \
 	  results=$(BUILD)/$$name/results/asap7/$$level/base; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  for kind in gds v spef def; do cp $$results/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
@@ -229,7 +242,7 @@ handoff: $(BUILD)/oduxc_port/stamps/gds $(BUILD)/$(TOP)/stamps/gds $(PORT_VIEWS)
 CHECK_LEFS_oduxc_port := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                          $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-CHECK_LEFS_oduxc      := $(CHECK_LEFS_oduxc_port) $(PROJECT_DIR)/$(BUILD)/oduxc_port/views/oduxc_port.lef
+CHECK_LEFS_oduxc      := $(CHECK_LEFS_oduxc_port) $(PROJECT_DIR)/$(BUILD)/$(PORT)/views/oduxc_port.lef
 
 # check_floorplan LEVEL, DEF: the command
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.mk \
@@ -242,15 +255,15 @@ check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.
 .PHONY: synth-port place-port abstract-port synth-top place-top synth place clean
 .PHONY: check-port check-top check-floorplan-case
 synth-port:    $(BUILD)/oduxc_port/synth/oduxc_port.v
-place-port:    $(BUILD)/oduxc_port/place/oduxc_port.def
+place-port:    $(BUILD)/$(PORT)/place/oduxc_port.def
 abstract-port: $(PORT_VIEWS)
 synth-top:     $(BUILD)/oduxc/synth/oduxc.v
 place-top:     $(BUILD)/$(TOP)/place/oduxc.def
 synth:         synth-port synth-top
 place:         place-port place-top
 
-check-port: $(BUILD)/oduxc_port/place/oduxc_port.def
-	CHECK_SCAN_RECORD=$(BUILD)/oduxc_port/scan/placed.txt $(call check_floorplan,oduxc_port,$<)
+check-port: $(BUILD)/$(PORT)/place/oduxc_port.def
+	CHECK_SCAN_RECORD=$(BUILD)/$(PORT)/scan/placed.txt $(call check_floorplan,oduxc_port,$<)
 
 check-top: $(BUILD)/$(TOP)/place/oduxc.def
 	CHECK_SCAN_RECORD=$(BUILD)/$(TOP)/scan/placed.txt $(call check_floorplan,oduxc,$<)
@@ -289,20 +302,20 @@ doc/images/oduxc_place.png: $(BUILD)/oduxc/place/oduxc.def $(BUILD)/oduxc_port/p
 # fails passes only where signoff/pending lists it.
 .PHONY: cts-port cts-top grt-port grt-top route-port route-top route gds
 .PHONY: equiv equiv-port equiv-top check-flow-case
-cts-port: $(BUILD)/oduxc_port/stamps/cts
+cts-port: $(BUILD)/$(PORT)/stamps/cts
 cts-top:  $(BUILD)/$(TOP)/stamps/cts
-grt-port: $(BUILD)/oduxc_port/stamps/grt
+grt-port: $(BUILD)/$(PORT)/stamps/grt
 grt-top:  $(BUILD)/$(TOP)/stamps/grt
 
-route-port: $(BUILD)/oduxc_port/route/summary.txt
-	python3 scripts/check_flow.py oduxc_port $< signoff/pending
+route-port: $(BUILD)/$(PORT)/route/summary.txt
+	python3 scripts/check_flow.py $(PORT) $< signoff/pending oduxc_port
 
 route-top: $(BUILD)/$(TOP)/route/summary.txt
 	python3 scripts/check_flow.py $(TOP) $< signoff/pending oduxc
 
 route: route-port route-top
 
-gds: $(BUILD)/oduxc_port/stamps/gds $(BUILD)/$(TOP)/stamps/gds
+gds: $(BUILD)/$(PORT)/stamps/gds $(BUILD)/$(TOP)/stamps/gds
 
 # A routed summary with known faults, which the check must refuse
 check-flow-case:
@@ -311,8 +324,8 @@ check-flow-case:
 # Each level's final netlist against the RTL
 equiv: equiv-port equiv-top
 
-equiv-port: $(BUILD)/oduxc_port/stamps/final
-	$(call run_equiv,oduxc_port,$(BUILD)/oduxc_port/results/asap7/oduxc_port/base/6_final.v)
+equiv-port: $(BUILD)/$(PORT)/stamps/final
+	$(call run_equiv,oduxc_port,$(PORT_RESULTS)/6_final.v,$(PORT))
 
 equiv-top: $(BUILD)/$(TOP)/stamps/final
 	$(call run_equiv,oduxc,$(TOP_RESULTS)/6_final.v,$(TOP))
@@ -323,12 +336,21 @@ spine-tracks: $(BUILD)/$(TOP)/stamps/final
 	SPINE_ODB=$(TOP_RESULTS)/6_final.odb $(PNR_EXE) -exit -no_init -threads 2 scripts/spine_tracks.tcl \
 	  | grep -E '^(spine|M[46] |free|FAIL|[0-9]+ M7)'
 
+# The routed slice of the revision, its upper signal metals only
+doc/images/$(TOP)_routed.png: $(BUILD)/$(TOP)/stamps/final $(BUILD)/$(PORT)/stamps/final scripts/layout_picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/layout_picture.py -rd lefs='$(PICTURE_LEFS)' \
+	  -rd def=$(TOP_RESULTS)/6_final.def -rd block=$(PROJECT_DIR)/$(PORT_RESULTS)/6_final.def \
+	  -rd png=$(PROJECT_DIR)/$@ -rd width=900 -rd wires=1 2>&1 | grep -v '^Warning: No mapping' || true
+	@test -s $@
+
 .PHONY: flat-timing picture
 flat-timing: $(FLAT)/func_slow.txt
-picture:     doc/images/oduxc_place.png
+picture:     doc/images/oduxc_place.png doc/images/$(TOP)_routed.png
 
 clean:
-	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(BUILD)/oduxc_reduced $(SUMS) $(FLAT) $(BUILD)/handoff
+	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(BUILD)/oduxc_port_reduced $(BUILD)/oduxc_reduced \
+	  $(SUMS) $(FLAT) $(BUILD)/handoff
 
 # ======================================================================
 # Project checks beside the sign-off command
@@ -378,21 +400,21 @@ OWN         := $(BUILD)/own/$(REVISION)
 OWN_SIM     := SIM=$(SIM) SIM_THREADS=$(OWN_THREADS)
 
 ifeq ($(OWN_STAGE),routed)
-OWN_DEF_oduxc_port     ?= $(oduxc_port_RESULTS)/6_final.def
+OWN_DEF_oduxc_port     ?= $(PORT_RESULTS)/6_final.def
 OWN_DEF_oduxc          ?= $(TOP_RESULTS)/6_final.def
-OWN_NETLIST_oduxc_port ?= $(oduxc_port_RESULTS)/6_final.v
+OWN_NETLIST_oduxc_port ?= $(PORT_RESULTS)/6_final.v
 OWN_NETLIST_oduxc      ?= $(TOP_RESULTS)/6_final.v
-OWN_STAMP_oduxc_port   ?= $(BUILD)/oduxc_port/stamps/cts
+OWN_STAMP_oduxc_port   ?= $(BUILD)/$(PORT)/stamps/cts
 OWN_STAMP_oduxc        ?= $(BUILD)/$(TOP)/stamps/cts
-OWN_SPEF_oduxc_port    ?= $(oduxc_port_RESULTS)/6_final.spef
+OWN_SPEF_oduxc_port    ?= $(PORT_RESULTS)/6_final.spef
 OWN_SPEF_oduxc         ?= $(TOP_RESULTS)/6_final.spef
 OWN_TREE               ?= 1
 else
-OWN_DEF_oduxc_port     ?= $(BUILD)/oduxc_port/place/oduxc_port.def
+OWN_DEF_oduxc_port     ?= $(BUILD)/$(PORT)/place/oduxc_port.def
 OWN_DEF_oduxc          ?= $(BUILD)/$(TOP)/place/oduxc.def
 OWN_NETLIST_oduxc_port ?= $(FLAT)/oduxc_port.v
 OWN_NETLIST_oduxc      ?= $(FLAT)/oduxc.v
-OWN_STAMP_oduxc_port   ?= $(BUILD)/oduxc_port/stamps/place
+OWN_STAMP_oduxc_port   ?= $(BUILD)/$(PORT)/stamps/place
 OWN_STAMP_oduxc        ?= $(BUILD)/$(TOP)/stamps/place
 OWN_SPEF_oduxc_port    ?= $(FLAT)/oduxc_port.spef
 OWN_SPEF_oduxc         ?= $(FLAT)/oduxc.spef
@@ -631,12 +653,11 @@ check-flat-case:
 # ----------------------------------------------------------------------
 # Pins of the two revisions
 # ----------------------------------------------------------------------
-# Each level's pin tables of both revisions, then their comparison. The
-# reduced revision's partition is the base revision's own layout.
+# Each level's pin tables of both revisions, then their comparison.
 PINS                    := $(BUILD)/own/pins
 PINS_BASE_oduxc_port    ?= $(oduxc_port_RESULTS)/6_final.def
 PINS_BASE_oduxc         ?= $(oduxc_RESULTS)/6_final.def
-PINS_REDUCED_oduxc_port ?= $(oduxc_port_RESULTS)/6_final.def
+PINS_REDUCED_oduxc_port ?= $(oduxc_port_reduced_RESULTS)/6_final.def
 PINS_REDUCED_oduxc      ?= $(oduxc_reduced_RESULTS)/6_final.def
 PIN_CASES               := tests/cases/pin_compare
 

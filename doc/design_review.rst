@@ -17,7 +17,10 @@ written.
 A second review of the plan, made the same way, found six further cases that
 held for the plan as written. They are R15 to R20 and are fixed in the
 design. A later change of the architecture is reviewed the same way. Faults
-that runs found in the implementation are recorded with those runs.
+that runs found in the implementation are recorded with those runs. The plan
+of the outline revision was reviewed the same way, from the requirements and
+the specification alone, once the base revision's outline was set at 60%
+utilization. Its findings V1 to V14 are in section 3.
 
 2. Findings
 ===========
@@ -193,3 +196,121 @@ other entries are checks of the flow or of the project's own scripts.
        request that arrives before the previous response's last word has
        left ``ring_out``.
      - +test=ring, +test=swap
+
+3. Outline revision
+===================
+
+The review worked the revision's plan through pins, spine tracks, the clock
+trunks and insertion delay, IR drop on the shorter grid, partition outlines
+and utilization, and the frozen scan netlist. The cases that held were the
+pin positions of both levels, the cut's wire count, the spine heights against
+the plan's ratios for the port wires, the trunk lengths, the IR split, the
+partition's derivation from 10,905 um², the top's die area and the chain
+lengths. The table gives each fault that a case showed, with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - With the stacks counted, the reduced spine of 61.2 um holds 1,718
+       tracks, 1.43 times the whole cut of 1,200 wires, and no taller spine
+       was possible. That holds only for the base die. The reduced die is
+       fixed by the neighbour, and the partitions may reach 66%.
+     - serious
+     - Each reduced partition gives 13 rows of its north side, so that the
+       spine is 64.7 um. The base spine holds 1.95 times the whole cut and
+       2.13 times the port wires, and stays at the die goal.
+     - port-r01, top-r03, ``make spine-tracks``
+   * - V2
+     - The plan said neither how the grid follows the new edge nor where it
+       is fed. A bump in the ceded strip would be lost.
+     - serious
+     - Strap offsets count from the core's south-west corner, so the M7
+       straps over the partitions keep their x positions. The bump map is
+       the chip's, and sign-off feeds the grid along every M9 strap in both
+       revisions (section 11.5).
+     - sign-off ir of both revisions
+   * - V3
+     - The top's west pins were bounded by 80% of the height in one section
+       and 75% in another.
+     - minor
+     - Placed in the lower 75% of the base height; the floorplan check holds
+       them to 80% of the base height in both revisions.
+     - ``make check-top``, pin comparison
+   * - V4
+     - Taking 82 whole rows moved the edge 22.14 um, 0.162 um further than
+       the 21.978 um asked.
+     - minor
+     - The die edge is at 197.802 um and the core ends 82 rows lower, 1.242
+       um below it.
+     - top-r03
+   * - V5
+     - The track figure per um did not say whether it included the trunks.
+     - minor
+     - The count is taken at the tightest strap column, where the trunks
+       cross, so it includes them (section 11.4).
+     - ``make spine-tracks``
+   * - V6
+     - The partitions' origins looked to lie off the routing grid, which
+       would put the north pins of each partition at a different track
+       offset.
+     - minor
+     - The origins are rounded to the 0.432 um grid that the macros use, on
+       the M5 pitch of the north pins (section 11.1).
+     - ``make check-top``
+   * - V7
+     - The plan named only equivalence and the pin comparison for the
+       reduced revision, while its clock trees are rebuilt.
+     - minor
+     - Both levels of the reduced revision go through the full sign-off and
+       the project's own checks (section 12).
+     - ``make signoff``
+   * - V8
+     - Nothing said which netlist edits the reduced layout may make, and an
+       equivalence run with ``scan_en`` at 0 cannot see a changed chain.
+     - minor
+     - Sizing, buffers, inverter pairs and Vt swaps only. The sign-off's
+       frozen check compares each reduced layout with the scan-inserted
+       netlist, and the scan shift simulation runs every reduced chain. No
+       project check compares the chain order itself.
+     - sign-off frozen, ``make check-scan REVISION=reduced``
+   * - V9
+     - An equivalence run on the netlists fails on the scan outputs, which
+       the RTL ties low, unless the set-up is stated.
+     - minor
+     - ``scan_en`` held at 0 and the scan outputs left out (section 12).
+     - ``make equiv``
+   * - V10
+     - The partition's clock gates were given as 529 and as 531.
+     - minor
+     - 531, as synthesized at freeze.
+     - synthesis cell report
+   * - V11
+     - 349 rows are 94.2 um, not 94.5 um.
+     - minor
+     - Corrected.
+     - ``make check-port``
+   * - V12
+     - The workload's macro power is 1.7 mW a macro, the limit's figure 1.5
+       mW.
+     - minor
+     - None. Sign-off uses the specified 1.5 mW; the workload figure is an
+       estimate on the macro's single-corner model.
+     - sign-off power
+   * - V13
+     - The partition's reset pins had no edge in the plan.
+     - minor
+     - On the north edge with the crossbar pins (section 11.5).
+     - ``make check-port``
+   * - V14
+     - ``ring_clk``'s trunk, up to 780 um, had no share of the 650 ps.
+     - minor
+     - Its trunk takes at most 500 ps and a station's tree 100 ps
+       (section 8).
+     - ``make check-clock``

@@ -150,12 +150,12 @@ The macros take 13.6 mW of the partition's 23.9 mW on the workload
 (signoff-04), so they are enabled only for data. Each data word that the
 ingress takes from the line is written once into both macros of its bank, at
 the edge at which wr_addr advances. Stuff words, overhead words, gaps and
-discarded words write no macro. Each data request is read once from both
-macros of its bank, in cycle 6 of the read path. Stuff requests and cycles
-without a request read no macro. A buffer therefore makes exactly two macro
-writes for each data word taken, 2 × Cm per tributary and multiframe, and two
-macro reads for each data request served. Each write carries the word sampled
-at ``rx_data`` L = 4 cycles earlier (ODUXC interface, section 4), and each word
+discarded words write no macro. For each data request both macros of its bank
+are read once, in cycle 6 of the read path. Stuff requests and cycles without a
+request read no macro. A buffer therefore makes exactly two macro writes for
+each data word taken, 2 × Cm per tributary and multiframe, and two macro reads
+for each data request served. Each write carries the word sampled at
+``rx_data`` L = 4 cycles earlier (ODUXC interface, section 4), and each word
 read leaves at ``tx_data`` of the requesting port in cycle 10.
 
 Each tributary owns a region [base, end] of the buffer, both ends inclusive,
@@ -310,7 +310,7 @@ Item                                               Count
 ``core_clk`` flops                                 12,660
 ``ring_clk`` flops                                 89
 Registers in all                                   12,749
-Clock gates                                        529
+Clock gates                                        531
 =================================================  ======
 
 The core flops beyond the arrays, about 2,100, are the line registers, the
@@ -492,15 +492,16 @@ the spine on M6, which is horizontal in this kit, to each partition's clock
 pin at the centre of its north edge, and to the top's registers. Its vertical
 segments use M7, the vertical layer above. The trunk takes a double-width,
 double-spacing rule on both layers, which halves its resistance and keeps the
-buses beside it off the clock edges. Skew is at most 120 ps across partitions and top. Port registers
+buses beside it off the clock edges. Skew is at most 120 ps across partitions
+and top. Port registers
 arrive within 30 ps of their mean, since the port budgets count from that
 mean. The macro clock pins hang on the register tree.
 
 A flop sees at most one clock gate. A disabled direction of a port makes no
 state update, so its entry gates stay closed without a second gate in series.
-``ring_clk``
-enters from the west and runs as its own balanced trunk along the spine to
-every ring station, within the same 650 ps and 120 ps.
+``ring_clk`` enters from the west and runs as its own balanced trunk along the
+spine to every ring station, up to 780 um to port 5, within the same 650 ps and
+120 ps. Its trunk takes at most 500 ps and a station's tree at most 100 ps.
 
 9. Resets
 =========
@@ -529,16 +530,17 @@ The design has full scan with mux-D flops (``SDFHx1``, whose QN output inverts
 the chain). Chains keep to one clock domain and one level and hold at most
 2,000 flops each. Scan outputs are tied low in the RTL and the chains are
 stitched in layout by location after the first global placement. The chains
-as stitched are listed below (port-07, top-09).
+as stitched are listed below (port-21, top-29). The outline revision keeps
+them.
 
-==========  ============  ======  =================
+==========  ============  ======  =========================
 Level       Clock         Chains  Flops per chain
-==========  ============  ======  =================
-Partition   ``core_clk``  10      1,266
+==========  ============  ======  =========================
+Partition   ``core_clk``  10      1,267, the last 1,259
 Partition   ``ring_clk``  1       89
 Top         ``core_clk``  2       663
-Top         ``ring_clk``  1       179
-==========  ============  ======  =================
+Top         ``ring_clk``  1       183
+==========  ============  ======  =========================
 
 The top brings the 3 + 6 × 11 = 69 chains out as ``scan_in[68:0]`` and
 ``scan_out[68:0]``, and ``oduxc_pkg`` declares the counts.
@@ -583,9 +585,10 @@ of about 5 um between two 1 um halos, for pin access and hold buffers. The
 macros stand at a pitch of 15.552 um on a 0.432 um grid, each at the same place
 on the M3 and M5 tracks, which the router needs to close their pin edges
 (port-10). The row takes 124.4 um of the 142.7 um core and 143.8 um die width.
-Below the row's halo, 349 rows (94.5 um) remain for the ingress in the
+Below the row's halo, 349 rows (94.2 um) remain for the ingress in the
 south-west and the egress in the south-east, and the request and response
-registers sit beside the macros.
+registers sit beside the macros. At the top the partitions' origins lie on the
+same 0.432 um grid, so that their north pins on M5 meet the top's M5 tracks.
 
 11.2 Partition outline
 ----------------------
@@ -646,41 +649,45 @@ crosses an M7 supply strap each 10.8 um, and under each strap the supply via
 stacks from M2 to M7 stand on that strap's rails, one each 0.54 um. Their M4
 and M6 landings, with the layers' spacing, take 2 M4 and 2.5 M6 tracks a
 stack. The clock trunks on M6 take 3 tracks each under their double-width,
-double-spacing rule. The strap column with the fewest free tracks therefore
-leaves about 28.1 tracks per um, 17.1 on M4 and 11.0 on M6 (top-28 and top-29,
-counted by ``make spine-tracks``).
+double-spacing rule where they cross a strap. The strap column with the fewest
+free tracks, trunks included, leaves about 28.1 tracks per um, 17.1 on M4 and
+11.0 on M6, as ``make spine-tracks`` counts them on the routed top.
 
-The base outline must hold twice the tracks that the cut's 1,100 port wires
-need, and the reduced outline 1.5 times. That takes 78.3 um in the base outline
-and 58.7 um in the reduced one. The spine is sized for the reduced outline:
-with the strip of 22.14 um taken, 83.376 um leaves 61.236 um. The table gives
-the free tracks as counted on the layouts and their ratio to each wire count.
+The plan asks the base outline for twice the tracks that the cut needs and the
+reduced outline for 1.5 times. The reduced outline sets the spine. Its die is
+fixed by the neighbouring block, and the strip of 21.978 um comes off the spine
+first. A spine of 64.7 um then holds 1.5 times the whole cut, so each
+partition of the reduced revision also gives 13 rows (3.51 um) of its north
+side (section 12). For the base outline the die goal of 205,000 um² allows a
+spine of at most 83.5 um, which holds twice the 1,100 port wires but 1.95
+times the whole cut. The table gives the free tracks as counted on the routed
+layouts and their ratio to each wire count.
 
 =====================  ===========  ===========  ==================  ===================
 Outline                Spine (um)   Free tracks  Port wires (1,100)  Whole cut (1,200)
 =====================  ===========  ===========  ==================  ===================
 Base (top-29)          83.376       2,344        2.13                1.95
-Reduced (top-r01)      61.236       1,718        1.56                1.43
+Reduced (top-r03)      64.746       1,819        1.65                1.52
 =====================  ===========  ===========  ==================  ===================
-
-Against the whole cut of 1,200 wires the reduced spine holds 1.43 times its
-tracks, not 1.5. The die goal of 205,000 um² allows no taller spine, so
-the local wires of the top and the scan, ring and reset wires rely on the
-router's detours around the stacks, which the routed reduced revision shows.
 
 11.5 Layers, pins and power
 ---------------------------
 
 Partitions route M1 to M6 and have their power pins on M6. The top routes M1 to
-M7. Its M7 straps join the partitions' M6 grids, and M8 and M9 carry power, fed
-at bump positions given to sign-off as power sources. Line pins are on the
+M7. Its M7 straps join the partitions' M6 grids, and M8 and M9 carry power.
+Every strap's offset counts from the core's south-west corner, so the M7
+straps over the partitions keep their x positions in both revisions. The bump
+map belongs to the chip, so sign-off feeds the grid along every M9 strap and
+the drop figures are the block's own. Line pins are on the
 south edge under their partition, rx in the west half and tx in the east half,
-in port order. Crossbar, timing and status pins of a partition are on its north
-edge and its ``core_clk`` pin at the north edge's centre. Its ``ring_clk``,
+in port order. Crossbar, timing, status and reset pins of a partition are on its
+north edge and its ``core_clk`` pin at the north edge's centre. Its ``ring_clk``,
 ring input, scan and ``scan_en`` pins are on its west edge and its ring output
 on its east edge, so the ring runs from partition to partition across the
-channels. The top's ring, scan and reset pins lie in the lower 80% of the
-west edge, below the strip that the outline revision cedes, and its clock,
+channels. Their heights count from the base outline's south edge, at 45% to 60%
+of its height for the ring and from 25% for scan. The top's ring, scan and
+reset pins lie in the lower 75% of the base outline's west edge (up to
+164.8 um), below the strip that the outline revision cedes, and its clock,
 ``mf_sync`` and OAM pins on the north edge.
 
 Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V. The drops of the
@@ -690,29 +697,37 @@ two levels add, so the partition takes 1.0% (6.3 mV) and the top 2.0%
 12. Outline revision
 ====================
 
-In the next stepping the north edge moves south by 10% of the block height.
-Of the base revision's 219.780 um that is 21.978 um, which the revision takes
-as 82 rows, 22.14 um, so the reduced die is 932.202 x 197.640 um (184,240 um²).
-The RTL and the scan-inserted netlist of each level are frozen. The floorplan,
-partition outlines, placement, clock tree and routing may be redone, and both
-revisions are delivered.
+In the next stepping the north edge moves south by 10% of the block height,
+21.978 um of the base revision's 219.780 um, so the reduced die is 932.202 x
+197.802 um (184,391 um²). The core loses 82 rows and ends 1.242 um below the new
+edge. The RTL and the scan-inserted netlist of each level are frozen. The
+floorplan, partition outlines, placement, clock tree and routing may be
+redone, and both revisions are delivered.
 
-The spine gives up the strip first. It keeps 61.236 um, which still offers 1.5
-times the tracks of the port wires (section 11.4), so the partitions keep their
-outline and layout, at 59.1% utilization against the 66% allowed. A partition
-would be shortened only for what the spine could not give, at the same width
-and south pins.
+The spine gives up the strip first. Alone it would keep 61.2 um and 1.43 times
+the whole cut's tracks, so each partition gives 13 rows of its north side, at
+the same width, south edge and south pins. The reduced partition is 143.802 x
+126.630 um (18,210 um²), its core 465 rows, and it routes at 60.7%
+utilization against the 66% allowed (port-r01). The macro row moves down with
+the north edge. West and east pins keep their heights, which count from the
+south edge, and north pins keep their order and x positions on the new edge,
+at both levels.
 
-The reduced top is laid out again from the base revision's netlist as written
-right after scan insertion and stitching, so synthesis, the flop swap and the
-stitch are not run again and the chains keep their order. The partitions
-stand where they stood. South, west and east pins stay where they are, since
-the west pins keep to the lower 75% of the base revision's height. North pins
-keep their order and x positions on the new north edge.
+Each level is laid out again from the base revision's netlist as written right
+after scan insertion and stitching. Synthesis, the flop swap and the stitch
+are not run again, so the chains keep their flops and order. The layout may
+only size cells, add or remove buffers and inverter pairs and swap Vt, as any
+routed layout does. The sign-off's frozen check compares each reduced layout
+with that netlist (logic, ports and pin order), and the scan shift simulation
+runs every chain of the reduced netlists.
 
-The reduced revision is proved equivalent to the same RTL, and a pin
-comparison shows the south, west and east edges unchanged and the north pins
-in their order at their x positions.
+The reduced revision is held to every target of the base revision: timing at
+both corners in both modes, insertion delay and skew, the port budgets, SLVT
+share, channels, IR drop, DRC, LVS, scan and the function checks. Both levels
+go through the full sign-off and the project's own checks. Equivalence is
+proved against the same RTL with ``scan_en`` held at 0 and the scan outputs
+left out, and a pin comparison shows the south, west and east edges unchanged
+and the north pins in their order at their x positions.
 
 13. RTL freeze
 ==============

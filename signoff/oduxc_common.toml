@@ -10,12 +10,6 @@ design  = "design.json"
 name  = "fakeregfile_128x64"
 model = ["rtl/fakeregfile_128x64.sv"]
 
-[[macro]]
-name = "oduxc_port"
-lef  = "build/oduxc_port/views/oduxc_port.lef"
-gds  = "build/oduxc_port/results/asap7/oduxc_port/base/6_final.gds"
-lib  = { slow = "build/oduxc_port/views/oduxc_port_slow.lib", typical = "build/oduxc_port/views/oduxc_port_typical.lib", fast = "build/oduxc_port/views/oduxc_port_fast.lib" }
-
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

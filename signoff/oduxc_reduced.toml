@@ -16,7 +16,15 @@ start  = "build/oduxc/scan/oduxc_scan.def"
 keep   = ["logic", "ports", "pin_order"]
 reason = "the outline revision lays out the frozen scan-inserted netlist again, with every pin on its edge in its order"
 
-# North edge 22.14 um lower: 932.202 x 197.640 um
+# North edge 21.978 um lower: 932.202 x 197.802 um
 [[goal]]
 figure = "die_area_um2"
-max    = 184300
+max    = 184400
+
+# The reduced revision's partitions, with their own sign-off run
+[[macro]]
+name   = "oduxc_port"
+lef    = "build/oduxc_port_reduced/views/oduxc_port.lef"
+gds    = "build/oduxc_port_reduced/results/asap7/oduxc_port/base/6_final.gds"
+lib    = { slow = "build/oduxc_port_reduced/views/oduxc_port_slow.lib", typical = "build/oduxc_port_reduced/views/oduxc_port_typical.lib", fast = "build/oduxc_port_reduced/views/oduxc_port_fast.lib" }
+report = "build/signoff/oduxc_port_reduced/report.json"

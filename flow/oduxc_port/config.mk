@@ -32,6 +32,8 @@ export GDS_ALLOW_EMPTY      = fake.*
 # 143.802 x 130.140 um = 18,714.4 um2 (specification section 11.2).
 export DIE_AREA             = 0 0 143.802 130.140
 export CORE_AREA            = 0.540 0.540 143.262 129.600
+# West and east pins are placed against this height in both revisions
+export PIN_HEIGHT           = 130.140
 
 export MIN_ROUTING_LAYER    = M2
 export MIN_CLK_ROUTING_LAYER = M4

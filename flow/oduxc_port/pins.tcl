@@ -50,9 +50,12 @@ place_along [port_names {rdq_in_* rdd_out_*}] north 2 [expr {$half - 4}]
 place_pin -pin_name core_clk -layer M5 -location [list $half $die_h] -force_to_die_boundary
 place_along [port_names {core_rst ring_rst mf_start cal_slot[*] cal_standby cal_lock cal_swap cal_valid cal_port[*] stat_* rdq_out_* rdd_in_*}] north [expr {$half + 4}] [expr {$die_w - 2}]
 
-# West and east edges: the ring passes straight through at one height
-set ring_low  [expr {0.45 * $die_h}]
-set ring_high [expr {0.60 * $die_h}]
+# West and east edges: the ring passes straight through at one height.
+# Heights count from the base revision's outline (PIN_HEIGHT), so that
+# the shorter partition of the outline revision keeps these pins.
+set pin_h     $::env(PIN_HEIGHT)
+set ring_low  [expr {0.45 * $pin_h}]
+set ring_high [expr {0.60 * $pin_h}]
 place_along [port_names {ring_in_data[*] ring_in_valid}] west $ring_low $ring_high
 place_along [port_names {ring_out_data[*] ring_out_valid}] east $ring_low $ring_high
 place_pin -pin_name ring_clk -layer M4 -location [list 0 [expr {$ring_high + 2}]] -force_to_die_boundary
@@ -62,4 +65,4 @@ set scan_names [list scan_en]
 foreach name [port_names {scan_in[*]}] {
     lappend scan_names $name [string map {scan_in scan_out} $name]
 }
-place_along $scan_names west [expr {0.25 * $die_h}] [expr {$ring_low - 2}]
+place_along $scan_names west [expr {0.25 * $pin_h}] [expr {$ring_low - 2}]
