@@ -19,6 +19,33 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# Pin channels
+# A channel's rows reached the nearest core strap over up to 4.7 um of
+# M1 and M2 rail, and the hold buffers at the far end of one channel saw
+# 1.07% of drop at sign-off. Each channel gets a pair of its own, placed
+# where it stands furthest from the core pairs.
+set block   [ord::get_db_block]
+set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set pair    [expr {0.12 + 0.072 + 0.12}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set east [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] - 1.0 - 0.2}]
+    set west [expr {$east - 5.0 + 0.4}]
+    set best_offset 0
+    set best_gap -1
+    for {set left $west} {$left + $pair <= $east} {set left [expr {$left + 0.054}]} {
+        set offset [expr {$left - $core_x0 + 0.06}]
+        set phase  [expr {fmod($offset - 0.3, 5.4)}]
+        set gap    [expr {min($phase, 5.4 - $phase) - $pair}]
+        if {$gap > $best_gap} {
+            set best_gap $gap
+            set best_offset $offset
+        }
+    }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+        -offset [format %.3f $best_offset] -number_of_straps 1
+}
+
 # Macro grid
 # The macros' rails run east-west on M4. M5 straps across each macro
 # pick them up and meet the partition's M6 mesh above.
