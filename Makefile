@@ -651,6 +651,29 @@ check-flat-case:
 	grep -q '^FAIL flat timing func hold: worst slack' $(OWN_FLAT)/func_fast_hold.log
 
 # ----------------------------------------------------------------------
+# Buffer macro activity
+# ----------------------------------------------------------------------
+# The slice bench with a checker bound to every buffer macro: each write
+# carries a data word taken from a line, each read a word that a port
+# sends (specification, section 3.2). The sign-off's bench may not reach
+# inside the design, so this runs as a check of its own.
+MACRO_RUNS ?= entries workload xconnect slip cm_zero
+
+.PHONY: check-macro check-macro-case
+check-macro:
+	$(OWN_SIM) MACRO_WORK=$(OWN)/macro_check scripts/macro_check.sh $(MACRO_RUNS)
+
+# A stuff word written and a macro read in every cycle
+check-macro-case:
+	@mkdir -p $(OWN)
+	! $(OWN_SIM) MACRO_WORK=$(OWN)/macro_check/case_write MACRO_RTL=tests/cases/macro_check/trib_buffer.sv \
+	  scripts/macro_check.sh entries | tee $(OWN)/macro_check_case.log
+	! $(OWN_SIM) MACRO_WORK=$(OWN)/macro_check/case_read MACRO_RTL=tests/cases/macro_check/buffer_read.sv \
+	  scripts/macro_check.sh workload | tee -a $(OWN)/macro_check_case.log
+	grep -q 'FAIL macro check entries: .*macro write of 0000000000000000 with no data word' $(OWN)/macro_check_case.log
+	grep -q 'FAIL macro check workload: .*macro read of .* which no port sends' $(OWN)/macro_check_case.log
+
+# ----------------------------------------------------------------------
 # Pins of the two revisions
 # ----------------------------------------------------------------------
 # Each level's pin tables of both revisions, then their comparison.
@@ -702,6 +725,6 @@ check-pins-case:
 # each chain record
 .PHONY: own-checks own-check-cases
 .NOTPARALLEL: own-checks own-check-cases check-scan check-reset check-vt check-util check-flat
-own-checks:      check-scan check-reset check-vt check-util check-clock check-flat
+own-checks:      check-scan check-reset check-vt check-util check-clock check-flat check-macro
 own-check-cases: check-scan-case check-reset-case check-vt-case check-util-case check-clock-case check-flat-case \
-                 check-pins-case
+                 check-pins-case check-macro-case

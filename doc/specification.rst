@@ -129,7 +129,8 @@ its tributary t with cm_cur[t] and P(t) = ``RX_SLOTS[t]`` × T. P is formed from
 and is not held. A data word is written at wr_addr[t]. wr_addr then advances by
 one, or returns to ``RX_BASE[t]`` when it was at ``RX_END[t]`` or beyond, and
 the lap bit wr_lap[t] toggles on that return. A ring write of ``RX_BASE[t]``
-sets wr_addr[t] to the new base and wr_lap[t] to 0.
+sets wr_addr[t] to the new base and wr_lap[t] to 0. After reset wr_addr[t]
+and wr_lap[t] are 0, as after a write of ``RX_BASE[t]`` = 0.
 
 3.2 trib_buffer and buf_ram
 ---------------------------

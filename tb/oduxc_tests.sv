@@ -803,17 +803,18 @@ package oduxc_tests_pkg;
       plan = nominal_cm(3, 2);
       a = connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0));
       b = connection(3, 2, slot(2), 4, 2, slot(5), 0, 32, nominal_cm(1, 1));
-      o = connection(4, 5, slot(5) | slot(6) | slot(7), 5, 6, slot(8) | slot(9) | slot(10), 0, 48, 0);
+      o = connection(4, 2, slot(5) | slot(6) | slot(7), 5, 6, slot(8) | slot(9) | slot(10), 0, 48, 0);
       add_source(o);
       c = '{a, b};
       launch(c, 6'b011001, 6'b110010);
 
-      // The overflow source starts from Cm 0, so the bench knows its wr_addr
+      // The overflow source starts from Cm 0 with its writer where reset left
+      // it, at address 0 and lap 0, so the bench knows wr_addr and the lap
       reg_read(1 + 4, REG_STATUS, value);
       if (!value[2])
         fail($sformatf("port 4 STATUS %h not aligned", value));
-      src_written[4][5] = 0;
-      src_cm_plan[4][5] = plan;
+      src_written[4][2] = 0;
+      src_cm_plan[4][2] = plan;
       o.cm = plan;
       wait_mframes(1.5);
       add_output(o);
@@ -845,12 +846,12 @@ package oduxc_tests_pkg;
       // reader has three consecutive slots, so the requests behind the one
       // that slips must be stale.
       note("overflow past R");
-      while (src_written[4][5] % 96 != 48)
+      while (src_written[4][2] % 96 != 48)
         @(posedge vif.core_clk);
       lenient[5][6]   = 1'b1;
       slip_allowed[5] = 1'b1;
       prior = slip_pulses[5];
-      reg_write(1 + 4, REG_RX_BASE + 5, 0);
+      reg_write(1 + 4, REG_RX_BASE + 2, 0);
       wait_cycles(3 * FRAME);
       if (slip_pulses[5] != prior + 1)
         fail($sformatf("%0d slips on port 5 after the writer jumped past R, expected 1",
@@ -1139,9 +1140,10 @@ package oduxc_tests_pkg;
       bring_up(1'b1);
       c.push_back(connection(0, 1, slot(1), 1, 4, slot(4), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2) | slot(3), 3, 6, slot(6) | slot(7), 0, 48, nominal_cm(2, 0)));
+      c.push_back(connection(1, 7, slot(7), 3, 12, slot(12), 1, T, T));
       n = connection(4, 5, slot(5), 5, 9, slot(9), 0, 32, nominal_cm(1, 2));
       add_source(n);
-      launch(c, 6'b010101, 6'b101010);
+      launch(c, 6'b010111, 6'b101010);
       expect_progress(c, 0.3);
 
       // Both sources announce Cm 0 for one multiframe, each at its own time
@@ -1166,6 +1168,13 @@ package oduxc_tests_pkg;
           fail($sformatf("port %0d out_trib %0d: least Cm %0d while its source paused", c[k].dst_port,
                          c[k].dst_trib, sink_cm_min[c[k].dst_port][c[k].dst_trib]));
       expect_progress(c, 0.3);
+
+      // Reset leaves every writer at address 0, so port 1 trib 4 keeps to its
+      // region of one word there. Port 1 trib 7 writes address 1 in frame 0 of
+      // each multiframe, ahead of trib 4's slot, and its reader takes that word
+      // about half a multiframe later.
+      note("region of one word at address 0");
+      add_source(connection(1, 4, slot(12), 1, 4, '0, 0, 1, T));
 
       note("new connection by a swap");
       add_output(n);
