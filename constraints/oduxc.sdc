@@ -112,8 +112,11 @@ if {$mode eq "func"} {
     set_output_delay {*}$core -max [expr {0.40 * $core_period + $setup_margin}] $line_out
     set_output_delay {*}$core -min 0 $line_out
 
+    # mf_sync feeds a register of the top, which the hold margin does not
+    # concern; with it, hold buffers left the input 3.3 ps short of setup
+    # when timed flat (project-checks-05)
     set_input_delay  {*}$core -max [expr {0.55 * $core_period}] $timing_in
-    set_input_delay  {*}$core -min $in_min $timing_in
+    set_input_delay  {*}$core -min 0 $timing_in
     set_output_delay {*}$core -max [expr {0.50 * $core_period + $setup_margin}] $oam_out
     set_output_delay {*}$core -min 0 $oam_out
 

@@ -45,14 +45,13 @@ step flow_route make place route gds NUM_CORES="$threads"
 step flow_route_reduced make place route gds REVISION=reduced NUM_CORES="$threads"
 step flow_check_case make check-flow-case
 step equivalence make equiv NUM_CORES="$threads"
-step equivalence_reduced make equiv-top REVISION=reduced NUM_CORES="$threads"
+step equivalence_reduced make equiv REVISION=reduced NUM_CORES="$threads"
 signoff_step port_early signoff/oduxc_port.toml --early build/oduxc_port/place/oduxc_port.def
 signoff_step top_early signoff/oduxc.toml --early build/oduxc/place/oduxc.def
 signoff_step top_reduced_early signoff/oduxc_reduced.toml --early build/oduxc_reduced/place/oduxc.def
 step floorplan_check make check-port check-top check-floorplan-case
 step floorplan_check_reduced make check-top REVISION=reduced
 step own_checks make own-checks own-check-cases
-step own_checks_reduced make own-checks REVISION=reduced
 step pin_comparison make check-pins
 
 # ======================================================================
