@@ -6,26 +6,35 @@ ODUXC cross-connect slice, integration
 ========
 
 The ODUXC slice (module ``oduxc``) cross-connects lower-order ODUs among six
-100G ports and is one of four slices of the switch. It is a hard block of
-932.202 x 226.800 um on ASAP7 (top-09, ODUXC specification, section 11.3),
-timed at SS, 0.63 V, 100 C with hold also at FF. Two revisions are
-delivered, the base outline and the reduced outline that cedes a strip at the
-north edge (section 6). Both come from the same RTL and the same scan-inserted
-netlist.
+100G ports and is one of four slices of the switch. It is a hard block on
+ASAP7, timed at SS, 0.63 V, 100 C with 5% OCV, and with hold also at FF. Two
+revisions are delivered from the same RTL and the same scan-inserted netlist.
+The table gives their outlines (ODUXC specification, sections 11 and 12).
+
+============  ======================  ==============  ======================
+Revision      Die                     Die area        Partition
+============  ======================  ==============  ======================
+Base          932.202 x 219.780 um    204,879 um²     143.802 x 130.140 um
+Reduced       932.202 x 197.802 um    184,391 um²     143.802 x 126.630 um
+============  ======================  ==============  ======================
+
+The reduced revision's north edge lies 21.978 um lower, 10% of the base
+height, and leaves that strip to the OAM block. Everything else of its
+outline is the base revision's.
 
 2. Deliverables
 ===============
 
-``make handoff`` builds both levels from the checkout and gathers the views
-below for each level under ``build/handoff/LEVEL/``. The base revision's
-views come from the layouts of port-20 and top-27, and the reduced
-revision's are not yet produced. The block is not signed off; the open items
-stand in ``signoff/pending``.
+``make handoff`` builds the base revision's views from the checkout and
+``make handoff REVISION=reduced`` the reduced one's. Each gathers the views
+below for each level under ``build/handoff/REVISION/LEVEL/``, with
+``commit.txt`` naming the commit they were built from. The runs that made the
+layouts are recorded in ``runs/`` and named in the README's table.
 
 =========================  ==================================================  ====================
 View                       Content                                             File
 =========================  ==================================================  ====================
-GDS                        Merged layout of the block with its partitions      ``LEVEL.gds``
+GDS                        Merged layout of the level with its partitions      ``LEVEL.gds``
 LEF                        Abstract with pins, blockages and power pins        ``LEVEL.lef``
 Liberty                    Timing views at the slow, typical and fast          ``LEVEL_CORNER.lib``
                            corners, each written in a session of its own
@@ -34,9 +43,13 @@ DEF and SPEF               Placed and routed design, extracted parasitics      `
                            (one set of RC rules serves every corner)           ``LEVEL.spef``
 SDC                        Constraints for the ``func`` and ``shift`` modes,   ``LEVEL.sdc``
                            chosen by ``SIGNOFF_MODE``
-Pin file                   Signal pins with direction, layer, centre and edge  ``LEVEL_pins.csv``
-Run records                Sign-off results and the runs behind each figure    ``runs/``
+Pin file                   Each pin shape with direction, layer, centre,       ``LEVEL_pins.csv``
+                           edge and rectangle
 =========================  ==================================================  ====================
+
+The buffer macro ``fakeregfile_128x64`` has a single typical timing view and an
+abstract without a layout. Timing through its pins and the power and IR drop
+figures that rest on its 1.5 mW are estimates.
 
 3. Pins
 =======
@@ -48,47 +61,89 @@ section 2. The table gives the edge of each group.
 Edge            Pins
 ==============  ====================================================================
 South           ``rx<p>_*`` and ``tx<p>_*`` under partition p, port 0 at the west,
-                rx in the west half and tx in the east half of each partition
-North           ``core_clk`` at the centre, ``mf_sync`` and ``oam_*``
+                rx in the west half and tx in the east half of each partition,
+                on M5
+North           ``core_clk`` at the centre, ``mf_sync`` and ``oam_*``, on M5
 West            ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_in_*``,
-                ``ring_out_*``, ``scan_en``, ``scan_in``, ``scan_out``, in the
-                lower 80% of the edge
+                ``ring_out_*``, ``scan_en``, ``scan_in``, ``scan_out``, on M4,
+                between 11.0 and 164.8 um from the south edge
 East            none
 ==============  ====================================================================
 
-4. Clocks and budgets
-=====================
+Between the revisions only the north pins move: each keeps its x position,
+layer, width and order and stands on the new north edge, 21.978 um lower. The
+south and west pins are the same in layer, shape and position, which the pin
+comparison shows for both levels (``make check-pins``, run pins-01). Inside,
+each partition's north pins likewise keep their x and order 3.51 um lower,
+and its other pins stay.
+
+4. Clocks
+=========
 
 ``core_clk`` runs at 714 ps and ``ring_clk`` at 5 ns, asynchronous to it. In
 the ``shift`` mode both carry a 10 ns scan clock and ``scan_en`` is 1.
 Uncertainty is 20 ps for setup and 8 ps for hold. The insertion delay from
-each clock pin to every flop and macro is at most 650 ps, so that the block
-balances with its neighbours' trees, and the skew is at most 120 ps. Port
-budgets count from the mean clock arrival at the port registers, which arrive
-within 30 ps of that mean. The block's own views count them from the mean of
-the top's registers, which the clock reaches 15 to 25 ps after the mean of
-all registers of the block; the layout keeps that margin on every port, so
-that the budgets also hold with the block timed flat (run flat-01). The budgets are given as shares of the clock
-period, line inputs 36%, line outputs 40%, ``mf_sync`` 55%, OAM outputs 50%,
-ring ports 45% of ``ring_clk`` and every port 40% in ``shift``. Inputs are
-expected from a ``BUFx4_ASAP7_75t_R`` driver and outputs drive 5 fF.
+each clock pin to every flop and macro pin is at most 650 ps and the skew at
+most 120 ps. The neighbours' trees balance to the figures below, which are
+the latest arrivals at SS with the late derate, timed flat over the routed
+hierarchy (project-checks-06).
 
-5. Power
+===========  ==========  ==============  ============================
+Revision     Clock       Insertion (ps)  Skew, late / early derate
+===========  ==========  ==============  ============================
+Base         core_clk    433.8           67.1 / 119.9 ps
+Base         ring_clk    430.9           31.3 / 79.8 ps
+Reduced      core_clk    405.1           51.5 / 97.5 ps
+Reduced      ring_clk    434.3           27.6 / 77.0 ps
+===========  ==========  ==============  ============================
+
+5. Port budgets
+===============
+
+Budgets are shares of the clock period, counted from the mean clock arrival at
+the port registers, which lie within 30 ps of that mean. Line inputs take 36%,
+line outputs 40%, ``mf_sync`` 55%, OAM outputs 50%, ring ports 45% of
+``ring_clk`` and every port 40% in ``shift``. Inputs are expected from a
+``BUFx4_ASAP7_75t_R`` driver and outputs drive 5 fF. The block's own views
+count the budgets from the mean of the top's registers. The layout keeps 30
+ps more setup on every output and 20 ps more hold on the line and ring inputs,
+so that the budgets also hold with the block timed flat (run flat-01).
+
+6. Scan
+=======
+
+The block has 69 chains of mux-D scan flops, each in one clock domain, shifted
+at 100 MHz with ``scan_en`` at 1. Each flop inverts, so a chain of odd length
+returns its input inverted. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, as the table gives (runs port-22 and top-31; the reduced
+revision keeps the same chains).
+
+================================  ============  ======  ==========================
+Chains                            Clock         Count   Flops each
+================================  ============  ======  ==========================
+0 and 1, the top                  ``core_clk``  2       663
+2, the top                        ``ring_clk``  1       183
+3 + 11p to 12 + 11p, partition p  ``core_clk``  60      1,267, the last of each 1,259
+13 + 11p, partition p             ``ring_clk``  6       89
+================================  ============  ======  ==========================
+
+7. Power
 ========
 
-Layers M1 to M7 carry the block's signals, and M8 and M9 carry its power grid
-with the ``VDD`` and ``VSS`` pins. The block expects supply at the bump
-positions given to sign-off as power sources. Static IR drop inside the block
-stays within 3% per rail, 1.0% in each partition and 2.0% at the top, with
-1.5 mW per SRAM macro and 48 macros in all.
+Layers M1 to M7 carry the block's signals, and M8 and M9 its power grid. The
+``VDD`` and ``VSS`` pins are the M9 straps, 43 shapes each, in the same x
+positions in both revisions. The bump map is the chip's, so the drop figures
+below were taken with the grid fed along every M9 strap. Static IR drop is
+limited to 3% per rail, 18.9 mV at 0.63 V, of which each partition takes 1.0%
+and the top 2.0%; both are drawn at 1.5 mW per macro and 48 macros.
 
-6. Ceded strip
-==============
+8. What was run
+===============
 
-In the next stepping the north edge of the block moves south by 10% of its
-height, 22.68 um of the 226.800 um, to make room for the grown OAM block. The
-spine above the partitions gives up the strip, so the partitions keep their
-outline. In the reduced revision the north pins keep their order and x
-positions, and the south, west and east edges are unchanged, which a pin
-comparison between the two revisions shows. The west pins already lie in the
-lower 80% of the west edge in the base revision, below the ceded strip.
+Both revisions were built from the checkout, signed off at both levels by the
+sign-off command and checked by the project's own checks, as the README's
+table records with its runs. The final netlists were proved equal to the RTL
+with ``scan_en`` held at 0. Not run: timing with the chip's bump map, an
+analysis of dynamic drop or electromigration, timing of the macro at corners
+other than typical, and any check of the scan chains beyond shifting every
+chain through the routed netlist.
