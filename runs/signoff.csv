@@ -20,16 +20,16 @@ oduxc_port,bench_cycles,20804
 oduxc_port,bench_port_words_per_kcycle,1000
 oduxc_port,bench_ring_accesses,68
 oduxc_port,bench_traffic_start_ns,13098
-oduxc_port,cell_area_um2,8528.8
-oduxc_port,core_area_um2,20346.4
-oduxc_port,die_area_um2,20655.7
+oduxc_port,cell_area_um2,8531.63
+oduxc_port,core_area_um2,18419.7
+oduxc_port,die_area_um2,18714.4
 oduxc_port,excepted_endpoints,206
 oduxc_port,exceptions,8
-oduxc_port,hold_slack_ns,0.011131
+oduxc_port,hold_slack_ns,0.01088
 oduxc_port,max_delays_ns,10.714
 oduxc_port,period_ns,0.714
-oduxc_port,power_mw,23.889
-oduxc_port,setup_slack_ns,0.031598
+oduxc_port,power_mw,24.0485
+oduxc_port,setup_slack_ns,0.034061
 oduxc_port,synth_cells,43570
 oduxc_port,timed_endpoints,53849
-oduxc_port,wire_length_um,419810
+oduxc_port,wire_length_um,416723

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 # Run as: klayout -zz -r scripts/layout_picture.py -rd lefs="A.lef B.lef"
 #         -rd def=LEVEL.def -rd png=OUT.png -rd width=1600 [-rd block=PART.def]
+#         [-rd wires=1]
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -14,6 +15,7 @@ lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 lefdef.produce_placement_blockages = False
 lefdef.produce_routing_blockages = False
+lefdef.produce_special_routing = globals().get("wires", "0") != "1"
 
 layout = pya.Layout()
 layout.read(globals()["def"], options)
@@ -37,11 +39,21 @@ view.set_config("text-visible", "false")
 view.show_layout(layout, True)
 view.max_hier()
 
-# frames of cells, blocks and macros only
+# frames of cells, blocks and macros, or with wires=1 the upper metals
+colours = {"M4": 0x3060c0, "M5": 0xd09040, "M6": 0x30a060}
+show_wires = globals().get("wires", "0") == "1"
 for layer in view.each_layer():
-    layer.visible = layer.source.startswith("OUTLINE")
-    layer.frame_color = 0x203050
-    layer.dither_pattern = 1
+    name = layer.source_name
+    if show_wires and name in colours:
+        metal = name
+        layer.visible = True
+        layer.fill_color = colours[metal]
+        layer.frame_color = colours[metal]
+        layer.dither_pattern = 0
+    else:
+        layer.visible = not show_wires and layer.source.startswith("OUTLINE")
+        layer.frame_color = 0x203050
+        layer.dither_pattern = 1
 
 box = view.active_cellview().cell.dbbox()
 view.zoom_box(box)
