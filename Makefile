@@ -168,7 +168,7 @@ $(BUILD)/oduxc/scan/oduxc_scan.v: $(BUILD)/oduxc/stamps/place
 
 $(eval $(call synth,oduxc_port,))
 $(eval $(call level,oduxc_port,oduxc_port,flow/oduxc_port/config.mk,$(BUILD)/oduxc_port/synth/oduxc_port.v,,))
-$(eval $(call level,oduxc_port_reduced,oduxc_port,flow/oduxc_port/reduced.mk,$(BUILD)/oduxc_port/scan/oduxc_port_scan.v,$(call sums,flow/frozen_floorplan.tcl),))
+$(eval $(call level,oduxc_port_reduced,oduxc_port,flow/oduxc_port/reduced.mk,$(BUILD)/oduxc_port/scan/oduxc_port_scan.v,$(call sums,tools/frozen_floorplan.tcl),))
 
 # ----------------------------------------------------------------------
 # Partition views for the top
@@ -195,7 +195,7 @@ PORT_VIEWS := $($(PORT)_VIEWS)
 
 $(eval $(call synth,oduxc,$(call sums,$(oduxc_port_VIEWS))))
 $(eval $(call level,oduxc,oduxc,flow/oduxc/config.mk,$(BUILD)/oduxc/synth/oduxc.v,$(call sums,$(oduxc_port_VIEWS)),$(BUILD)/oduxc_port/stamps/gds))
-$(eval $(call level,oduxc_reduced,oduxc,flow/oduxc/reduced.mk,$(BUILD)/oduxc/scan/oduxc_scan.v,$(call sums,$(oduxc_port_reduced_VIEWS) flow/frozen_floorplan.tcl),$(BUILD)/oduxc_port_reduced/stamps/gds))
+$(eval $(call level,oduxc_reduced,oduxc,flow/oduxc/reduced.mk,$(BUILD)/oduxc/scan/oduxc_scan.v,$(call sums,$(oduxc_port_reduced_VIEWS) tools/frozen_floorplan.tcl),$(BUILD)/oduxc_port_reduced/stamps/gds))
 
 PORT_RESULTS := $($(PORT)_RESULTS)
 TOP_RESULTS  := $($(TOP)_RESULTS)

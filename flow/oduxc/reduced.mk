@@ -13,7 +13,7 @@ export WORK_HOME            = $(PROJECT_DIR)/build/oduxc_reduced
 export SYNTH_NETLIST_FILES  = $(PROJECT_DIR)/build/oduxc/scan/oduxc_scan.v
 export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
 export SCAN_FROZEN          = 1
-export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/frozen_floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/tools/frozen_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 
 # The partitions of the outline revision. The flow expands the views'
