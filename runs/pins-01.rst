@@ -2,7 +2,7 @@ pins-01: pin comparison of the two revisions
 ============================================
 
 ``make check-pins`` wrote each level's pin table from the routed DEF of both
-revisions (port-22 and port-r02, top-31 and top-r05, commit 7a2f2b2) and
+revisions (port-22 and port-r03, top-31 and top-r06, commit 5d9c9bc) and
 compared them. Both levels pass: every south, west and east pin keeps its
 layer, rectangle and position, and every north pin keeps its layer, width, x
 position and place in the west-to-east order on the lower north edge.

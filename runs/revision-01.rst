@@ -55,5 +55,19 @@ M6 and 409 on M4), five times the base's, which the detailed route cleared
 with no violation. It also took 2,254 more cells than the base top; where they
 went (hold buffers or repeaters) was not examined.
 
-At the partition level the pin comparison of port-21 and port-r01 passes
-(pins-01); the top's follows with the final layouts.
+The sign-off's frozen check then failed on the reduced partition built like
+port-r01: the layout's timing repair had rebuilt the logic of 8,056 registers
+after the scan-inserted netlist (cells named remap*), which the revision must
+keep. The reduced levels now start their floorplan with the repair set to keep
+logic and copy no register (``tools/frozen_floorplan.tcl``). Rebuilt on the
+scan netlist of port-22 and top-31, the final layouts of the revision are
+port-r03 and top-r06:
+
+.. code-block:: text
+
+   oduxc_port_reduced  cells 52372  area 10930 um2  utilization 61.0%  setup +20.9 ps  hold +11.0 ps
+   oduxc_reduced       cells 23036  area 112269 um2 utilization 61.8%  setup +29.2 ps  hold +12.4 ps
+
+No remap cell is left in either netlist. Keeping the logic cost the partition
+677 cells and 49 um² against port-r01, one point of utilization under its 66%.
+The pin comparison of both levels passes on these layouts (pins-01).

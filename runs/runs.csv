@@ -37,3 +37,13 @@ top-25,oduxc,routed and final,25.4,0.0,10.6,0,0,127182,60.9,30 ps more setup on 
 top-26,oduxc,routed and final,25.4,0.0,10.6,0,0,127182,60.9,constraints without the port driver for the views; equal to top-25 in every figure; the slice's views and the hand-off written
 top-27,oduxc,routed and final,26.4,0.0,10.6,0,0,127182,60.9,scan enable tree repaired again on the routed wires with its case lifted (0.345 ns over 36 pins before); no slew over 0.32 ns with the case lifted; slack read with the layout's port margins; SLVT 16.7%
 top-28,oduxc,routed and final,20.7,0.0,12.2,0,0,126912,60.7,V6 cuts of the grid's M2 to M7 stacks at a 78 nm pitch (60353 V6 spacing markers at sign-off on top-27); the lighter stacks left room that placement took: 21973 cells; slack read with the layout's port margins; SLVT 12.6%
+port-21,oduxc_port,routed and final,16.0,0.0,11.4,0,0,10877,59.1,60% outline of 143.802 x 130.140 um (478 rows); sized from the routed area at freeze; static drop 1.07% at sign-off in one macro pin channel
+top-29,oduxc,routed and final,16.2,0.0,12.6,0,0,115308,57.0,die 932.202 x 219.780 um with an 83.4 um spine; array registers named by word and bit in synthesis; 2344 free spine tracks
+top-30,oduxc,routed and final,29.3,0.0,12.0,0,0,115298,57.0,on the views of port-22; timed flat the mf_sync input missed setup by 3.3 ps behind two hold buffers
+port-22,oduxc_port,routed and final,27.4,0.0,11.0,0,0,10892,59.1,a supply pair of its own in each macro pin channel; static drop 0.46% at sign-off (signoff-07 PASS); SLVT 7.9%
+top-31,oduxc,routed and final,29.3,0.0,12.0,0,0,115300,57.0,no hold margin on mf_sync; flat +27.5 ps setup and +11.0 ps hold; SLVT 16.5%
+port-r01,oduxc_port_reduced,routed and final,17.6,0.0,12.1,0,0,10881,60.7,reduced revision from the base scan-inserted netlist; 13 rows off the north side (143.802 x 126.630 um)
+top-r01,oduxc_reduced,routed and final,31.9,0.0,11.9,0,0,115271,63.4,reduced revision with the base partitions and the whole strip from the spine; 1718 free spine tracks (1.43 times the cut)
+top-r03,oduxc_reduced,routed and final,16.8,0.0,12.3,0,0,112461,61.9,on port-r01 with the reduced partitions' LEF; 1819 free spine tracks (1.52 times the cut); die edge at 197.802 um
+port-r03,oduxc_port_reduced,routed and final,20.9,0.0,11.0,0,0,10930,61.0,layout keeps the frozen logic (no remap); on the scan netlist of port-22; SLVT 6.9%
+top-r06,oduxc_reduced,routed and final,29.2,0.0,12.4,0,0,112269,61.8,layout keeps the frozen logic; on port-r03; flat +20.9 ps setup and +10.4 ps hold; SLVT 14.6%
