@@ -93,8 +93,8 @@ Revision     Clock       Insertion (ps)  Skew, late / early derate
 ===========  ==========  ==============  ============================
 Base         core_clk    433.8           67.1 / 119.9 ps
 Base         ring_clk    430.9           31.3 / 79.8 ps
-Reduced      core_clk    405.1           51.5 / 97.5 ps
-Reduced      ring_clk    434.3           27.6 / 77.0 ps
+Reduced      core_clk    398.9           51.5 / 100.8 ps
+Reduced      ring_clk    434.7           32.3 / 81.1 ps
 ===========  ==========  ==============  ============================
 
 5. Port budgets
