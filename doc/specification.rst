@@ -531,7 +531,7 @@ The design has full scan with mux-D flops (``SDFHx1``, whose QN output inverts
 the chain). Chains keep to one clock domain and one level and hold at most
 2,000 flops each. Scan outputs are tied low in the RTL and the chains are
 stitched in layout by location after the first global placement. The chains
-as stitched are listed below (port-21, top-29). The outline revision keeps
+as stitched are listed below (port-22, top-31). The outline revision keeps
 them.
 
 ==========  ============  ======  =========================
@@ -611,8 +611,8 @@ Die, with 0.54 um to the core on every side       18,714.4
 
 The core is 142.722 x 129.060 um and the die 143.802 x 130.140 um, inside the
 goal of 18,750 um². The cells at freeze fill 59.2% of this core, which leaves
-0.8 points for growth under the 60% limit. The first layout of this outline
-routes at 59.1% with 10,877 um² (port-21).
+0.8 points for growth under the 60% limit. The layout of this outline routes
+at 59.1% with 10,892 um² (port-22).
 
 11.3 Die
 --------
@@ -708,8 +708,8 @@ redone, and both revisions are delivered.
 The spine gives up the strip first. Alone it would keep 61.2 um and 1.43 times
 the whole cut's tracks, so each partition gives 13 rows of its north side, at
 the same width, south edge and south pins. The reduced partition is 143.802 x
-126.630 um (18,210 um²), its core 465 rows, and it routes at 60.7%
-utilization against the 66% allowed (port-r01). The macro row moves down with
+126.630 um (18,210 um²), its core 465 rows, and it routes at 61.0%
+utilization against the 66% allowed (port-r03). The macro row moves down with
 the north edge. West and east pins keep their heights, which count from the
 south edge, and north pins keep their order and x positions on the new edge,
 at both levels.
