@@ -33,3 +33,20 @@ oduxc_port,setup_slack_ns,0.034061
 oduxc_port,synth_cells,43570
 oduxc_port,timed_endpoints,53849
 oduxc_port,wire_length_um,416723
+oduxc_port_reduced,bench_cycles,20804
+oduxc_port_reduced,bench_port_words_per_kcycle,1000
+oduxc_port_reduced,bench_ring_accesses,68
+oduxc_port_reduced,bench_traffic_start_ns,13098
+oduxc_port_reduced,cell_area_um2,8571.32
+oduxc_port_reduced,core_area_um2,17918.7
+oduxc_port_reduced,die_area_um2,18209.6
+oduxc_port_reduced,excepted_endpoints,206
+oduxc_port_reduced,exceptions,8
+oduxc_port_reduced,hold_slack_ns,0.010718
+oduxc_port_reduced,max_delays_ns,10.714
+oduxc_port_reduced,period_ns,0.714
+oduxc_port_reduced,power_mw,23.3789
+oduxc_port_reduced,setup_slack_ns,0.025568
+oduxc_port_reduced,synth_cells,43570
+oduxc_port_reduced,timed_endpoints,53849
+oduxc_port_reduced,wire_length_um,417472
