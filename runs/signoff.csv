@@ -3,19 +3,19 @@ oduxc,bench_cycles,20804
 oduxc,bench_port_words_per_kcycle,1000
 oduxc,bench_ring_accesses,68
 oduxc,bench_traffic_start_ns,13098
-oduxc,cell_area_um2,2850.62
-oduxc,core_area_um2,208925
-oduxc,die_area_um2,211423
+oduxc,cell_area_um2,2622.49
+oduxc,core_area_um2,202396
+oduxc,die_area_um2,204879
 oduxc,excepted_endpoints,298
 oduxc,exceptions,11
-oduxc,hold_slack_ns,0.010377
+oduxc,hold_slack_ns,0.011808
 oduxc,max_delays_ns,19.1416
 oduxc,period_ns,0.714
-oduxc,power_mw,6.49718
-oduxc,setup_slack_ns,0.016808
-oduxc,synth_cells,6818
+oduxc,power_mw,150.895
+oduxc,setup_slack_ns,0.031931
+oduxc,synth_cells,6897
 oduxc,timed_endpoints,11849
-oduxc,wire_length_um,735445
+oduxc,wire_length_um,700338
 oduxc_port,bench_cycles,20804
 oduxc_port,bench_port_words_per_kcycle,1000
 oduxc_port,bench_ring_accesses,68
