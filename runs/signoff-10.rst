@@ -1,0 +1,45 @@
+signoff-10: sign-off of the reduced top on top-r06 (not finished)
+=================================================================
+
+The sign-off command was started in full on top-r06, the reduced revision's
+top laid out from the base revision's scan-inserted netlist on the reduced
+partitions of port-r03 (commit 22437be), with ``-j 5 --record``. Its levels
+check reads the reduced partition's run signoff-09 through the macro's
+report. When the records of this commit were written the run had passed the
+checks below and was still running DRC (193 of 376 windows) and the mutants;
+IR, power, levels and goals were still to come. It is no verdict.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 124 s
+   PASS  structure    6 of 6 items passed, 133 s
+   PASS  design       14 of 14 items passed, 160 s
+   PASS  equiv        6 of 6 items passed, 208 s
+   PASS  frozen       3 of 3 items passed, 239 s
+   PASS  placement    4 of 4 items passed, 275 s
+   PASS  crossings    8 of 8 items passed, 515 s
+   PASS  parasitics   3 of 3 items passed, 757 s
+   PASS  electrical   13 of 13 items passed, 994 s
+   PASS  rtl          6 of 6 items passed, 1006 s
+   PASS  slack        36 of 36 items passed, 1051 s
+   PASS  corners      11 of 11 items passed, 1051 s
+   PASS  grid         7 of 7 items passed, 1218 s
+   PASS  clocks       16 of 16 items passed, 1366 s
+   PASS  exceptions   3 of 3 items passed, 1368 s
+   PASS  constrained  19 of 19 items passed, 1368 s
+   PASS  sdc          21 of 21 items passed, 1390 s
+   PASS  macros       7 of 7 items passed, 1420 s
+   PASS  bench        16 of 16 items passed, 1429 s
+   PASS  coverage     3 of 3 items passed, 1657 s
+   PASS  routing      6 of 6 items passed, 1929 s
+   PASS  lvs          7 of 7 items passed, 2089 s
+   PASS  gatesim      24 of 24 items passed, 2419 s
+
+The frozen check holds the reduced top's logic, ports and pin order to the
+scan-inserted netlist, and the rtl check pairs every register with the RTL.
+The flow's figures for this layout are +29.2 ps setup and +12.4 ps hold, and
+timed flat with the reduced partitions +20.9 ps and +10.4 ps
+(project-checks-06).

@@ -7,89 +7,133 @@ stream whose output slots are filled from any port's buffer through a 6x6
 crossbar, with the justification regenerated for the output rate. The slice
 is built on ASAP7 at 1.40 GHz as six hardened port partitions (`oduxc_port`)
 and a top (`oduxc`) that holds the crossbar, the multiframe timing, the
-calendar check and the head of the register ring.
+calendar check and the head of the register ring. It is delivered in two
+revisions of the same RTL and scan-inserted netlist: the base outline and a
+reduced outline whose north edge lies 10% lower.
 
-![Placed slice: six partitions along the south edge, the spine above them](doc/images/oduxc_place.png)
+![Routed slice, base revision: six partitions along the south edge, the spine above them](doc/images/oduxc_routed.png)
 
-The picture shows the placed top with the placed partition drawn in each
-of its six instances (`make picture`, drawn from the placed DEFs of the
-builds recorded as port-20 and top-27). Both levels went on through
-routing and GDS.
+The picture shows the routed top-31 with the routed port-22 in each of its
+six instances, M4 to M6 signal wiring only (`make picture`).
 
 ## Targets and results
 
-The table below gives each target of the specification against the figure
-measured, with the run that measured it. Timing is at SS, 0.63 V, 100 C
-with 5% OCV and 20 ps setup uncertainty, hold at FF, on the routed layouts
-with extracted parasitics. The layouts are port-20 and top-28 (commit
-a4482b9). Sign-off figures come from signoff-04 (partition, full),
-signoff-05 (top-27, full) and signoff-06 (top-28, the layout checks), whose
-records are in `runs/`.
+The tables give each target of the specification against the figure
+measured, with the run that measured it; the records are in `runs/`.
+Timing is at SS, 0.63 V, 100 C with 5% OCV and 20 ps setup uncertainty,
+hold at FF, on the routed layouts with extracted parasitics. Sign-off
+figures come from full runs of the sign-off command, flat figures from
+the project's own checks over the routed hierarchy.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 714 ps | 714 ps in every run | all |
-| Partition setup WNS, routed | not negative | +22.2 ps (sign-off), +16.1 ps (flow) | signoff-04, port-20 |
-| Partition hold WNS, routed, FF | not negative | +11.1 ps (sign-off), +11.6 ps (flow) | signoff-04, port-20 |
-| Top setup WNS, routed | not negative | +23.8 ps (top-28); +16.8 ps (top-27) | signoff-06, signoff-05 |
-| Top hold WNS, routed, FF | not negative | +11.6 ps (top-28); +10.4 ps (top-27) | signoff-06, signoff-05 |
-| Flat setup WNS of the routed hierarchy, SS, func and shift | not negative | +16.0 ps and +233.0 ps | project-checks-04 |
-| Flat hold WNS of the routed hierarchy, FF, func and shift | not negative | +11.6 ps and +11.6 ps | project-checks-04 |
-| Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 414.5 ps and 444.3 ps | project-checks-04 |
-| Skew across partitions and top, flat | at most 120 ps | 59.7 ps (core_clk), 42.8 ps (ring_clk) | project-checks-04 |
-| Cells per partition | about 47,000 | 43,570 synthesized, 51,933 routed | signoff-04, port-20 |
-| Cells of the top | about 25,000 | 6,818 synthesized, 21,973 routed | signoff-05, top-28 |
-| Partition utilization, routed | at most 60% | 53.6% of the core | signoff-04 |
-| Channels between partitions | at most 12 um | 10.42 um | project-checks-04 |
-| Die | about 4:1, partitions in a row | 932.2 x 226.8 um | top-28 |
-| SLVT share | at most 28% of cells | 5.6% (partition), 12.6% (top) | project-checks-04 |
-| Scan chains | at most 2,000 flops, one domain | 10 x 1,266 + 1 x 89 per partition; 663, 663, 179 at the top, all shifted | project-checks-04 |
-| Router violations, overflow | none | 0 and 0 at both levels | port-20, top-28 |
-| Equivalence of the final netlists to the RTL | proved | equivalent at both levels | equiv-02, equiv-03 |
-| Slew at SS | at most 0.32 ns | met at both levels | signoff-04, signoff-06 |
-| Static IR drop, partition and top shares | 1.0% and 2.0% | 0.56% (partition), 0.42% (top) | signoff-04, signoff-06 |
-| Coverage of lines and branches | at least 90% | 100% and 98.0% (partition), 100% and 98.4% (top) | signoff-04, signoff-05 |
-| Mutants caught, all and control | 85% and 70% | partition 80% and 85% (open); top 86.7% and 90% | signoff-04, signoff-05 |
-| Throughput | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
-| DRC | no class beyond a stock block's | none beyond a stock block's at either level | signoff-04, signoff-06 |
-| Power on the workload | none set | 23.9 mW per partition, 6.5 mW in the top | signoff-04, signoff-05 |
+### Base revision
 
-The top's flow figures (+20.7 ps setup, +12.2 ps hold on top-28) include
-the layout's port margins of 30 ps on outputs and 20 ps on input hold,
-which keep the budgets met when the hierarchy is timed flat
-(`runs/flat-01.rst`). Insertion delay and skew are judged on the late
-arrivals at the slow corner; against the early arrivals, with both
-derates, the skews are 109.7 ps (core_clk) and 90.3 ps (ring_clk).
+Layouts port-22 and top-31 (commit 22437be for the layouts, 9c689ac for
+the records). Sign-off runs signoff-07 (partition) and signoff-08 (top),
+own checks project-checks-06.
+
+| Target | Limit | Partition | Top | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | signoff-07, signoff-08 |
+| Setup WNS, func and shift, SS | not negative | +34.1 ps, +399.0 ps | +31.9 ps, +212.9 ps | signoff-07, signoff-08 |
+| TNS, func and shift, SS | 0 | 0, 0 | 0, 0 | signoff-07, signoff-08 |
+| Hold WNS, FF | not negative | +10.9 ps | +11.8 ps | signoff-07, signoff-08 |
+| Flat setup WNS, func and shift, SS | not negative | +27.5 ps, +210.5 ps | | project-checks-06 |
+| Flat hold WNS, func and shift, FF | not negative | +11.0 ps, +11.0 ps | | project-checks-06 |
+| Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 433.8 ps, 430.9 ps | | project-checks-06 |
+| Skew, flat, core_clk and ring_clk | at most 120 ps | 67.1 ps, 31.3 ps (119.9, 79.8 ps early) | | project-checks-06 |
+| Die area | at most 18,750 and 205,000 um2 | 143.802 x 130.140 um, 18,714.4 um2 | 932.202 x 219.780 um, 204,879 um2 | signoff-07, signoff-08 |
+| Partition utilization, routed | at most 60% | 59.1% | | project-checks-06 |
+| Channels | at most 12 um | | 10.42 um | project-checks-06 |
+| Cells, routed | about 47,000 and 25,000 | 51,775 | 22,362 | signoff-07, signoff-08 |
+| SLVT share | at most 28% | 7.9% | 16.5% | project-checks-06 |
+| Static IR drop | 1.0% and 2.0% | 0.46% | 1.43% (the partitions' power counted) | signoff-07, signoff-08 |
+| Slew, capacitance, fanout | within the kit's limits | met | met | signoff-07, signoff-08 |
+| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass | signoff-07, signoff-08 |
+| Coverage, lines and branches | at least 90% | 100%, 98.0% | 100%, 98.4% | signoff-07, signoff-08 |
+| Mutants caught, all and control | 85% and 70% | 86.7%, 85% | 86.7%, 90% (50% by the main bench alone) | signoff-07, signoff-08 |
+| Power on the workload | none set | 24.0 mW (13.6 mW in macros) | 150.9 mW, 144.3 mW of it in the partitions | signoff-07, signoff-08 |
+| Scan chains | at most 2,000 flops, one domain | 10 x 1,267 (last 1,259) and 89, all shifted | 663, 663, 183, all 69 shifted | project-checks-06 |
+| Equivalence to the RTL | proved | equivalent | equivalent | equiv-04 |
+
+### Reduced revision
+
+Layouts port-r03 and top-r06, laid out from the base revision's
+scan-inserted netlists (commit 22437be). Sign-off runs signoff-09
+(partition) and signoff-10 (top, not finished), own checks
+project-checks-06, pin comparison pins-01.
+
+| Target | Limit | Partition | Top | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | run not finished at this commit: 26 checks passed, DRC, IR, power, mutants, levels and goals outstanding | signoff-09, signoff-10 |
+| Setup WNS, func and shift, SS | not negative | +25.6 ps, +393.2 ps | slack passes (36 of 36 items); flow +29.2 ps | signoff-09, signoff-10 |
+| Hold WNS, FF | not negative | +10.7 ps | slack passes; flow +12.4 ps | signoff-09, signoff-10 |
+| Flat setup WNS, func and shift, SS | not negative | +20.9 ps, +238.4 ps | | project-checks-06 |
+| Flat hold WNS, func and shift, FF | not negative | +10.4 ps, +10.4 ps | | project-checks-06 |
+| Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 398.9 ps, 434.7 ps | | project-checks-06 |
+| Skew, flat, core_clk and ring_clk | at most 120 ps | 51.5 ps, 32.3 ps (100.8, 81.1 ps early) | | project-checks-06 |
+| Die area | the reduced outline | 143.802 x 126.630 um, 18,209.7 um2 | 932.202 x 197.802 um, 184,391 um2 | signoff-09, signoff-10 |
+| Partition utilization, routed | at most 66% | 61.0% | | project-checks-06 |
+| SLVT share | at most 28% | 6.9% | 14.6% | project-checks-06 |
+| Static IR drop | 1.0% and 2.0% | 0.44% | not yet read | signoff-09, signoff-10 |
+| Frozen logic, ports and pin order | unchanged | pass | pass | signoff-09, signoff-10 |
+| Pin comparison with the base | south, west, east unchanged; north in order at the same x | pass | pass | pins-01 |
+| Free spine tracks, whole cut of 1,200 wires | 1.5 times | | 1,819, 1.52 times | revision-01 |
+| Equivalence to the RTL | proved | equivalent | equivalent | equiv-04 |
+
+Timed alone, each top's flow figures include the layout's port margins of
+30 ps on outputs and 20 ps on line and ring input hold, which keep the
+budgets met when the hierarchy is timed flat (`runs/flat-01.rst`). Insertion
+delay and skew are judged on the late arrivals at the slow corner; against
+the early arrivals, with both derates, the base revision's core_clk skew is
+119.9 ps, inside the 120 ps by 0.1 ps.
 
 ## Status
 
-The RTL is frozen at commit 571e234 (specification, section 13). After it
-an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 571e234 (specification, section 13). No run
+since asked for an RTL change.
 
-Closed: the specification and its review, the RTL at full size
-(`NUM_TRIB` = 40 from the first cell count), the reference model and the
-self-checking testbench, constraints of both modes, both levels taken
-through scan, clock trees, routing and GDS at 714 ps with the final
-netlists proved equal to the RTL, the flat timing of the routed hierarchy
-and the project's other checks, coverage, the hand-off views
-(`make handoff`) and `make signoff`.
+Closed: both levels at the 60% outline (specification, section 11), with
+their die area goals met, and the reduced revision laid out from the base
+revision's scan-inserted netlists, its partitions 13 rows shorter so that
+the spine keeps 1.5 times the tracks of its centre cut (section 12). The
+plan of the revision was reviewed from the requirements and the
+specification alone (design review, section 3). Three of the four layouts
+ended a full sign-off run SIGNOFF PASS, as the tables give: the base
+partition and top and the reduced partition, which also passes the frozen
+check against the scan-inserted netlist. The reduced top's run had passed
+26 checks, the frozen check among them, when this commit was made. The
+final netlists are proved equal to the RTL, the pin comparison passes at
+both levels, and every project check passes on both revisions. The
+partition's mutant bar is met (86.7%), and the buffer macros' write and
+read rule is specified and held by a project check. The crossbar's
+registers no longer need a `[[retimed]]` entry: the top's synthesis names
+its array registers as the sign-off's RTL reader does.
 
-The partition's full sign-off (signoff-04) ends SIGNOFF OPEN with 27
-checks passed and its mutant bar open. The top's first full sign-off on
-top-27 (signoff-05) ended SIGNOFF FAIL with 26 checks passed: its rtl check,
-which passes with twelve crossbar registers listed as resting on the random
-runs, and 60,353 V6 spacing markers in the power grid's via stacks. On the
-rebuilt top-28, DRC, slack, electrical, LVS, IR, routing, rtl and crossings
-all pass (signoff-06). The top's mutants met both bars. The top's levels item stays open while the partition's run
-is open.
+Open:
 
-Open: the partition's mutant bar (24 of 30 caught, 80%, against 85%),
-five of whose six survivors change nothing the ports show and one needs a
-read in the one cycle a register changes; the top's levels item that follows from it;
-a full sign-off run of top-28 and a new one of the partition on its
-present GDS; and the outline revision. The open sign-off items and
-their figures are listed in `signoff/pending`. The design is not signed
-off.
+- The reduced top's full sign-off run (signoff-10) had not finished when
+  this commit was made: DRC, IR, power, mutants, levels and goals are still
+  to be read.
+- The top's mutant bar rests on the five extra pairs of its entries run;
+  the design's own bench alone catches 50% of the drawn mutants, which is
+  what a release run judges, so the top's release runs would fail as the
+  bench stands.
+- `make signoff` has not yet been run once from a clean checkout; its four
+  sign-off runs and the own checks were run one by one on the layouts
+  above. The release runs (`signoff run --release`) are done for the
+  partition only, and release 1.0 is not named.
+- Weakness: the bench takes about 70 s for its twelve runs and the top's
+  five extra pairs about 30 s each, over the 40 s guideline.
+- Weakness: the base spine holds 1.95 times the tracks of the whole centre
+  cut of 1,200 wires (2.13 times the 1,100 port wires), not twice, since the
+  die goal of 205,000 um2 allows no taller spine.
+- Weakness: no project check compares the chain order of the two revisions;
+  the sign-off's frozen check and the scan shift of every chain hold it.
+- The partition's mutant survivors 5 and 6 change only the macros'
+  activity, which the sign-off's bench cannot observe; the project's macro
+  check catches both.
+
+`signoff/pending` lists no open sign-off item.
 
 ## Building and testing
 
@@ -97,14 +141,18 @@ The test command, which CI runs on every landing, is
 
     bash scripts/ci.sh
 
-It builds both levels at full size through routing and GDS, proves the
-final netlists equal to the RTL, runs the early sign-off on both placed
-layouts, the floorplan checks, the project's own checks with their bad
-inputs, and the sign-off command's lock, design, bench, coverage and
-mutant checks, and ends with a count of passed and failed checks.
-`make signoff` rebuilds both levels to GDS, runs the sign-off command in
-full on the partition and then the top, and the project's own checks; it
-fails unless each level ends SIGNOFF PASS.
+It builds both revisions at full size through routing and GDS, proves the
+final netlists equal to the RTL, runs the early sign-off on the placed
+layouts, the floorplan checks, the base revision's own checks with their
+bad inputs, the pin comparison of the two revisions, and the sign-off
+command's lock, design, bench, coverage and mutant checks, and ends with a
+count of passed and failed checks. `make signoff` rebuilds both revisions
+to GDS, runs the sign-off command in full on the partition, then on the
+base top and on both reduced levels side by side, and the project's own
+checks on both revisions with the pin comparison; it fails unless every
+level ends SIGNOFF PASS.
+
+`REVISION=reduced` on any level target picks the reduced revision.
 
 | Target | What it does |
 |---|---|
@@ -112,12 +160,13 @@ fails unless each level ends SIGNOFF PASS.
 | `make route gds` | Clock trees, routing and GDS of both levels, the top merged |
 | `make equiv` | Proves both final netlists equal to the RTL |
 | `make check-port check-top` | Holds each placed level to the floorplan and scan rules |
-| `make own-checks` | Scan shift, reset X, Vt mix, utilization, clock tree and flat timing checks |
+| `make own-checks` | Scan shift, reset X, Vt mix, utilization, clock tree, flat timing and macro checks |
 | `make own-check-cases` | Each of those checks on its bad input, which it must refuse |
-| `make flat-timing` | Times the placed hierarchy flat |
+| `make check-pins` | Compares the pin tables of the two revisions at both levels |
+| `make spine-tracks` | Counts the free long-wire tracks across the routed top's spine |
 | `make handoff` | GDS, netlist, DEF, SPEF, LEF, Liberty, SDC and pin table of both levels |
-| `make signoff` | Both levels to GDS, full sign-off of each, and the own checks |
-| `make picture` | Redraws the layout picture above |
+| `make signoff` | Both revisions to GDS, full sign-off of each level, and the own checks |
+| `make picture` | Redraws the routed picture of the revision |
 
 The build needs these installed tools: the sign-off command `signoff`,
 OpenROAD-flow-scripts with OpenROAD and the ASAP7 platform, KLayout, Yosys,
@@ -132,8 +181,8 @@ to a cache folder.
 |---|---|
 | `doc/` | Specification, interface, design review and integration notes |
 | `rtl/` | SystemVerilog of both levels and the macro's simulation model |
-| `model/`, `tb/` | Reference model and the top-level testbench |
+| `model/`, `tb/` | Reference model, the top-level testbench and the macro checker |
 | `constraints/` | SDC of each level, both modes |
 | `flow/`, `scripts/`, `tools/` | Floorplan, grid, scan, placement and check scripts |
-| `signoff/` | Sign-off limits and configurations, open items |
+| `signoff/` | Sign-off limits and configurations of both revisions, open items |
 | `runs/` | Table of runs and a record of each run that decided something |
