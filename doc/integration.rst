@@ -132,17 +132,21 @@ Chains                            Clock         Count   Flops each
 
 Layers M1 to M7 carry the block's signals, and M8 and M9 its power grid. The
 ``VDD`` and ``VSS`` pins are the M9 straps, 43 shapes each, in the same x
-positions in both revisions. The bump map is the chip's, so the drop figures
-below were taken with the grid fed along every M9 strap. Static IR drop is
-limited to 3% per rail, 18.9 mV at 0.63 V, of which each partition takes 1.0%
-and the top 2.0%; both are drawn at 1.5 mW per macro and 48 macros.
+positions in both revisions. The bump map is the chip's, so the drop
+figures were taken with the grid fed along every M9 strap: 0.46% in the base
+partition, 0.44% in the reduced one and 1.43% in the base top (signoff-07 to
+signoff-09). Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V, of
+which each partition takes 1.0% and the top 2.0%. The figures are drawn at
+1.5 mW for each of the 48 macros and are estimates on the macro's abstract.
 
 8. What was run
 ===============
 
-Both revisions were built from the checkout, signed off at both levels by the
-sign-off command and checked by the project's own checks, as the README's
-table records with its runs. The final netlists were proved equal to the RTL
+Both revisions were built from the checkout and checked by the project's own
+checks. The sign-off command passed the base partition and top and the
+reduced partition in full runs (signoff-07 to signoff-09); the reduced top's
+run had not finished when these notes were written (signoff-10). The README's
+tables give the figures with their runs. The final netlists were proved equal to the RTL
 with ``scan_en`` held at 0. Not run: timing with the chip's bump map, an
 analysis of dynamic drop or electromigration, timing of the macro at corners
 other than typical, and any check of the scan chains beyond shifting every
