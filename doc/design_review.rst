@@ -226,7 +226,7 @@ lengths. The table gives each fault that a case showed, with its fix.
      - Each reduced partition gives 13 rows of its north side, so that the
        spine is 64.7 um. The base spine holds 1.95 times the whole cut and
        2.13 times the port wires, and stays at the die goal.
-     - port-r01, top-r03, ``make spine-tracks``
+     - port-r03, top-r06, ``make spine-tracks``
    * - V2
      - The plan said neither how the grid follows the new edge nor where it
        is fed. A bump in the ceded strip would be lost.
