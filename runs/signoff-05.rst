@@ -51,7 +51,7 @@ request flag held high in one port's line pipeline.
 Causes and fixes:
 
 * rtl: the twelve crossbar pipeline registers keep their names in both
-  netlists, eqcheck proves the routed top equal to the RTL (equiv-02) and
+  netlists, the equivalence check proves the routed top equal to the RTL (equiv-02) and
   gatesim passes every run from random starts. They are listed under
   ``[[retimed]]`` in the top's configuration, with that reason; the rtl
   check then passed alone (6 of 6 items, 55 s).
