@@ -120,8 +120,9 @@ Open:
   bench stands.
 - `make signoff` has not yet been run once from a clean checkout; its four
   sign-off runs and the own checks were run one by one on the layouts
-  above. The release runs (`signoff run --release`) are done for the
-  partition only, and release 1.0 is not named.
+  above. The release run (`signoff run --release`) passed for the base
+  partition (release-01) and was not made for the other three levels;
+  release 1.0 is not named.
 - Weakness: the bench takes about 70 s for its twelve runs and the top's
   five extra pairs about 30 s each, over the 40 s guideline.
 - Weakness: the base spine holds 1.95 times the tracks of the whole centre
