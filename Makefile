@@ -357,14 +357,15 @@ clean:
 # ----------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------
-# Both revisions to GDS, the sign-off command on the partition, then on
-# the base top, the reduced revision's partition and the reduced top side
-# by side, since each top reads the partition's run, and the project's
-# own checks on both revisions. Every step runs, and the target fails
-# unless each level ends SIGNOFF PASS and every check passes.
-SIGNOFF_CORES ?= 8
-SIGNOFF_SIDE_CORES ?= 4
-SIGNOFF_ARGS  ?=
+# Both revisions to GDS, then the sign-off command on all four levels side
+# by side: each partition's run followed by its revision's own checks, and
+# each top's run. A top reads its partition's run only in its levels check,
+# which comes last, some hours after the partition's run has ended. Every
+# step runs, and the target fails unless each level ends SIGNOFF PASS and
+# every check passes.
+SIGNOFF_PORT_CORES ?= 3
+SIGNOFF_TOP_CORES  ?= 5
+SIGNOFF_ARGS       ?=
 
 # run_signoff CONFIG, CORES: the full sign-off of one level, judged on its verdict
 run_signoff = { signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_$(1).log 2>&1; \
@@ -376,13 +377,16 @@ signoff:
 	$(MAKE) gds REVISION=reduced NUM_CORES=$(NUM_CORES)
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(call run_signoff,oduxc_port,$(SIGNOFF_CORES)) || status=1; \
-	( $(call run_signoff,oduxc,$(SIGNOFF_SIDE_CORES)) ) & top=$$!; \
-	( $(call run_signoff,oduxc_port_reduced,$(SIGNOFF_SIDE_CORES)) ) & port_reduced=$$!; \
-	( $(call run_signoff,oduxc_reduced,$(SIGNOFF_SIDE_CORES)) ) & top_reduced=$$!; \
-	wait $$top || status=1; wait $$port_reduced || status=1; wait $$top_reduced || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks REVISION=reduced || status=1; \
+	( s=0; $(call run_signoff,oduxc_port,$(SIGNOFF_PORT_CORES)) || s=1; \
+	  $(MAKE) own-checks > $(BUILD)/logs/own_checks_base.log 2>&1 || s=1; \
+	  tail -2 $(BUILD)/logs/own_checks_base.log; exit $$s ) & port=$$!; \
+	( s=0; $(call run_signoff,oduxc_port_reduced,$(SIGNOFF_PORT_CORES)) || s=1; \
+	  $(MAKE) own-checks REVISION=reduced > $(BUILD)/logs/own_checks_reduced.log 2>&1 || s=1; \
+	  tail -2 $(BUILD)/logs/own_checks_reduced.log; exit $$s ) & port_reduced=$$!; \
+	( $(call run_signoff,oduxc,$(SIGNOFF_TOP_CORES)) ) & top=$$!; \
+	( $(call run_signoff,oduxc_reduced,$(SIGNOFF_TOP_CORES)) ) & top_reduced=$$!; \
+	wait $$port || status=1; wait $$port_reduced || status=1; \
+	wait $$top || status=1; wait $$top_reduced || status=1; \
 	$(MAKE) check-pins || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every level of both revisions signed off"; \
 	else echo "make signoff: not signed off, see build/logs and signoff/pending"; fi; \
