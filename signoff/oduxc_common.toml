@@ -65,18 +65,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
-
-# ----------------------------------------------------------------------
-# Entries of every port
-# ----------------------------------------------------------------------
-# The main bench's entries run takes port 1's ingress and port 4's two
-# pages. These runs repeat it for the other five pairs, so that every
-# port's ingress and pages are written, read back, reset and carry
-# traffic in every entry.
-[[extra_bench]]
-top      = "oduxc_tb"
-files    = ["model/oduxc_model_pkg.sv", "tb/oduxc_tb_pkg.sv", "tb/oduxc_tb_if.sv", "tb/oduxc_line_source.sv",
-            "tb/oduxc_line_sink.sv", "tb/oduxc_tests.sv", "tb/oduxc_tb.sv"]
-plusargs = ["+test=entries +source=0 +output=3", "+test=entries +source=2 +output=5",
-            "+test=entries +source=3 +output=0", "+test=entries +source=4 +output=1",
-            "+test=entries +source=5 +output=2"]

@@ -456,7 +456,7 @@ module oduxc_tb;
   initial begin
     real limit;
     #1;
-    limit = core_period * (40.0 * MFRAME + 60000.0);
+    limit = core_period * (80.0 * MFRAME + 120000.0);
     #(limit);
     $display("BENCH FAIL");
     $error("watchdog: test %s still running after %0.0f ns", test_name, limit);

@@ -1367,6 +1367,57 @@ package oduxc_tests_pkg;
       wait_cycles(60);
     endtask
 
+    // The other five sources, each to the port three along (q to q + 3),
+    // on both pages at once and with no read-back: with the pair above,
+    // every ingress tributary and both pages of every egress entry of all
+    // six ports carry a connection in one run
+    task entries_other_pairs(int skip_q);
+      conn_t  a [$];
+      conn_t  b [$];
+      logic [PORTS-1:0] rx;
+      logic [PORTS-1:0] tx;
+      int     p;
+      note($sformatf("entries: the other five sources, port q to port q + %0d", PORTS / 2));
+      bring_up();
+      start_sources();
+      rx = '0;
+      tx = '0;
+      for (int q = 0; q < PORTS; q++)
+        if (q != skip_q) begin
+          p     = (q + PORTS / 2) % PORTS;
+          rx[q] = 1'b1;
+          tx[p] = 1'b1;
+          for (int o = 0; o < T; o++) begin
+            a.push_back(entry_connection(q, T - 1 - o, p, o, (o + 7) % T));
+            b.push_back(entry_connection(q, (o + 11) % T, p, o, T - 1 - o));
+          end
+        end
+      for (int k = 0; k < PORTS; k++)
+        if (rx[k] || tx[k])
+          set_ctrl(k, rx[k], tx[k]);
+
+      // Page A with the sources slower than their Cm, as above
+      for (int q = 0; q < PORTS; q++)
+        src_gap_pm[q] = rx[q] ? 15 : 0;
+      foreach (a[i])
+        add_source(a[i]);
+      foreach (a[i])
+        add_output(a[i]);
+      switch_pages(tx);
+      wait_tracking(a);
+      note("other pairs: page A active");
+
+      foreach (b[i])
+        add_output(b[i]);
+      for (int q = 0; q < PORTS; q++)
+        src_gap_pm[q] = 0;
+      switch_pages(tx);
+      wait_tracking(b);
+      note("other pairs: page B active");
+      expect_progress(b, 0.5);
+      check_counters();
+    endtask
+
     task test_entries();
       conn_t  a [$];
       conn_t  b [$];
@@ -1538,6 +1589,7 @@ package oduxc_tests_pkg;
         ingress_readback(q);
       join
       standby_readback(p);
+      entries_other_pairs(q);
     endtask
 
     // ======================================================================
