@@ -43,3 +43,27 @@ scan-inserted netlist, and the rtl check pairs every register with the RTL.
 The flow's figures for this layout are +29.2 ps setup and +12.4 ps hold, and
 timed flat with the reduced partitions +20.9 ps and +10.4 ps
 (project-checks-06).
+
+Record row of the reduced top (commit of this paragraph)
+---------------------------------------------------------
+
+A release run compares its figures with ``runs/signoff.csv``, and no run
+can both record and release. The reduced top's row was therefore written
+by a run of its own on the same top-r06 layout:
+``signoff run signoff/oduxc_reduced.toml --only design,bench,structure,size,placement,slack,corners,power,routing,exceptions,constrained,clocks,sdc,electrical,parasitics --record -j 8``.
+It ended SIGNOFF PARTIAL (no verdict) with those 15 checks passed and
+wrote 17 figures:
+
+.. code-block:: text
+
+   PASS  slack        (setup_slack_ns 0.03398, hold_slack_ns 0.011922)
+   PASS  routing      6 of 6 items passed, 771 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=6897 die_area_um2=1.8439e+05 core_area_um2=1.818e+05
+   cell_area_um2=2666.7 wire_length_um=6.983e+05 power_mw=147 period_ns=0.714
+   setup_slack_ns=0.03398 hold_slack_ns=0.011922 timed_endpoints=11849
+   exceptions=11 excepted_endpoints=298 max_delays_ns=19.142
+
+The rebuilt layouts of a clean checkout are byte for byte those of the
+working build (6_final.def and 6_final.v of all four levels have the same
+checksums), so the row also stands for the clean checkout's layouts.

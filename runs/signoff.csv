@@ -50,3 +50,20 @@ oduxc_port_reduced,setup_slack_ns,0.025568
 oduxc_port_reduced,synth_cells,43570
 oduxc_port_reduced,timed_endpoints,53849
 oduxc_port_reduced,wire_length_um,417472
+oduxc_reduced,bench_cycles,20804
+oduxc_reduced,bench_port_words_per_kcycle,1000
+oduxc_reduced,bench_ring_accesses,68
+oduxc_reduced,bench_traffic_start_ns,13098
+oduxc_reduced,cell_area_um2,2666.68
+oduxc_reduced,core_area_um2,181805
+oduxc_reduced,die_area_um2,184391
+oduxc_reduced,excepted_endpoints,298
+oduxc_reduced,exceptions,11
+oduxc_reduced,hold_slack_ns,0.011922
+oduxc_reduced,max_delays_ns,19.1416
+oduxc_reduced,period_ns,0.714
+oduxc_reduced,power_mw,146.996
+oduxc_reduced,setup_slack_ns,0.03398
+oduxc_reduced,synth_cells,6897
+oduxc_reduced,timed_endpoints,11849
+oduxc_reduced,wire_length_um,698301
