@@ -56,7 +56,20 @@ wrote 17 figures:
 
 .. code-block:: text
 
-   PASS  slack        (setup_slack_ns 0.03398, hold_slack_ns 0.011922)
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  structure    6 of 6 items passed, 59 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  placement    4 of 4 items passed, 98 s
+   PASS  electrical   13 of 13 items passed, 151 s
+   PASS  parasitics   3 of 3 items passed, 151 s
+   PASS  slack        36 of 36 items passed, 151 s
+   PASS  corners      11 of 11 items passed, 152 s
+   PASS  bench        16 of 16 items passed, 350 s
+   PASS  power        4 of 4 items passed, 378 s
+   PASS  clocks       16 of 16 items passed, 476 s
+   PASS  exceptions   3 of 3 items passed, 476 s
+   PASS  constrained  19 of 19 items passed, 476 s
+   PASS  sdc          21 of 21 items passed, 480 s
    PASS  routing      6 of 6 items passed, 771 s
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    figures: synth_cells=6897 die_area_um2=1.8439e+05 core_area_um2=1.818e+05
