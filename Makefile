@@ -357,14 +357,17 @@ clean:
 # ----------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------
-# Both revisions to GDS, then the sign-off command on all four levels side
-# by side: each partition's run followed by its revision's own checks, and
-# each top's run. A top reads its partition's run only in its levels check,
-# which comes last, some hours after the partition's run has ended. Every
-# step runs, and the target fails unless each level ends SIGNOFF PASS and
-# every check passes.
+# Both revisions to GDS, then the sign-off command on three levels side by
+# side: both partitions and the base top. Four runs at once ran out of the
+# machine's 47 GB (each top's run holds 8 to 9 GB), so the reduced top
+# starts once both partitions' runs have ended, with their cores; the own
+# checks of both revisions follow the partitions too. A top reads its
+# partition's run only in its levels check, which comes last. Every step
+# runs, and the target fails unless each level ends SIGNOFF PASS and every
+# check passes.
 SIGNOFF_PORT_CORES ?= 3
 SIGNOFF_TOP_CORES  ?= 5
+SIGNOFF_LATE_CORES ?= 7
 SIGNOFF_ARGS       ?=
 
 # run_signoff CONFIG, CORES: the full sign-off of one level, judged on its verdict
@@ -377,15 +380,15 @@ signoff:
 	$(MAKE) gds REVISION=reduced NUM_CORES=$(NUM_CORES)
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	( s=0; $(call run_signoff,oduxc_port,$(SIGNOFF_PORT_CORES)) || s=1; \
-	  $(MAKE) own-checks > $(BUILD)/logs/own_checks_base.log 2>&1 || s=1; \
-	  tail -2 $(BUILD)/logs/own_checks_base.log; exit $$s ) & port=$$!; \
-	( s=0; $(call run_signoff,oduxc_port_reduced,$(SIGNOFF_PORT_CORES)) || s=1; \
-	  $(MAKE) own-checks REVISION=reduced > $(BUILD)/logs/own_checks_reduced.log 2>&1 || s=1; \
-	  tail -2 $(BUILD)/logs/own_checks_reduced.log; exit $$s ) & port_reduced=$$!; \
+	( $(call run_signoff,oduxc_port,$(SIGNOFF_PORT_CORES)) ) & port=$$!; \
+	( $(call run_signoff,oduxc_port_reduced,$(SIGNOFF_PORT_CORES)) ) & port_reduced=$$!; \
 	( $(call run_signoff,oduxc,$(SIGNOFF_TOP_CORES)) ) & top=$$!; \
-	( $(call run_signoff,oduxc_reduced,$(SIGNOFF_TOP_CORES)) ) & top_reduced=$$!; \
 	wait $$port || status=1; wait $$port_reduced || status=1; \
+	( $(call run_signoff,oduxc_reduced,$(SIGNOFF_LATE_CORES)) ) & top_reduced=$$!; \
+	$(MAKE) own-checks > $(BUILD)/logs/own_checks_base.log 2>&1 || status=1; \
+	tail -2 $(BUILD)/logs/own_checks_base.log; \
+	$(MAKE) own-checks REVISION=reduced > $(BUILD)/logs/own_checks_reduced.log 2>&1 || status=1; \
+	tail -2 $(BUILD)/logs/own_checks_reduced.log; \
 	wait $$top || status=1; wait $$top_reduced || status=1; \
 	$(MAKE) check-pins || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every level of both revisions signed off"; \
