@@ -69,7 +69,7 @@
       "+test=disable",
       "+test=cm_zero",
       "+test=ring",
-      "+test=entries"
+      "+test=entries +source=3 +output=0 +others=1"
     ],
     "timescale": "1ns/1ps"
   },

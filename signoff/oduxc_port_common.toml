@@ -3,6 +3,11 @@
 # ----------------------------------------------------------------------
 design  = "designs/oduxc_port.json"
 
+# The gate-level runs hold the partition's final netlist, and its entries
+# run took 8 to 12 minutes on a machine shared with three other sign-off
+# runs; the final netlist's ran past the 20-minute time-out (signoff-11).
+patience = 2
+
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------

@@ -1377,13 +1377,20 @@ package oduxc_tests_pkg;
       logic [PORTS-1:0] rx;
       logic [PORTS-1:0] tx;
       int     p;
-      note($sformatf("entries: the other five sources, port q to port q + %0d", PORTS / 2));
+      int     others;
+      // +others=MASK (hex) limits the sources of this half, for a level
+      // that holds one port alone
+      others = (1 << PORTS) - 1;
+      void'($value$plusargs("others=%h", others));
+      if (others == 0)
+        return;
+      note($sformatf("entries: the other sources of %0h, port q to port q + %0d", others, PORTS / 2));
       bring_up();
       start_sources();
       rx = '0;
       tx = '0;
       for (int q = 0; q < PORTS; q++)
-        if (q != skip_q) begin
+        if (q != skip_q && others[q]) begin
           p     = (q + PORTS / 2) % PORTS;
           rx[q] = 1'b1;
           tx[p] = 1'b1;
