@@ -50,7 +50,7 @@ own checks project-checks-06.
 | Slew, capacitance, fanout | within the kit's limits | met | met | signoff-07, signoff-08 |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass | signoff-07, signoff-08 |
 | Coverage, lines and branches | at least 90% | 100%, 98.0% | 100%, 98.4% | signoff-07, signoff-08 |
-| Mutants caught, all and control | 85% and 70% | 86.7%, 85% | 86.7%, 90% (50% by the main bench alone) | signoff-07, signoff-08 |
+| Mutants caught, all and control | 85% and 70% | 86.7%, 85% | 86.7%, 90%, by the design's bench alone since e840510 | signoff-07, signoff-11 |
 | Power on the workload | none set | 24.0 mW (13.6 mW in macros) | 150.9 mW, 144.3 mW of it in the partitions | signoff-07, signoff-08 |
 | Scan chains | at most 2,000 flops, one domain | 10 x 1,267 (last 1,259) and 89, all shifted | 663, 663, 183, all 69 shifted | project-checks-06 |
 | Equivalence to the RTL | proved | equivalent | equivalent | equiv-04 |
@@ -59,14 +59,14 @@ own checks project-checks-06.
 
 Layouts port-r03 and top-r06, laid out from the base revision's
 scan-inserted netlists (commit 22437be). Sign-off runs signoff-09
-(partition) and signoff-10 (top, not finished), own checks
-project-checks-06, pin comparison pins-01.
+(partition), signoff-10 and signoff-11 (top, neither finished), own checks
+project-checks-06 and project-checks-07, pin comparison pins-01.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | run not finished at this commit: 26 checks passed, DRC, IR, power, mutants, levels and goals outstanding | signoff-09, signoff-10 |
-| Setup WNS, func and shift, SS | not negative | +25.6 ps, +393.2 ps | slack passes (36 of 36 items); flow +29.2 ps | signoff-09, signoff-10 |
-| Hold WNS, FF | not negative | +10.7 ps | slack passes; flow +12.4 ps | signoff-09, signoff-10 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | no full run has ended: 24 checks passed in signoff-10, 23 again in signoff-11 (the lock N/A in a clone), power in signoff-10's record run; DRC, IR, mutants, levels and goals never finished | signoff-09, signoff-10, signoff-11 |
+| Setup WNS, func and shift, SS | not negative | +25.6 ps, +393.2 ps | +34.0 ps, +193.8 ps | signoff-09, signoff-10 |
+| Hold WNS, FF | not negative | +10.7 ps | +11.9 ps | signoff-09, signoff-10 |
 | Flat setup WNS, func and shift, SS | not negative | +20.9 ps, +238.4 ps | | project-checks-06 |
 | Flat hold WNS, func and shift, FF | not negative | +10.4 ps, +10.4 ps | | project-checks-06 |
 | Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 398.9 ps, 434.7 ps | | project-checks-06 |
@@ -74,7 +74,8 @@ project-checks-06, pin comparison pins-01.
 | Die area | the reduced outline | 143.802 x 126.630 um, 18,209.7 um2 | 932.202 x 197.802 um, 184,391 um2 | signoff-09, signoff-10 |
 | Partition utilization, routed | at most 66% | 61.0% | | project-checks-06 |
 | SLVT share | at most 28% | 6.9% | 14.6% | project-checks-06 |
-| Static IR drop | 1.0% and 2.0% | 0.44% | not yet read | signoff-09, signoff-10 |
+| Static IR drop | 1.0% and 2.0% | 0.44% | not yet read by a finished run | signoff-09 |
+| Power on the workload | none set | 23.4 mW | 147.0 mW | signoff-09, signoff-10 |
 | Frozen logic, ports and pin order | unchanged | pass | pass | signoff-09, signoff-10 |
 | Pin comparison with the base | south, west, east unchanged; north in order at the same x | pass | pass | pins-01 |
 | Free spine tracks, whole cut of 1,200 wires | 1.5 times | | 1,819, 1.52 times | revision-01 |
@@ -98,33 +99,43 @@ revision's scan-inserted netlists, its partitions 13 rows shorter so that
 the spine keeps 1.5 times the tracks of its centre cut (section 12). The
 plan of the revision was reviewed from the requirements and the
 specification alone (design review, section 3). Three of the four layouts
-ended a full sign-off run SIGNOFF PASS, as the tables give: the base
-partition and top and the reduced partition, which also passes the frozen
-check against the scan-inserted netlist. The reduced top's run had passed
-26 checks, the frozen check among them, when this commit was made. The
-final netlists are proved equal to the RTL, the pin comparison passes at
-both levels, and every project check passes on both revisions. The
-partition's mutant bar is met (86.7%), and the buffer macros' write and
-read rule is specified and held by a project check. The crossbar's
-registers no longer need a `[[retimed]]` entry: the top's synthesis names
-its array registers as the sign-off's RTL reader does.
+ended a full sign-off run SIGNOFF PASS, as the tables give (signoff-07 to
+signoff-09). The reduced top has passed every check in one run or another
+on the same layout (signoff-10 and signoff-11) except DRC, IR, power,
+mutants, levels and goals, which no run has finished. A clean checkout
+rebuilds all four layouts byte for byte, and the own checks and the pin
+comparison pass there (project-checks-07). The final netlists are proved
+equal to the RTL.
+
+The bench's entries run now carries every port's ingress and both pages
+of every port's egress (commit e840510), so the design's own bench, which
+alone counts at a release, no longer leans on extra runs: the base top's
+release run caught 26 of 30 drawn mutants and 18 of 20 in control logic
+with that bench alone (86.7% and 90%, bars 85% and 70%; signoff-11), as
+many as the extra runs gave before.
 
 Open:
 
-- The reduced top's full sign-off run (signoff-10) had not finished when
-  this commit was made: DRC, IR, power, mutants, levels and goals are still
-  to be read.
-- The top's mutant bar rests on the five extra pairs of its entries run;
-  the design's own bench alone catches 50% of the drawn mutants, which is
-  what a release run judges, so the top's release runs would fail as the
-  bench stands.
-- `make signoff` has not yet been run once from a clean checkout; its four
-  sign-off runs and the own checks were run one by one on the layouts
-  above. The release run (`signoff run --release`) passed for the base
-  partition (release-01) and was not made for the other three levels;
-  release 1.0 is not named.
-- Weakness: the bench takes about 70 s for its twelve runs and the top's
-  five extra pairs about 30 s each, over the 40 s guideline.
+- No level has ended a release run SIGNOFF PASS at the current commit.
+  The clean-checkout `make signoff SIGNOFF_ARGS=--release` of a3d2a2d
+  (signoff-11) signed off nothing: the kernel stopped the reduced top's
+  run for lack of memory (four runs at once need more than 47 GB), both
+  partitions' gatesim runs of the longer entries run gave no verdict
+  within 20 minutes on a machine running 21 jobs on 15 cores, and the
+  tops' levels check needs a partition run that passed: the base top's
+  release run ended with 27 checks passed, DRC and mutants among them, and
+  failed only levels and record (its power then counts no partition).
+  Fixes: the reduced top now waits for the partitions (43673e9), and the
+  partition runs a shorter entries run with doubled time-outs (b28792b).
+  «REL2» `make signoff` has therefore still not ended SIGNOFF PASS from a
+  clean checkout, and release 1.0 is not named.
+- The release run passed for the base partition once, with the previous
+  bench (release-01); the other three levels have no release run that
+  passed.
+- Weakness: the bench takes about 130 s for its twelve runs on a loaded
+  machine (the top's entries run alone about 60 s), over the 40 s
+  guideline; a gate-level entries run of the partition took 8 to 12
+  minutes.
 - Weakness: the base spine holds 1.95 times the tracks of the whole centre
   cut of 1,200 wires (2.13 times the 1,100 port wires), not twice, since the
   die goal of 205,000 um2 allows no taller spine.
@@ -147,11 +158,18 @@ final netlists equal to the RTL, runs the early sign-off on the placed
 layouts, the floorplan checks, the base revision's own checks with their
 bad inputs, the pin comparison of the two revisions, and the sign-off
 command's lock, design, bench, coverage and mutant checks, and ends with a
-count of passed and failed checks. `make signoff` rebuilds both revisions
-to GDS, runs the sign-off command in full on the partition, then on the
-base top and on both reduced levels side by side, and the project's own
-checks on both revisions with the pin comparison; it fails unless every
-level ends SIGNOFF PASS.
+count of passed and failed checks. The landing of commit 6e3378d passed CI
+in 4,787 s (80 minutes, limit 180); the longer entries run of the bench
+came after it.
+
+`make signoff` rebuilds both revisions to GDS and runs the sign-off command
+in full on both partitions and the base top side by side, then on the
+reduced top, beside the project's own checks of both revisions, and ends
+with the pin comparison; it fails unless every level ends SIGNOFF PASS and
+every check passes. `make signoff SIGNOFF_ARGS=--release` makes each run a
+release run. Four sign-off runs at once needed more than the 47 GB of the
+machine that ran them (signoff-11), so the reduced top waits for the
+partitions.
 
 `REVISION=reduced` on any level target picks the reduced revision.
 
