@@ -147,8 +147,8 @@ checks, also from a clean checkout, which rebuilds all four layouts byte for
 byte (project-checks-07). The sign-off command passed the base partition and
 top and the reduced partition in full runs (signoff-07 to signoff-09). No
 run of the reduced top has ended: its DRC, IR drop, mutants, levels and goals
-checks were never finished (signoff-10, signoff-11), and no level has yet
-passed a release run at the current commit (signoff-11). The README's
+checks were never finished (signoff-10, signoff-11), and of the release runs
+at the current configuration only the base partition's passed (release-02). The README's
 tables give the figures with their runs. The final netlists were proved equal to the RTL
 with ``scan_en`` held at 0. Not run: timing with the chip's bump map, an
 analysis of dynamic drop or electromigration, timing of the macro at corners

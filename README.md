@@ -116,7 +116,8 @@ many as the extra runs gave before.
 
 Open:
 
-- No level has ended a release run SIGNOFF PASS at the current commit.
+- Of the four levels only the base partition has ended a release run
+  SIGNOFF PASS with the current bench and configuration (release-02).
   The clean-checkout `make signoff SIGNOFF_ARGS=--release` of a3d2a2d
   (signoff-11) signed off nothing: the kernel stopped the reduced top's
   run for lack of memory (four runs at once need more than 47 GB), both
@@ -127,11 +128,13 @@ Open:
   failed only levels and record (its power then counts no partition).
   Fixes: the reduced top now waits for the partitions (43673e9), and the
   partition runs a shorter entries run with doubled time-outs (b28792b).
-  «REL2» `make signoff` has therefore still not ended SIGNOFF PASS from a
+  With the second fix the base partition's release run ended SIGNOFF PASS on
+  the same layout (release-02, 29 checks, gatesim 24 of 24, record within
+  2%). `make signoff` has still not ended SIGNOFF PASS from a
   clean checkout, and release 1.0 is not named.
-- The release run passed for the base partition once, with the previous
-  bench (release-01); the other three levels have no release run that
-  passed.
+- The release run passed for the base partition (release-01 with the
+  previous bench, release-02 with the current one); the other three levels
+  have no release run that passed.
 - Weakness: the bench takes about 130 s for its twelve runs on a loaded
   machine (the top's entries run alone about 60 s), over the 40 s
   guideline; a gate-level entries run of the partition took 8 to 12
