@@ -45,7 +45,6 @@ Base partition (port-22 layout):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
@@ -81,7 +80,6 @@ Reduced partition (port-r03 layout):
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 102 s
    PASS  grid         7 of 7 items passed, 113 s
@@ -130,7 +128,6 @@ levels and goals did not end.
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 124 s
    PASS  structure    6 of 6 items passed, 133 s
@@ -171,7 +168,6 @@ LVS, IR, the mutants (by the design's bench alone: 26 of 30 and 18 of 20,
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 93 s
    PASS  structure    6 of 6 items passed, 105 s
