@@ -39,7 +39,8 @@ any of the four starts, with 21 processes sharing 15 cores. On the
 synthesized netlist the same runs passed in 483 to 735 s. Every other
 check that had ended passed; the runs were stopped after the failure, in
 the mutants check, to free the cores. The lock check is N/A in the clone,
-which has no lock folder beside it; it passes in the working tree.
+which has no lock folder beside it; it passes in the working tree. Its
+line is left out of the excerpts below, in every run of this record.
 
 Base partition (port-22 layout):
 
