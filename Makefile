@@ -726,6 +726,60 @@ check-pins-case:
 	test $$(grep -c '^FAIL pin comparison oduxc: unreadable input' $(PINS)/case.log) -eq 3
 
 # ----------------------------------------------------------------------
+# Scan chain order of the two revisions
+# ----------------------------------------------------------------------
+# Each level's routed DEF of both revisions is traced from every scan_in
+# by the floorplan check, which writes each chain's flops in order; the
+# two orders must be the same. The floorplan check's own verdict is not
+# this check's (it holds the reduced DEF to the base outline), but it must
+# write an order that is newer than its DEF.
+ORDER := $(BUILD)/own/chain_order
+ORDER_LEFS_oduxc_port         := $(CHECK_LEFS_oduxc_port)
+ORDER_LEFS_oduxc_port_reduced := $(CHECK_LEFS_oduxc_port)
+ORDER_LEFS_oduxc              := $(CHECK_LEFS_oduxc_port) $(PROJECT_DIR)/$(BUILD)/oduxc_port/views/oduxc_port.lef
+ORDER_LEFS_oduxc_reduced      := $(CHECK_LEFS_oduxc_port) $(PROJECT_DIR)/$(BUILD)/oduxc_port_reduced/views/oduxc_port.lef
+ORDER_CASES                   := tests/cases/chain_order
+
+# chain_trace LEVEL, NAME: the order of one revision's routed DEF
+chain_trace = def=$(BUILD)/$(2)/results/asap7/$(1)/base/6_final.def; \
+  [ -s $$def ] || { echo "FAIL chain order $(1): no DEF $$def"; exit 1; }; \
+  CHECK_LEVEL=$(1) CHECK_DEF=$$def CHECK_CONFIG=flow/$(1)/config.mk \
+    CHECK_LEFS='$(ORDER_LEFS_$(2))' CHECK_SCAN_ORDER=$(ORDER)/$(2).txt \
+    openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl > $(ORDER)/$(2).log 2>&1; \
+  [ $(ORDER)/$(2).txt -nt $$def ] || \
+    { echo "FAIL chain order $(1): no order traced from $$def, see $(ORDER)/$(2).log"; exit 1; }
+
+# chain_order LEVEL, BASE NAME, REDUCED NAME: both orders, then the comparison
+chain_order = mkdir -p $(ORDER) && \
+  { $(call chain_trace,$(1),$(2)); } && { $(call chain_trace,$(1),$(3)); } && \
+  python3 scripts/chain_compare.py $(1) $(ORDER)/$(2).txt $(ORDER)/$(3).txt | tee $(ORDER)/$(1)_compare.log
+
+.PHONY: check-chain-order check-chain-order-port check-chain-order-top check-chain-order-case
+check-chain-order: check-chain-order-port check-chain-order-top
+
+check-chain-order-port:
+	@$(call chain_order,oduxc_port,oduxc_port,oduxc_port_reduced)
+
+check-chain-order-top:
+	@$(call chain_order,oduxc,oduxc,oduxc_reduced)
+
+# Two flops swapped and one moved to another chain, and unreadable orders
+check-chain-order-case:
+	@mkdir -p $(ORDER)
+	python3 scripts/chain_compare.py oduxc $(ORDER_CASES)/base.txt $(ORDER_CASES)/good_reduced.txt \
+	  | tee $(ORDER)/case.log
+	! python3 scripts/chain_compare.py oduxc $(ORDER_CASES)/base.txt $(ORDER_CASES)/bad_reduced.txt \
+	  | tee -a $(ORDER)/case.log
+	grep -qF 'chain 0 position 2: u_ing/state_reg_1_ -> u_ing/count_reg_0_' $(ORDER)/case.log
+	grep -qF 'chain 1: 3 flops in the base, 2 in the reduced revision' $(ORDER)/case.log
+	grep -q '^FAIL chain order oduxc: 4 differences' $(ORDER)/case.log
+	for input in empty bad_row gap; do \
+	  ! python3 scripts/chain_compare.py oduxc $(ORDER_CASES)/base.txt $(ORDER_CASES)/$$input.txt \
+	    | tee -a $(ORDER)/case.log || exit 1; \
+	done
+	test $$(grep -c '^FAIL chain order oduxc: unreadable input' $(ORDER)/case.log) -eq 3
+
+# ----------------------------------------------------------------------
 # All project checks
 # ----------------------------------------------------------------------
 # One check at a time, within the thread count, and with one tracing of

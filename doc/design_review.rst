@@ -277,9 +277,11 @@ lengths. The table gives each fault that a case showed, with its fix.
      - minor
      - Sizing, buffers, inverter pairs and Vt swaps only. The sign-off's
        frozen check compares each reduced layout with the scan-inserted
-       netlist, and the scan shift simulation runs every reduced chain. No
-       project check compares the chain order itself.
-     - sign-off frozen, ``make check-scan REVISION=reduced``
+       netlist, and the scan shift simulation runs every reduced chain.
+       ``make check-chain-order`` traces every chain of both revisions'
+       routed layouts and compares their flops in order (chains-01).
+     - sign-off frozen, ``make check-scan REVISION=reduced``,
+       ``make check-chain-order``
    * - V9
      - An equivalence run on the netlists fails on the scan outputs, which
        the RTL ties low, unless the set-up is stated.

@@ -372,6 +372,7 @@ proc scan_readers {net} {
 set problems {}
 set on_chain {}
 set record {}
+set order {}
 set clock_of {}
 set scan_flops 0
 foreach inst $cells {
@@ -428,6 +429,7 @@ dict for {k clock} $expected {
         }
         dict set on_chain [$last getName] $k
         incr length
+        lappend order [format "%-6d %7d %s" $k $length [$last getName]]
         incr inversions
         if {[dict get $clock_of [$last getName]] ne $clock} {
             lappend problems "chain $k ($clock) holds [$last getName] of [dict get $clock_of [$last getName]]"
@@ -466,6 +468,16 @@ if {[info exists ::env(CHECK_SCAN_RECORD)] && $::env(CHECK_SCAN_RECORD) ne ""} {
     set out [open $::env(CHECK_SCAN_RECORD) w]
     puts $out [format "%-6s %-10s %7s %11s" chain clock flops inversions]
     puts $out [join $record "\n"]
+    close $out
+}
+
+# Flops of each chain in order from scan_in, for the comparison of the
+# two revisions
+if {[info exists ::env(CHECK_SCAN_ORDER)] && $::env(CHECK_SCAN_ORDER) ne ""} {
+    file mkdir [file dirname $::env(CHECK_SCAN_ORDER)]
+    set out [open $::env(CHECK_SCAN_ORDER) w]
+    puts $out [format "%-6s %7s %s" chain position flop]
+    puts $out [join $order "\n"]
     close $out
 }
 

@@ -53,6 +53,7 @@ step floorplan_check make check-port check-top check-floorplan-case
 step floorplan_check_reduced make check-top REVISION=reduced
 step own_checks make own-checks own-check-cases
 step pin_comparison make check-pins
+step chain_order make check-chain-order check-chain-order-case
 
 # ======================================================================
 # Function

@@ -142,8 +142,6 @@ Open:
 - Weakness: the base spine holds 1.95 times the tracks of the whole centre
   cut of 1,200 wires (2.13 times the 1,100 port wires), not twice, since the
   die goal of 205,000 um2 allows no taller spine.
-- Weakness: no project check compares the chain order of the two revisions;
-  the sign-off's frozen check and the scan shift of every chain hold it.
 - The partition's mutant survivors 5 and 6 change only the macros'
   activity, which the sign-off's bench cannot observe; the project's macro
   check catches both.
@@ -159,7 +157,7 @@ The test command, which CI runs on every landing, is
 It builds both revisions at full size through routing and GDS, proves the
 final netlists equal to the RTL, runs the early sign-off on the placed
 layouts, the floorplan checks, the base revision's own checks with their
-bad inputs, the pin comparison of the two revisions, and the sign-off
+bad inputs, the pin and chain order comparisons of the two revisions, and the sign-off
 command's lock, design, bench, coverage and mutant checks, and ends with a
 count of passed and failed checks. The landing of commit 6e3378d passed CI
 in 4,787 s (80 minutes, limit 180); the longer entries run of the bench
@@ -185,6 +183,7 @@ partitions.
 | `make own-checks` | Scan shift, reset X, Vt mix, utilization, clock tree, flat timing and macro checks |
 | `make own-check-cases` | Each of those checks on its bad input, which it must refuse |
 | `make check-pins` | Compares the pin tables of the two revisions at both levels |
+| `make check-chain-order` | Compares the scan chains of the two revisions, flop by flop in order |
 | `make spine-tracks` | Counts the free long-wire tracks across the routed top's spine |
 | `make handoff` | GDS, netlist, DEF, SPEF, LEF, Liberty, SDC and pin table of both levels |
 | `make signoff` | Both revisions to GDS, full sign-off of each level, and the own checks |
