@@ -357,40 +357,47 @@ clean:
 # ----------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------
-# Both revisions to GDS, then the sign-off command on three levels side by
-# side: both partitions and the base top. Four runs at once ran out of the
-# machine's 47 GB (each top's run holds 8 to 9 GB), so the reduced top
-# starts once both partitions' runs have ended, with their cores; the own
-# checks of both revisions follow the partitions too. A top reads its
-# partition's run only in its levels check, which comes last. Every step
-# runs, and the target fails unless each level ends SIGNOFF PASS and every
-# check passes.
-SIGNOFF_PORT_CORES ?= 3
-SIGNOFF_TOP_CORES  ?= 5
-SIGNOFF_LATE_CORES ?= 7
+# Both revisions to GDS, then the sign-off command on each level. A top
+# counts each partition with the power of that partition's own run and
+# needs that run to have passed, so each revision's top starts once its
+# partition's run has ended: both partitions side by side, then both tops
+# side by side (each top's run holds 8 to 9 GB, and four runs at once
+# needed more than the machine's 47 GB). The own checks of both revisions
+# run once both partitions have ended, and the pin comparison and the
+# chain order comparison last. Every step runs, and the target fails
+# unless each level ends SIGNOFF PASS and every check passes.
+SIGNOFF_PORT_CORES ?= 7
+SIGNOFF_TOP_CORES  ?= 6
 SIGNOFF_ARGS       ?=
 
 # run_signoff CONFIG, CORES: the full sign-off of one level, judged on its verdict
 run_signoff = { signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_$(1).log 2>&1; \
   tail -3 $(BUILD)/logs/signoff_$(1).log; grep -q '^SIGNOFF PASS' $(BUILD)/logs/signoff_$(1).log; }
 
+# run_revision PARTITION, TOP: the partition's run, then the top's, which
+# runs whatever the partition's verdict; fails if either fails
+run_revision = { $(call run_signoff,$(1),$(SIGNOFF_PORT_CORES)); port=$$?; \
+  touch $(BUILD)/logs/signoff_$(1).ended; \
+  $(call run_signoff,$(2),$(SIGNOFF_TOP_CORES)) && [ $$port -eq 0 ]; }
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds NUM_CORES=$(NUM_CORES)
 	$(MAKE) gds REVISION=reduced NUM_CORES=$(NUM_CORES)
 	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/logs/signoff_*.ended
 	@status=0; \
-	( $(call run_signoff,oduxc_port,$(SIGNOFF_PORT_CORES)) ) & port=$$!; \
-	( $(call run_signoff,oduxc_port_reduced,$(SIGNOFF_PORT_CORES)) ) & port_reduced=$$!; \
-	( $(call run_signoff,oduxc,$(SIGNOFF_TOP_CORES)) ) & top=$$!; \
-	wait $$port || status=1; wait $$port_reduced || status=1; \
-	( $(call run_signoff,oduxc_reduced,$(SIGNOFF_LATE_CORES)) ) & top_reduced=$$!; \
+	( $(call run_revision,oduxc_port,oduxc) ) & base=$$!; \
+	( $(call run_revision,oduxc_port_reduced,oduxc_reduced) ) & reduced=$$!; \
+	until { [ -e $(BUILD)/logs/signoff_oduxc_port.ended ] || ! kill -0 $$base 2>/dev/null; } && \
+	      { [ -e $(BUILD)/logs/signoff_oduxc_port_reduced.ended ] || ! kill -0 $$reduced 2>/dev/null; }; do \
+	  sleep 30; done; \
 	$(MAKE) own-checks > $(BUILD)/logs/own_checks_base.log 2>&1 || status=1; \
 	tail -2 $(BUILD)/logs/own_checks_base.log; \
 	$(MAKE) own-checks REVISION=reduced > $(BUILD)/logs/own_checks_reduced.log 2>&1 || status=1; \
 	tail -2 $(BUILD)/logs/own_checks_reduced.log; \
-	wait $$top || status=1; wait $$top_reduced || status=1; \
-	$(MAKE) check-pins || status=1; \
+	wait $$base || status=1; wait $$reduced || status=1; \
+	$(MAKE) check-pins check-chain-order || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every level of both revisions signed off"; \
 	else echo "make signoff: not signed off, see build/logs and signoff/pending"; fi; \
 	exit $$status

@@ -164,13 +164,15 @@ in 4,787 s (80 minutes, limit 180); the longer entries run of the bench
 came after it.
 
 `make signoff` rebuilds both revisions to GDS and runs the sign-off command
-in full on both partitions and the base top side by side, then on the
-reduced top, beside the project's own checks of both revisions, and ends
-with the pin comparison; it fails unless every level ends SIGNOFF PASS and
-every check passes. `make signoff SIGNOFF_ARGS=--release` makes each run a
-release run. Four sign-off runs at once needed more than the 47 GB of the
-machine that ran them (signoff-11), so the reduced top waits for the
-partitions.
+in full on both partitions side by side, then on each top as soon as its
+own partition's run has ended, beside the project's own checks of both
+revisions, and ends with the pin and chain order comparisons; it fails
+unless every level ends SIGNOFF PASS and every check passes. `make signoff
+SIGNOFF_ARGS=--release` makes each run a release run. A top counts each
+partition with the power of that partition's own run and needs that run to
+have passed, so it cannot start beside it (signoff-12); four sign-off runs
+at once needed more than the 47 GB of the machine that ran them
+(signoff-11).
 
 `REVISION=reduced` on any level target picks the reduced revision.
 
