@@ -116,25 +116,23 @@ many as the extra runs gave before.
 
 Open:
 
-- Of the four levels only the base partition has ended a release run
-  SIGNOFF PASS with the current bench and configuration (release-02).
-  The clean-checkout `make signoff SIGNOFF_ARGS=--release` of a3d2a2d
-  (signoff-11) signed off nothing: the kernel stopped the reduced top's
-  run for lack of memory (four runs at once need more than 47 GB), both
-  partitions' gatesim runs of the longer entries run gave no verdict
-  within 20 minutes on a machine running 21 jobs on 15 cores, and the
-  tops' levels check needs a partition run that passed: the base top's
-  release run ended with 27 checks passed, DRC and mutants among them, and
-  failed only levels and record (its power then counts no partition).
-  Fixes: the reduced top now waits for the partitions (43673e9), and the
-  partition runs a shorter entries run with doubled time-outs (b28792b).
-  With the second fix the base partition's release run ended SIGNOFF PASS on
-  the same layout (release-02, 29 checks, gatesim 24 of 24, record within
-  2%). `make signoff` has still not ended SIGNOFF PASS from a
-  clean checkout, and release 1.0 is not named.
-- The release run passed for the base partition (release-01 with the
-  previous bench, release-02 with the current one); the other three levels
-  have no release run that passed.
+- `make signoff` has not yet ended SIGNOFF PASS from a clean checkout,
+  and release 1.0 is not named. In the clean-checkout `make signoff
+  SIGNOFF_ARGS=--release` of e7512a9 (signoff-12) all four layouts rebuilt
+  byte for byte and both partitions' release runs ended SIGNOFF PASS (28
+  and 29 checks, record 19 of 19 each). The base top's run, started beside
+  its partition's, counted each partition by Liberty alone (6.6 mW against
+  150.9 mW) and was stopped; since a64ab51 each top starts after its own
+  partition's run. The two tops' runs that followed were ended after ten
+  minutes by a shutdown of the machine. In the earlier clean run of
+  a3d2a2d (signoff-11) four runs at once ran out of memory, and the
+  partitions' longer entries run timed out in gatesim (fixed by b28792b).
+- Release runs that passed: the base partition (release-01 with the
+  previous bench, release-02 and signoff-12 with the current one) and the
+  reduced partition (signoff-12). Neither top has a release run that
+  passed; the base top's release run of signoff-11 passed 27 checks, DRC
+  and mutants among them, and failed only levels and record, for the
+  reason above.
 - Weakness: the bench takes about 130 s for its twelve runs on a loaded
   machine (the top's entries run alone about 60 s), over the 40 s
   guideline; a gate-level entries run of the partition took 8 to 12
