@@ -14,7 +14,18 @@ reduced outline whose north edge lies 10% lower.
 ![Routed slice, base revision: six partitions along the south edge, the spine above them](doc/images/oduxc_routed.png)
 
 The picture shows the routed top-31 with the routed port-22 in each of its
-six instances, M4 to M6 signal wiring only (`make picture`).
+six instances, M4 to M6 signal wiring only (`make picture`); these are
+the layouts that signoff-13 signed off.
+
+## Release 1.0
+
+Release 1.0 is commit a64ab51: RTL frozen at 571e234, both revisions'
+layouts, constraints, sign-off configurations and checks. One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of that commit (signoff-13,
+2026-12-21) ended SIGNOFF PASS in release mode at all four levels, with
+every project check, the pin comparison and the chain order comparison
+passing in the same run, in 4 hours 7 minutes. Later commits change only
+records and documents.
 
 ## Targets and results
 
@@ -27,56 +38,62 @@ the project's own checks over the routed hierarchy.
 
 ### Base revision
 
-Layouts port-22 and top-31 (commit 22437be for the layouts, 9c689ac for
-the records). Sign-off runs signoff-07 (partition) and signoff-08 (top),
-own checks project-checks-06.
+Layouts port-22 and top-31 (commit 22437be for the layouts; rebuilt byte
+for byte at a64ab51). Sign-off runs signoff-13 (both levels, release, clean
+checkout of a64ab51), before it signoff-07 and signoff-08; own checks
+project-checks-06, repeated with the same figures in signoff-13.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | signoff-07, signoff-08 |
-| Setup WNS, func and shift, SS | not negative | +34.1 ps, +399.0 ps | +31.9 ps, +212.9 ps | signoff-07, signoff-08 |
+| Sign-off verdict, release | SIGNOFF PASS | PASS, 28 checks and the lock N/A in the clone | PASS, 29 checks and the lock N/A in the clone | signoff-13 |
+| Setup WNS, func and shift, SS | not negative | +34.1 ps, +399.0 ps | +31.9 ps, +212.9 ps | signoff-13 (partition shift: signoff-07) |
 | TNS, func and shift, SS | 0 | 0, 0 | 0, 0 | signoff-07, signoff-08 |
-| Hold WNS, FF | not negative | +10.9 ps | +11.8 ps | signoff-07, signoff-08 |
+| Hold WNS, FF | not negative | +10.9 ps | +11.8 ps | signoff-13 |
 | Flat setup WNS, func and shift, SS | not negative | +27.5 ps, +210.5 ps | | project-checks-06 |
 | Flat hold WNS, func and shift, FF | not negative | +11.0 ps, +11.0 ps | | project-checks-06 |
 | Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 433.8 ps, 430.9 ps | | project-checks-06 |
 | Skew, flat, core_clk and ring_clk | at most 120 ps | 67.1 ps, 31.3 ps (119.9, 79.8 ps early) | | project-checks-06 |
-| Die area | at most 18,750 and 205,000 um2 | 143.802 x 130.140 um, 18,714.4 um2 | 932.202 x 219.780 um, 204,879 um2 | signoff-07, signoff-08 |
+| Die area | at most 18,750 and 205,000 um2 | 143.802 x 130.140 um, 18,714.4 um2 | 932.202 x 219.780 um, 204,879 um2 | signoff-13 |
 | Partition utilization, routed | at most 60% | 59.1% | | project-checks-06 |
 | Channels | at most 12 um | | 10.42 um | project-checks-06 |
 | Cells, routed | about 47,000 and 25,000 | 51,775 | 22,362 | signoff-07, signoff-08 |
 | SLVT share | at most 28% | 7.9% | 16.5% | project-checks-06 |
-| Static IR drop | 1.0% and 2.0% | 0.46% | 1.43% (the partitions' power counted) | signoff-07, signoff-08 |
-| Slew, capacitance, fanout | within the kit's limits | met | met | signoff-07, signoff-08 |
-| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass | signoff-07, signoff-08 |
-| Coverage, lines and branches | at least 90% | 100%, 98.0% | 100%, 98.4% | signoff-07, signoff-08 |
-| Mutants caught, all and control | 85% and 70% | 86.7%, 85% | 86.7%, 90%, by the design's bench alone since e840510 | signoff-07, signoff-11 |
-| Power on the workload | none set | 24.0 mW (13.6 mW in macros) | 150.9 mW, 144.3 mW of it in the partitions | signoff-07, signoff-08 |
+| Static IR drop | 1.0% and 2.0% | 0.46% | 1.43% (the partitions' power counted) | signoff-13 |
+| Slew, capacitance, fanout | within the kit's limits | met | met | signoff-13 |
+| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass | signoff-13 |
+| Coverage, lines and branches | at least 90% | 99.4%, 97.7% (the partition's shorter entries run) | 100%, 98.4% | signoff-13 |
+| Mutants caught, all and control | 85% and 70% | 86.7%, 85% | 86.7%, 90%, by the design's bench alone | signoff-13 |
+| Power on the workload | none set | 24.0 mW (13.6 mW in macros, signoff-07) | 150.9 mW, 144.3 mW of it in the partitions (signoff-08) | signoff-13 |
 | Scan chains | at most 2,000 flops, one domain | 10 x 1,267 (last 1,259) and 89, all shifted | 663, 663, 183, all 69 shifted | project-checks-06 |
 | Equivalence to the RTL | proved | equivalent | equivalent | equiv-04 |
 
 ### Reduced revision
 
 Layouts port-r03 and top-r06, laid out from the base revision's
-scan-inserted netlists (commit 22437be). Sign-off runs signoff-09
-(partition), signoff-10 and signoff-11 (top, neither finished), own checks
-project-checks-06 and project-checks-07, pin comparison pins-01.
+scan-inserted netlists (commit 22437be; rebuilt byte for byte at a64ab51).
+Sign-off run signoff-13 (both levels, release, clean checkout of a64ab51),
+before it signoff-09 and signoff-10; own checks project-checks-06 and
+project-checks-07, repeated with the same figures in signoff-13; pin
+comparison pins-01, repeated in signoff-13.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | no full run has ended: 24 checks passed in signoff-10, 23 again in signoff-11 (the lock N/A in a clone), power in signoff-10's record run; DRC, IR, mutants, levels and goals never finished | signoff-09, signoff-10, signoff-11 |
-| Setup WNS, func and shift, SS | not negative | +25.6 ps, +393.2 ps | +34.0 ps, +193.8 ps | signoff-09, signoff-10 |
-| Hold WNS, FF | not negative | +10.7 ps | +11.9 ps | signoff-09, signoff-10 |
+| Sign-off verdict, release | SIGNOFF PASS | PASS, 29 checks and the lock N/A in the clone | PASS, 30 checks and the lock N/A in the clone | signoff-13 |
+| Setup WNS, func and shift, SS | not negative | +25.6 ps, +393.2 ps | +34.0 ps, +193.8 ps | signoff-13 (partition shift: signoff-09) |
+| Hold WNS, FF | not negative | +10.7 ps | +11.9 ps | signoff-13 |
 | Flat setup WNS, func and shift, SS | not negative | +20.9 ps, +238.4 ps | | project-checks-06 |
 | Flat hold WNS, func and shift, FF | not negative | +10.4 ps, +10.4 ps | | project-checks-06 |
 | Insertion delay, flat, core_clk and ring_clk | at most 650 ps | 398.9 ps, 434.7 ps | | project-checks-06 |
 | Skew, flat, core_clk and ring_clk | at most 120 ps | 51.5 ps, 32.3 ps (100.8, 81.1 ps early) | | project-checks-06 |
-| Die area | the reduced outline | 143.802 x 126.630 um, 18,209.7 um2 | 932.202 x 197.802 um, 184,391 um2 | signoff-09, signoff-10 |
+| Die area | the reduced outline: at most 18,250 and 184,400 um2 | 143.802 x 126.630 um, 18,209.7 um2 | 932.202 x 197.802 um, 184,391 um2 | signoff-13 |
 | Partition utilization, routed | at most 66% | 61.0% | | project-checks-06 |
 | SLVT share | at most 28% | 6.9% | 14.6% | project-checks-06 |
-| Static IR drop | 1.0% and 2.0% | 0.44% | not yet read by a finished run | signoff-09 |
-| Power on the workload | none set | 23.4 mW | 147.0 mW | signoff-09, signoff-10 |
-| Frozen logic, ports and pin order | unchanged | pass | pass | signoff-09, signoff-10 |
+| Static IR drop | 1.0% and 2.0% | 0.44% | 1.39% (the partitions' power counted) | signoff-13 |
+| Power on the workload | none set | 23.4 mW | 147.0 mW | signoff-13 |
+| Frozen logic, ports and pin order | unchanged | pass | pass | signoff-13 |
+| DRC, LVS | clean | pass | pass | signoff-13 |
+| Coverage, lines and branches | at least 90% | 99.4%, 97.7% | 100%, 98.4% | signoff-13 |
+| Mutants caught, all and control | 85% and 70% | 86.7%, 85% | 86.7%, 90% | signoff-13 |
 | Pin comparison with the base | south, west, east unchanged; north in order at the same x | pass | pass | pins-01 |
 | Free spine tracks, whole cut of 1,200 wires | 1.5 times | | 1,819, 1.52 times | revision-01 |
 | Equivalence to the RTL | proved | equivalent | equivalent | equiv-04 |
@@ -98,51 +115,32 @@ their die area goals met, and the reduced revision laid out from the base
 revision's scan-inserted netlists, its partitions 13 rows shorter so that
 the spine keeps 1.5 times the tracks of its centre cut (section 12). The
 plan of the revision was reviewed from the requirements and the
-specification alone (design review, section 3). Three of the four layouts
-ended a full sign-off run SIGNOFF PASS, as the tables give (signoff-07 to
-signoff-09). The reduced top has passed every check in one run or another
-on the same layout (signoff-10 and signoff-11) except DRC, IR, power,
-mutants, levels and goals, which no run has finished. A clean checkout
-rebuilds all four layouts byte for byte, and the own checks and the pin
-comparison pass there (project-checks-07). The final netlists are proved
-equal to the RTL.
-
-The bench's entries run now carries every port's ingress and both pages
-of every port's egress (commit e840510), so the design's own bench, which
-alone counts at a release, no longer leans on extra runs: the base top's
-release run caught 26 of 30 drawn mutants and 18 of 20 in control logic
-with that bench alone (86.7% and 90%, bars 85% and 70%; signoff-11), as
-many as the extra runs gave before.
+specification alone (design review, section 3). One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of a64ab51 (signoff-13)
+rebuilt all four layouts and ended SIGNOFF PASS in release mode at every
+level of both revisions, the reduced top included, with the own checks of
+both revisions, the pin comparison and the chain order comparison passing
+in the same run; release 1.0 is named on it. The final netlists are proved
+equal to the RTL (equiv-04, and the equivalence check of every sign-off
+run). The design's own bench, which alone counts at a release, catches 26
+of 30 drawn mutants and 18 of 20 in control logic at each top (86.7% and
+90%, bars 85% and 70%; signoff-13).
 
 Open:
 
-- `make signoff` has not yet ended SIGNOFF PASS from a clean checkout,
-  and release 1.0 is not named. In the clean-checkout `make signoff
-  SIGNOFF_ARGS=--release` of e7512a9 (signoff-12) all four layouts rebuilt
-  byte for byte and both partitions' release runs ended SIGNOFF PASS (28
-  and 29 checks, record 19 of 19 each). The base top's run, started beside
-  its partition's, counted each partition by Liberty alone (6.6 mW against
-  150.9 mW) and was stopped; since a64ab51 each top starts after its own
-  partition's run. The two tops' runs that followed were ended after ten
-  minutes by a shutdown of the machine. In the earlier clean run of
-  a3d2a2d (signoff-11) four runs at once ran out of memory, and the
-  partitions' longer entries run timed out in gatesim (fixed by b28792b).
-- Release runs that passed: the base partition (release-01 with the
-  previous bench, release-02 and signoff-12 with the current one) and the
-  reduced partition (signoff-12). Neither top has a release run that
-  passed; the base top's release run of signoff-11 passed 27 checks, DRC
-  and mutants among them, and failed only levels and record, for the
-  reason above.
-- Weakness: the bench takes about 130 s for its twelve runs on a loaded
-  machine (the top's entries run alone about 60 s), over the 40 s
-  guideline; a gate-level entries run of the partition took 8 to 12
-  minutes.
+- Weakness: the bench takes 87 to 119 s for its twelve runs (signoff-13),
+  over the 40 s guideline, which the sign-off notes as slowing its gatesim
+  and mutants checks; a gate-level entries run of the partition took 8 to
+  12 minutes.
 - Weakness: the base spine holds 1.95 times the tracks of the whole centre
   cut of 1,200 wires (2.13 times the 1,100 port wires), not twice, since the
   die goal of 205,000 um2 allows no taller spine.
 - The partition's mutant survivors 5 and 6 change only the macros'
   activity, which the sign-off's bench cannot observe; the project's macro
   check catches both.
+- A whole `make signoff` takes about 4 hours on the 15 cores and 47 GB of
+  the machine that ran it; four sign-off runs at once need more memory than
+  that (signoff-11), so the tops wait for their partitions (signoff-12).
 
 `signoff/pending` lists no open sign-off item.
 
@@ -157,9 +155,12 @@ final netlists equal to the RTL, runs the early sign-off on the placed
 layouts, the floorplan checks, the base revision's own checks with their
 bad inputs, the pin and chain order comparisons of the two revisions, and the sign-off
 command's lock, design, bench, coverage and mutant checks, and ends with a
-count of passed and failed checks. The landing of commit 6e3378d passed CI
-in 4,787 s (80 minutes, limit 180); the longer entries run of the bench
-came after it.
+count of passed and failed checks. The landing of commit e7512a9 passed CI
+in 4,035 s (67 minutes, limit 180); the chain order comparison came after
+it.
+
+`make signoff` from a clean checkout of a64ab51 took 4 hours 7 minutes
+(signoff-13).
 
 `make signoff` rebuilds both revisions to GDS and runs the sign-off command
 in full on both partitions side by side, then on each top as soon as its
