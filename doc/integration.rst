@@ -134,8 +134,8 @@ Layers M1 to M7 carry the block's signals, and M8 and M9 its power grid. The
 ``VDD`` and ``VSS`` pins are the M9 straps, 43 shapes each, in the same x
 positions in both revisions. The bump map is the chip's, so the drop
 figures were taken with the grid fed along every M9 strap: 0.46% in the base
-partition, 0.44% in the reduced one and 1.43% in the base top (signoff-07 to
-signoff-09). Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V, of
+partition, 0.44% in the reduced one, 1.43% in the base top and 1.39% in the
+reduced top (signoff-13). Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V, of
 which each partition takes 1.0% and the top 2.0%. The figures are drawn at
 1.5 mW for each of the 48 macros and are estimates on the macro's abstract.
 
@@ -144,13 +144,12 @@ which each partition takes 1.0% and the top 2.0%. The figures are drawn at
 
 Both revisions were built from the checkout and checked by the project's own
 checks, also from a clean checkout, which rebuilds all four layouts byte for
-byte (project-checks-07). The sign-off command passed the base partition and
-top and the reduced partition in full runs (signoff-07 to signoff-09). No
-run of the reduced top has ended: its DRC, IR drop, mutants, levels and goals
-checks were never finished (signoff-10, signoff-11), and of the release runs
-at the current configuration only the base partition's passed (release-02). The README's
-tables give the figures with their runs. The final netlists were proved equal to the RTL
-with ``scan_en`` held at 0. Not run: timing with the chip's bump map, an
+byte (project-checks-07, signoff-12, signoff-13). One ``make signoff`` in
+release mode from a clean checkout of a64ab51 passed all four levels in full
+runs of the sign-off command, with the own checks of both revisions, the pin
+comparison and the chain order comparison (signoff-13): this is release 1.0. The README's tables give the figures
+with their runs. The final netlists were proved equal to the RTL with
+``scan_en`` held at 0. Not run: timing with the chip's bump map, an
 analysis of dynamic drop or electromigration, timing of the macro at corners
 other than typical, and any check of the scan chains beyond shifting every
 chain through the routed netlist.
