@@ -155,9 +155,9 @@ final netlists equal to the RTL, runs the early sign-off on the placed
 layouts, the floorplan checks, the base revision's own checks with their
 bad inputs, the pin and chain order comparisons of the two revisions, and the sign-off
 command's lock, design, bench, coverage and mutant checks, and ends with a
-count of passed and failed checks. The landing of commit e7512a9 passed CI
-in 4,035 s (67 minutes, limit 180); the chain order comparison came after
-it.
+count of passed and failed checks. `.ci/run` on a clean clone of commit
+7024ca0, with an empty HOME, passed all 15 checks in 4,726 s (79 minutes,
+limit 180) on a machine running nothing else.
 
 `make signoff` from a clean checkout of a64ab51 took 4 hours 7 minutes
 (signoff-13).
