@@ -33,6 +33,16 @@ SYNTH_LIBS   := $(foreach vt,$(VTS), \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIB    := $(LIB_DIR)/fakeregfile_128x64.lib
 
+# The typical and fast corners of the same cells
+corner_libs   = $(foreach vt,$(VTS), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS    := $(call corner_libs,FF)
+
 # Flops without a scan twin stay out, so that every register can become
 # SDFHx1 after the floorplan; an asynchronous reset or a latch in the RTL
 # then stops synthesis instead of leaving a flop off the chains.
@@ -217,24 +227,108 @@ $(TOP_VIEWS) &: $(BUILD)/$(TOP)/stamps/final $(PORT_VIEWS) $(call sums,flow/writ
 	    VIEW_MACRO_LIBS="$(MACRO_LIB) $(PROJECT_DIR)/$(BUILD)/$(PORT)/views/oduxc_port_$$corner.lib" || exit 1; \
 	done
 
-# Each level's GDS, netlist, SPEF, DEF, views, constraints and pin table,
-# under the revision's name; the partition is the same in both
-HANDOFF := $(BUILD)/handoff/$(REVISION)
+# ----------------------------------------------------------------------
+# Hand-off parasitics and constraints
+# ----------------------------------------------------------------------
+# Each routed level's SPEF, extracted with the kit's via resistances,
+# and its constraints in each mode as the timer holds them on that
+# layout, written as an SDC that stands alone (flow/handoff_sdc.tcl,
+# scripts/handoff_sdc.py). Both steps run in OpenROAD, which reads the
+# routed DEF. Every corner's Liberty is loaded for the constraints; at
+# the top, with the partition's view of that corner.
+HANDOFF_THREADS ?= 4
+CORNER_LIBS_slow    := $(SYNTH_LIBS) $(MACRO_LIB)
+CORNER_LIBS_typical := $(TYPICAL_LIBS) $(MACRO_LIB)
+CORNER_LIBS_fast    := $(FAST_LIBS) $(MACRO_LIB)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-.PHONY: handoff
-handoff: $(BUILD)/$(PORT)/stamps/gds $(BUILD)/$(TOP)/stamps/gds $(PORT_VIEWS) $(TOP_VIEWS)
+# handoff_level NAME, LEVEL, REVISION, PARTITION NAME (at the top only)
+define handoff_level
+$(1)_HANDOFF := $(BUILD)/$(1)/handoff
+$(1)_HANDOFF_LEFS := $(KIT_LEFS) $(if $(4),$(PROJECT_DIR)/$(BUILD)/$(4)/views/oduxc_port.lef)
+$(1)_HANDOFF_LIBS = $$(CORNER_LIBS_$$(1)) $(if $(4),$(PROJECT_DIR)/$(BUILD)/$(4)/views/oduxc_port_$$(1).lib)
+
+$(BUILD)/$(1)/handoff/$(2).spef: $(BUILD)/$(1)/stamps/final $(call sums,flow/handoff_extract.tcl) $(if $(4),$$($(4)_VIEWS))
+	@mkdir -p $$(@D)
+	HANDOFF_LEFS='$$($(1)_HANDOFF_LEFS)' HANDOFF_DEF=$$($(1)_RESULTS)/6_final.def HANDOFF_SPEF=$$@.part \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	  flow/handoff_extract.tcl > $$(@D)/extract.log 2>&1 || { tail -5 $$(@D)/extract.log; exit 1; }
+	mv $$@.part $$@
+
+$(BUILD)/$(1)/handoff/$(2)_%.raw: $(BUILD)/$(1)/handoff/$(2).spef $(call sums,flow/handoff_sdc.tcl constraints/$(2).sdc)
+	HANDOFF_LEFS='$$($(1)_HANDOFF_LEFS)' HANDOFF_DEF=$$($(1)_RESULTS)/6_final.def HANDOFF_SPEF=$$< \
+	  HANDOFF_MODE=$$* HANDOFF_PROJECT_SDC=$(PROJECT_DIR)/constraints/$(2).sdc HANDOFF_RAW=$$@.part \
+	  HANDOFF_LIBS_slow='$$(call $(1)_HANDOFF_LIBS,slow)' \
+	  HANDOFF_LIBS_typical='$$(call $(1)_HANDOFF_LIBS,typical)' \
+	  HANDOFF_LIBS_fast='$$(call $(1)_HANDOFF_LIBS,fast)' \
+	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_sdc.tcl \
+	  > $$(@D)/sdc_$$*.log 2>&1 || { tail -5 $$(@D)/sdc_$$*.log; exit 1; }
+	mv $$@.part $$@
+
+$(BUILD)/$(1)/handoff/$(2)_%.sdc: $(BUILD)/$(1)/handoff/$(2)_%.raw $(call sums,scripts/handoff_sdc.py)
+	python3 scripts/handoff_sdc.py $$< $(2) $$* $(3) $$@
+endef
+
+$(eval $(call handoff_level,oduxc_port,oduxc_port,base,))
+$(eval $(call handoff_level,oduxc,oduxc,base,oduxc_port))
+$(eval $(call handoff_level,oduxc_port_reduced,oduxc_port,reduced,))
+$(eval $(call handoff_level,oduxc_reduced,oduxc,reduced,oduxc_port_reduced))
+.SECONDARY: $(foreach name,oduxc_port oduxc_port_reduced,$(foreach mode,func shift,$(BUILD)/$(name)/handoff/oduxc_port_$(mode).raw)) \
+            $(foreach name,oduxc oduxc_reduced,$(foreach mode,func shift,$(BUILD)/$(name)/handoff/oduxc_$(mode).raw))
+
+# Each level's GDS, netlist, SPEF, DEF, views, SDC of each mode and pin
+# table, under the revision's name; then the hand-off check reads every
+# SDC as delivered (scripts/handoff_check.py), and refuses two faulty
+# SDCs: one that names a port the partition lacks, and the project's own
+# constraints, which source the sign-off helper and read variables.
+HANDOFF       := $(BUILD)/handoff/$(REVISION)
+HANDOFF_WORK  := $(BUILD)/own/handoff/$(REVISION)
+HANDOFF_REFERENCE ?= runs/signoff-13-slack.csv
+HANDOFF_JOBS  ?= 6
+HANDOFF_FILES := $(foreach name,$(PORT):oduxc_port $(TOP):oduxc,$(foreach mode,func shift, \
+                   $(BUILD)/$(word 1,$(subst :, ,$(name)))/handoff/$(word 2,$(subst :, ,$(name)))_$(mode).sdc))
+
+run_handoff_check = python3 scripts/handoff_check.py --handoff $(HANDOFF) --revision $(REVISION) \
+  --reference $(HANDOFF_REFERENCE) --timer $$(command -v openroad) --jobs $(HANDOFF_JOBS) \
+  --kit-lefs '$(KIT_LEFS)' --libs-slow '$(CORNER_LIBS_slow)' --libs-typical '$(CORNER_LIBS_typical)' \
+  --libs-fast '$(CORNER_LIBS_fast)'
+
+.PHONY: handoff check-handoff check-handoff-case
+handoff: $(BUILD)/$(PORT)/stamps/gds $(BUILD)/$(TOP)/stamps/gds $(PORT_VIEWS) $(TOP_VIEWS) $(HANDOFF_FILES)
 	rm -rf $(HANDOFF)
 	for level in oduxc_port oduxc; do \
 	  name=$$([ $$level = oduxc ] && echo $(TOP) || echo $(PORT)); \
 	  results=$(BUILD)/$$name/results/asap7/$$level/base; \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  for kind in gds v spef def; do cp $$results/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
+	  for kind in gds v def; do cp $$results/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
+	  cp $(BUILD)/$$name/handoff/$$level.spef $(BUILD)/$$name/handoff/$${level}_func.sdc \
+	     $(BUILD)/$$name/handoff/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  cp $(BUILD)/$$name/views/$$level.lef $(BUILD)/$$name/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  tclsh scripts/pin_list.tcl $$results/6_final.def $(HANDOFF)/$$level/$${level}_pins.csv || exit 1; \
 	  git log -1 --format='%H %cd' > $(HANDOFF)/$$level/commit.txt; \
 	done
 	@ls -l $(HANDOFF)/*
+	$(MAKE) --no-print-directory check-handoff check-handoff-case REVISION=$(REVISION)
+
+check-handoff:
+	@mkdir -p $(HANDOFF_WORK)
+	$(run_handoff_check) --work $(HANDOFF_WORK) | tee $(HANDOFF_WORK)/check.log
+	@cp $(HANDOFF_WORK)/check.log $(HANDOFF)/handoff_check.txt
+
+# A hand-off SDC that names a port the partition lacks, and the project's
+# constraints as they stand, each read in place of the partition's func SDC
+check-handoff-case:
+	@mkdir -p $(HANDOFF_WORK)/case
+	! $(run_handoff_check) --work $(HANDOFF_WORK)/case --only oduxc_port:func:slow \
+	  --sdc oduxc_port:func:tests/cases/handoff/bad_port.sdc | tee $(HANDOFF_WORK)/case/bad_port.log
+	grep -q "reading the SDC: .*rx_bogus" $(HANDOFF_WORK)/case/bad_port.log
+	grep -q "check_setup: .*unconstrained" $(HANDOFF_WORK)/case/bad_port.log
+	! $(run_handoff_check) --work $(HANDOFF_WORK)/case --only oduxc_port:func:slow \
+	  --sdc oduxc_port:func:constraints/oduxc_port.sdc | tee $(HANDOFF_WORK)/case/source.log
+	grep -q "commands is no SDC command of the hand-off: .*source" $(HANDOFF_WORK)/case/source.log
+	grep -q "commands holds a variable or Tcl command: .*set_input_delay" $(HANDOFF_WORK)/case/source.log
 
 # ----------------------------------------------------------------------
 # Floorplan and scan check
@@ -287,13 +381,6 @@ $(FLAT)/func_slow.txt: $(FLAT)/oduxc_port.v $(FLAT)/oduxc.v $(call sums,scripts/
 	  $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/flat_timing.tcl > $(FLAT)/func_slow.log
 	@cat $@
 
-PICTURE_LEFS := $(CHECK_LEFS_oduxc)
-
-doc/images/oduxc_place.png: $(BUILD)/oduxc/place/oduxc.def $(BUILD)/oduxc_port/place/oduxc_port.def scripts/layout_picture.py
-	@mkdir -p $(@D)
-	klayout -zz -r scripts/layout_picture.py -rd lefs='$(PICTURE_LEFS)' \
-	  -rd def=$(BUILD)/oduxc/place/oduxc.def -rd block=$(PROJECT_DIR)/$(BUILD)/oduxc_port/place/oduxc_port.def \
-	  -rd png=$(PROJECT_DIR)/$@ -rd width=1400
 
 # ----------------------------------------------------------------------
 # Routed levels
@@ -336,17 +423,19 @@ spine-tracks: $(BUILD)/$(TOP)/stamps/final
 	SPINE_ODB=$(TOP_RESULTS)/6_final.odb $(PNR_EXE) -exit -no_init -threads 2 scripts/spine_tracks.tcl \
 	  | grep -E '^(spine|M[46] |free|FAIL|[0-9]+ M7)'
 
-# The routed slice of the revision, its upper signal metals only
-doc/images/$(TOP)_routed.png: $(BUILD)/$(TOP)/stamps/final $(BUILD)/$(PORT)/stamps/final scripts/layout_picture.py
+# The routed slice of the revision as a floorplan: the die, the
+# partitions' outlines and macros, and the placed logic of both levels
+doc/images/$(TOP)_floorplan.png: $(BUILD)/$(TOP)/stamps/final $(BUILD)/$(PORT)/stamps/final $(PORT_VIEWS) \
+		scripts/floorplan_picture.py
 	@mkdir -p $(@D)
-	klayout -zz -r scripts/layout_picture.py -rd lefs='$(PICTURE_LEFS)' \
+	klayout -zz -r scripts/floorplan_picture.py -rd lefs='$(CHECK_LEFS_oduxc_port) $(PROJECT_DIR)/$(BUILD)/$(PORT)/views/oduxc_port.lef' \
 	  -rd def=$(TOP_RESULTS)/6_final.def -rd block=$(PROJECT_DIR)/$(PORT_RESULTS)/6_final.def \
-	  -rd png=$(PROJECT_DIR)/$@ -rd width=900 -rd wires=1 2>&1 | grep -v '^Warning: No mapping' || true
+	  -rd png=$(PROJECT_DIR)/$@ -rd width=1000 2>&1 | grep -v '^Warning: No mapping' || true
 	@test -s $@
 
 .PHONY: flat-timing picture
 flat-timing: $(FLAT)/func_slow.txt
-picture:     doc/images/$(TOP)_routed.png
+picture:     doc/images/$(TOP)_floorplan.png
 
 clean:
 	rm -rf $(BUILD)/oduxc_port $(BUILD)/oduxc $(BUILD)/oduxc_port_reduced $(BUILD)/oduxc_reduced \
@@ -626,12 +715,6 @@ check-clock-case:
 # ----------------------------------------------------------------------
 # Setup at the slow corner and hold at the fast one, in both modes, on
 # the same links as the clock tree check.
-FAST_LIBS := $(foreach vt,$(VTS), \
-               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
-               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 OWN_FLAT := $(OWN)/flat_timing
 
 # run_flat MODE, CHECK, LIBS, NAME: one flat timing run, judged
@@ -796,3 +879,28 @@ check-chain-order-case:
 own-checks:      check-scan check-reset check-vt check-util check-clock check-flat check-macro
 own-check-cases: check-scan-case check-reset-case check-vt-case check-util-case check-clock-case check-flat-case \
                  check-pins-case check-macro-case
+
+# ----------------------------------------------------------------------
+# Layouts of both revisions against the signed-off ones
+# ----------------------------------------------------------------------
+# Each routed layout's DEF, netlist, SPEF and GDS (its dates set aside)
+# against the digests of the layouts that signoff-13 signed off, so that
+# the release's sign-off stands for a build that matches them all.
+REBUILT_REFERENCE ?= runs/signoff-13-layouts.csv
+REBUILT_LAYOUTS   := oduxc_port=$(oduxc_port_RESULTS) oduxc=$(oduxc_RESULTS) \
+                     oduxc_port_reduced=$(oduxc_port_reduced_RESULTS) oduxc_reduced=$(oduxc_reduced_RESULTS)
+
+.PHONY: check-rebuilt check-rebuilt-case
+check-rebuilt:
+	python3 scripts/layout_digest.py compare $(REBUILT_REFERENCE) $(REBUILT_LAYOUTS)
+
+# A table whose base partition GDS digest is another layout's, and one
+# that lacks the reduced top
+check-rebuilt-case:
+	@mkdir -p $(BUILD)/own/rebuilt
+	! python3 scripts/layout_digest.py compare tests/cases/rebuilt/bad_gds.csv $(REBUILT_LAYOUTS) \
+	  | tee $(BUILD)/own/rebuilt/case.log
+	grep -q '^FAIL oduxc_port gds: .* differs from' $(BUILD)/own/rebuilt/case.log
+	! python3 scripts/layout_digest.py compare tests/cases/rebuilt/missing.csv $(REBUILT_LAYOUTS) \
+	  | tee -a $(BUILD)/own/rebuilt/case.log
+	grep -q '^FAIL oduxc_reduced def: not in' $(BUILD)/own/rebuilt/case.log

@@ -41,11 +41,45 @@ Liberty                    Timing views at the slow, typical and fast          `
 Netlist                    Routed, scan-inserted gate-level Verilog            ``LEVEL.v``
 DEF and SPEF               Placed and routed design, extracted parasitics      ``LEVEL.def``,
                            (one set of RC rules serves every corner)           ``LEVEL.spef``
-SDC                        Constraints for the ``func`` and ``shift`` modes,   ``LEVEL.sdc``
-                           chosen by ``SIGNOFF_MODE``
+SDC                        Constraints of the functional and the scan shift    ``LEVEL_func.sdc``,
+                           mode, each standing alone                           ``LEVEL_shift.sdc``
 Pin file                   Each pin shape with direction, layer, centre,       ``LEVEL_pins.csv``
                            edge and rectangle
 =========================  ==================================================  ====================
+
+Each SDC is written from the routed layout of its level: the project's
+constraints are read with propagated clocks, every corner's Liberty and the
+hand-off SPEF loaded, and written out as the timer holds them
+(``flow/handoff_sdc.tcl``), then given a header, sections and the written
+reason of every exception (``scripts/handoff_sdc.py``). It holds only plain
+SDC commands with numbers and named objects, times in ps and capacitance in
+fF: the clocks with their uncertainty, the derates, the case analysis on
+``scan_en``, the input drivers and output loads, the port budgets, each
+counted from the clock arrival at a named register of the same netlist (the
+register whose arrival lies nearest the mean of its clock's registers at all
+three corners together), and the exceptions. Read ``LEVEL_func.sdc`` for the
+functional mode at 1.40 GHz and ``LEVEL_shift.sdc`` for scan shift at 100
+MHz, each at every corner with that corner's Liberty of the kit, the
+buffer macro's view and, at the top, the partition's view of the same
+corner. The SPEF is extracted from the routed DEF with the kit's rules and
+the kit's via resistances (``flow/handoff_extract.tcl``).
+
+OpenSTA passes no clock edge through the kit's clock gate cells (``ICG*``)
+once case analysis holds their enable or test enable, because their clock
+arc carries a ``when`` condition; in ``shift`` the registers behind the
+block's clock gates then go untimed (12,096 endpoints of the partition).
+Read the clock gate cells without that condition, as the sign-off's timing
+and the hand-off check do.
+
+``make handoff`` ends with the hand-off check (``scripts/handoff_check.py``):
+each SDC is read with its level's handed-off netlist, SPEF, LEF and Liberty
+views in a fresh timer session whose environment holds no sign-off
+installation and no project variable, at each of the three corners. It fails
+unless every constraint matches an object, no endpoint is unconstrained, and
+the worst setup and hold slack equal the sign-off run's of the same layout,
+mode and corner within 2 ps. Its report is the hand-off's
+``handoff_check.txt``. It refuses an SDC that names a port the partition lacks
+and the project's own constraints, which source the sign-off's helper.
 
 The buffer macro ``fakeregfile_128x64`` has a single typical timing view and an
 abstract without a layout. Timing through its pins and the power and IR drop

@@ -11,11 +11,15 @@ calendar check and the head of the register ring. It is delivered in two
 revisions of the same RTL and scan-inserted netlist: the base outline and a
 reduced outline whose north edge lies 10% lower.
 
-![Routed slice, base revision: six partitions along the south edge, the spine above them](doc/images/oduxc_routed.png)
+![Floorplan of the routed slice, base revision: the six partitions along the south edge with their eight buffer macros each, the spine's logic above them](doc/images/oduxc_floorplan.png)
 
 The picture shows the routed top-31 with the routed port-22 in each of its
-six instances, M4 to M6 signal wiring only (`make picture`); these are
-the layouts that signoff-13 signed off.
+six instances: the die, each partition's outline (blue) with its buffer
+macros (orange), and the placed logic of both levels as grey density in 2
+um tiles, fill, decap and tap cells left out; signal wiring is not drawn
+(`make picture`, `make picture REVISION=reduced` for the reduced revision's
+`doc/images/oduxc_reduced_floorplan.png`). These are the layouts that
+signoff-13 signed off.
 
 ## Release 1.0
 
