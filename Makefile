@@ -890,17 +890,21 @@ REBUILT_REFERENCE ?= runs/signoff-13-layouts.csv
 REBUILT_LAYOUTS   := oduxc_port=$(oduxc_port_RESULTS) oduxc=$(oduxc_RESULTS) \
                      oduxc_port_reduced=$(oduxc_port_reduced_RESULTS) oduxc_reduced=$(oduxc_reduced_RESULTS)
 
+REBUILT := $(BUILD)/own/rebuilt
+
 .PHONY: check-rebuilt check-rebuilt-case
 check-rebuilt:
-	python3 scripts/layout_digest.py compare $(REBUILT_REFERENCE) $(REBUILT_LAYOUTS)
+	@mkdir -p $(REBUILT)
+	python3 scripts/layout_digest.py write $(REBUILT)/digests.csv $(REBUILT_LAYOUTS)
+	python3 scripts/layout_digest.py compare $(REBUILT_REFERENCE) $(REBUILT)/digests.csv
 
 # A table whose base partition GDS digest is another layout's, and one
-# that lacks the reduced top
+# that lacks the reduced top, against the digests that check-rebuilt wrote
 check-rebuilt-case:
-	@mkdir -p $(BUILD)/own/rebuilt
-	! python3 scripts/layout_digest.py compare tests/cases/rebuilt/bad_gds.csv $(REBUILT_LAYOUTS) \
-	  | tee $(BUILD)/own/rebuilt/case.log
-	grep -q '^FAIL oduxc_port gds: .* differs from' $(BUILD)/own/rebuilt/case.log
-	! python3 scripts/layout_digest.py compare tests/cases/rebuilt/missing.csv $(REBUILT_LAYOUTS) \
-	  | tee -a $(BUILD)/own/rebuilt/case.log
-	grep -q '^FAIL oduxc_reduced def: not in' $(BUILD)/own/rebuilt/case.log
+	@test -s $(REBUILT)/digests.csv || { echo "FAIL rebuilt case: no $(REBUILT)/digests.csv, run check-rebuilt"; exit 1; }
+	! python3 scripts/layout_digest.py compare tests/cases/rebuilt/bad_gds.csv $(REBUILT)/digests.csv \
+	  | tee $(REBUILT)/case.log
+	grep -q '^FAIL oduxc_port gds: .* differs from' $(REBUILT)/case.log
+	! python3 scripts/layout_digest.py compare tests/cases/rebuilt/missing.csv $(REBUILT)/digests.csv \
+	  | tee -a $(REBUILT)/case.log
+	grep -q '^FAIL oduxc_reduced def: not in' $(REBUILT)/case.log

@@ -9,7 +9,8 @@
 # other record that differs changes the digest.
 #
 #   layout_digest.py write OUT NAME=RESULTS_DIR...
-#   layout_digest.py compare TABLE NAME=RESULTS_DIR...
+#   layout_digest.py compare TABLE MEASURED
+# where MEASURED is a table that write made of the layouts at hand.
 import csv
 import hashlib
 import os
@@ -21,29 +22,26 @@ DATED = {0x0102, 0x0502}   # BGNLIB and BGNSTR: twelve 2-byte date fields
 
 
 def gds_digest(path):
-    digest = hashlib.sha256()
-    data = open(path, "rb").read()
+    data = bytearray(open(path, "rb").read())
     at = 0
     records = 0
     while at < len(data):
         if at + 4 > len(data):
             raise ValueError(f"{path}: stream ends inside a record header")
-        length, kind = struct.unpack(">HH", data[at:at + 4])
+        length, kind = struct.unpack_from(">HH", data, at)
         if length < 4 or at + length > len(data):
             raise ValueError(f"{path}: bad record length {length} at byte {at}")
-        body = data[at + 4:at + length]
         if kind in DATED:
-            if len(body) != 24:
-                raise ValueError(f"{path}: date record of {len(body)} bytes at byte {at}")
-            body = bytes(24)
-        digest.update(struct.pack(">HH", length, kind) + body)
+            if length != 28:
+                raise ValueError(f"{path}: date record of {length - 4} bytes at byte {at}")
+            data[at + 4:at + 28] = bytes(24)
         records += 1
         at += length
         if kind == 0x0400:   # ENDLIB
             break
     if records < 2:
         raise ValueError(f"{path}: no stream records")
-    return digest.hexdigest()
+    return hashlib.sha256(bytes(data[:at])).hexdigest()
 
 
 def file_digest(path, kind):
@@ -53,6 +51,8 @@ def file_digest(path, kind):
 
 
 def digests(items):
+    if not items:
+        raise ValueError("no layout named")
     rows = []
     for item in items:
         name, _, results = item.partition("=")
@@ -62,16 +62,22 @@ def digests(items):
     return rows
 
 
+def read_table(path):
+    with open(path) as source:
+        rows = csv.DictReader(line for line in source if not line.startswith("#"))
+        return {(row["layout"], row["kind"]): row["sha256"] for row in rows}
+
+
 def main():
     if len(sys.argv) < 4 or sys.argv[1] not in ("write", "compare"):
-        sys.exit("usage: layout_digest.py write|compare TABLE NAME=RESULTS_DIR...")
+        sys.exit("usage: layout_digest.py write OUT NAME=RESULTS_DIR... | compare TABLE MEASURED")
     action, table = sys.argv[1:3]
-    try:
-        rows = digests(sys.argv[3:])
-    except (OSError, ValueError) as error:
-        print(f"FAIL layout digest: {error}")
-        return 1
     if action == "write":
+        try:
+            rows = digests(sys.argv[3:])
+        except (OSError, ValueError) as error:
+            print(f"FAIL layout digest: {error}")
+            return 1
         with open(table, "w", newline="") as out:
             out.write("# SHA-256 of each routed layout's files, the GDS with its dates set to zero,\n")
             out.write("# written by scripts/layout_digest.py.\n")
@@ -81,14 +87,16 @@ def main():
         print(f"layout digest: wrote {table}, {len(rows)} files")
         return 0
     try:
-        with open(table) as source:
-            reference = {(r["layout"], r["kind"]): r["sha256"]
-                         for r in csv.DictReader(line for line in source if not line.startswith("#"))}
+        reference = read_table(table)
+        measured = read_table(sys.argv[3])
     except (OSError, KeyError) as error:
-        print(f"FAIL layout digest: unreadable table {table}: {error}")
+        print(f"FAIL layout digest: unreadable table: {error}")
+        return 1
+    if not measured:
+        print(f"FAIL layout digest: no layout in {sys.argv[3]}")
         return 1
     differ = 0
-    for name, kind, digest in rows:
+    for (name, kind), digest in sorted(measured.items()):
         want = reference.get((name, kind))
         if want is None:
             print(f"FAIL {name} {kind}: not in {table}")
@@ -99,9 +107,9 @@ def main():
         else:
             print(f"same {name} {kind}: {digest[:16]}")
     if differ:
-        print(f"FAIL layout digest: {differ} of {len(rows)} files differ from {table}")
+        print(f"FAIL layout digest: {differ} of {len(measured)} files differ from {table}")
         return 1
-    print(f"PASS layout digest: {len(rows)} of {len(rows)} files as in {table}")
+    print(f"PASS layout digest: {len(measured)} of {len(measured)} files as in {table}")
     return 0
 
 
