@@ -310,7 +310,8 @@ handoff: $(BUILD)/$(PORT)/stamps/gds $(BUILD)/$(TOP)/stamps/gds $(PORT_VIEWS) $(
 	  git log -1 --format='%H %cd' > $(HANDOFF)/$$level/commit.txt; \
 	done
 	@ls -l $(HANDOFF)/*
-	$(MAKE) --no-print-directory check-handoff check-handoff-case REVISION=$(REVISION)
+	$(MAKE) --no-print-directory -j1 check-handoff REVISION=$(REVISION)
+	$(MAKE) --no-print-directory -j1 check-handoff-case REVISION=$(REVISION)
 
 check-handoff:
 	@mkdir -p $(HANDOFF_WORK)
