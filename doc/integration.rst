@@ -181,8 +181,10 @@ checks, also from a clean checkout, which rebuilds all four layouts byte for
 byte (project-checks-07, signoff-12, signoff-13). One ``make signoff`` in
 release mode from a clean checkout of a64ab51 passed all four levels in full
 runs of the sign-off command, with the own checks of both revisions, the pin
-comparison and the chain order comparison (signoff-13): this is release 1.0. The README's tables give the figures
-with their runs. The final netlists were proved equal to the RTL with
+comparison and the chain order comparison (signoff-13): this is release 1.0. Release 1.0.1 (commit 4c890dd)
+changes only the hand-off, CI and documents: a clean checkout rebuilt all four layouts equal to signoff-13's
+(ci-08), and its ``make handoff`` of both revisions read every SDC as delivered within 2 ps of sign-off's
+slack (handoff-02). The README's tables give the figures with their runs. The final netlists were proved equal to the RTL with
 ``scan_en`` held at 0. Not run: timing with the chip's bump map, an
 analysis of dynamic drop or electromigration, timing of the macro at corners
 other than typical, and any check of the scan chains beyond shifting every

@@ -21,15 +21,36 @@ um tiles, fill, decap and tap cells left out; signal wiring is not drawn
 `doc/images/oduxc_reduced_floorplan.png`). These are the layouts that
 signoff-13 signed off.
 
-## Release 1.0
+## Releases
+
+Release 1.0.1 is commit 4c890dd. It changes the hand-off, CI and documents
+of release 1.0 and nothing of the design or the layouts: the RTL stays
+frozen at 571e234, and the layouts, figures and sign-off of signoff-13
+stand for it. That rests on a build from a clean checkout. In CI run ci-08,
+a fresh clone of 4c890dd rebuilt all four layouts from an empty `build/`,
+and `make check-rebuilt` found each one's DEF, netlist, SPEF and GDS (its
+dates set aside) equal to those that signoff-13 signed off
+(`runs/signoff-13-layouts.csv`). Since release 1.0:
+
+- `make handoff` delivers an SDC of each mode for each level,
+  `LEVEL_func.sdc` and `LEVEL_shift.sdc`, that stands alone, and a SPEF
+  with the kit's via resistances; a check reads every SDC as delivered and
+  finds each level, mode and corner within 2 ps of sign-off's slack
+  (handoff-02, from the ci-08 clone, both revisions);
+- the check that the installed tools are present stands in `tools/`;
+- the picture is the floorplan of the signed-off layouts;
+- CI runs in three lanes and takes 48 minutes instead of 79 (ci-01).
+
+Later commits make the layout comparison digest each layout once (0a48f82)
+and run the hand-off check and its faulty cases one after the other, and
+add records and documents.
 
 Release 1.0 is commit a64ab51: RTL frozen at 571e234, both revisions'
 layouts, constraints, sign-off configurations and checks. One `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of that commit (signoff-13,
 2026-12-21) ended SIGNOFF PASS in release mode at all four levels, with
 every project check, the pin comparison and the chain order comparison
-passing in the same run, in 4 hours 7 minutes. Later commits change only
-records and documents.
+passing in the same run, in 4 hours 7 minutes.
 
 ## Targets and results
 
@@ -124,7 +145,9 @@ SIGNOFF_ARGS=--release` from a clean checkout of a64ab51 (signoff-13)
 rebuilt all four layouts and ended SIGNOFF PASS in release mode at every
 level of both revisions, the reduced top included, with the own checks of
 both revisions, the pin comparison and the chain order comparison passing
-in the same run; release 1.0 is named on it. The final netlists are proved
+in the same run; release 1.0 is named on it. Release 1.0.1 adds hand-off
+SDCs that stand alone, checked as delivered (handoff-02), and faster CI
+(ci-01), with the same layouts. The final netlists are proved
 equal to the RTL (equiv-04, and the equivalence check of every sign-off
 run). The design's own bench, which alone counts at a release, catches 26
 of 30 drawn mutants and 18 of 20 in control logic at each top (86.7% and
@@ -145,6 +168,14 @@ Open:
 - A whole `make signoff` takes about 4 hours on the 15 cores and 47 GB of
   the machine that ran it; four sign-off runs at once need more memory than
   that (signoff-11), so the tops wait for their partitions (signoff-12).
+- CI takes 48 minutes against its aim of 30 (ci-01). The top's mutant
+  check holds it: 38 minutes at 8 threads, of which 24 run the 52 mutants,
+  each on the bench that takes 119 s for its twelve runs.
+- An SDC of the hand-off names one reference register for all corners, so
+  its port budgets can differ from sign-off's, which picks one a corner, by
+  up to 2.0 ps (the reduced partition's shift hold at the slow corner;
+  0.26 ps at the fast one, where hold is signed off; handoff-02). The
+  hand-off's readings were made with OpenSTA in OpenROAD alone.
 
 `signoff/pending` lists no open sign-off item.
 
@@ -159,9 +190,12 @@ final netlists equal to the RTL, runs the early sign-off on the placed
 layouts, the floorplan checks, the base revision's own checks with their
 bad inputs, the pin and chain order comparisons of the two revisions, and the sign-off
 command's lock, design, bench, coverage and mutant checks, and ends with a
-count of passed and failed checks. `.ci/run` on a clean clone of commit
-7024ca0, with an empty HOME, passed all 15 checks in 4,726 s (79 minutes,
-limit 180) on a machine running nothing else.
+count of passed and failed checks, and compares all four layouts with those
+that signoff-13 signed off. The function checks run beside the layout of
+both revisions, each lane at a pinned thread count. `.ci/run` on a clean
+clone of commit 4c890dd, with an empty HOME, passed all 16 checks in 2,856 s
+(48 minutes, limit 180) on a machine running nothing else, against 4,726 s
+for the 15 checks run one after another at 7024ca0 (ci-01).
 
 `make signoff` from a clean checkout of a64ab51 took 4 hours 7 minutes
 (signoff-13).
@@ -190,9 +224,10 @@ at once needed more than the 47 GB of the machine that ran them
 | `make check-pins` | Compares the pin tables of the two revisions at both levels |
 | `make check-chain-order` | Compares the scan chains of the two revisions, flop by flop in order |
 | `make spine-tracks` | Counts the free long-wire tracks across the routed top's spine |
-| `make handoff` | GDS, netlist, DEF, SPEF, LEF, Liberty, SDC and pin table of both levels |
+| `make handoff` | GDS, netlist, DEF, SPEF, LEF, Liberty, an SDC of each mode and pin table of both levels, then reads each SDC as delivered |
+| `make check-rebuilt` | Compares all four layouts with those signed off in signoff-13 |
 | `make signoff` | Both revisions to GDS, full sign-off of each level, and the own checks |
-| `make picture` | Redraws the routed picture of the revision |
+| `make picture` | Redraws the floorplan picture of the revision |
 
 The build needs these installed tools: the sign-off command `signoff`,
 OpenROAD-flow-scripts with OpenROAD and the ASAP7 platform, KLayout, Yosys,
