@@ -16,7 +16,8 @@ SYNTH_SCRIPT  := $(PROJECT_DIR)/tools/synth.tcl
 SYNTH_ARRAYS_oduxc_port := words
 SYNTH_ARRAYS_oduxc      := bits
 
-# run_synth LEVEL: the environment tools/synth.tcl reads, then the run
+# run_synth LEVEL[, FOLDER]: the environment tools/synth.tcl reads, then
+# the run, into FOLDER (by default the level's own synthesis folder)
 define run_synth
 	SYNTH_TOP='$(1)' \
 	SYNTH_RTL='$(RTL_FILES)' \
@@ -25,12 +26,12 @@ define run_synth
 	SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_$(1))' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_SDC='$(PROJECT_DIR)/constraints/$(1).sdc' \
-	SYNTH_OUT='$(PROJECT_DIR)/$(BUILD)/$(1)/synth' \
+	SYNTH_OUT='$(PROJECT_DIR)/$(or $(2),$(BUILD)/$(1)/synth)' \
 	SYNTH_THREADS='$(NUM_CORES)' \
 	SYNTH_ARRAYS='$(SYNTH_ARRAYS_$(1))' \
-	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|FLOW-042|ERROR' $(BUILD)/$(1)/synth/synth.log || true
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(or $(2),$(BUILD)/$(1)/synth)/synth.log 2>&1 \
+	  || { tail -20 $(or $(2),$(BUILD)/$(1)/synth)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042|ERROR' $(or $(2),$(BUILD)/$(1)/synth)/synth.log || true
 endef
 
 # ----------------------------------------------------------------------
