@@ -20,7 +20,9 @@ design. A later change of the architecture is reviewed the same way. Faults
 that runs found in the implementation are recorded with those runs. The plan
 of the outline revision was reviewed the same way, from the requirements and
 the specification alone, once the base revision's outline was set at 60%
-utilization. Its findings V1 to V14 are in section 3.
+utilization. Its findings V1 to V14 are in section 3. The plan of the counter
+ECO of release 1.1 was reviewed from the requirements, the specification,
+the interface and the ECO plan alone. Its findings E1 to E18 are in section 4.
 
 2. Findings
 ===========
@@ -316,3 +318,157 @@ lengths. The table gives each fault that a case showed, with its fix.
      - Its trunk takes at most 500 ps and a station's tree 100 ps
        (section 8).
      - ``make check-clock``
+
+4. Counter ECO
+==============
+
+The review worked the cases of a read with and without an event, reads
+around the clear edge, back-to-back reads, saturation, writes, reads lost to a
+ring reset or refused, accesses around both resets and sustained reads
+through the documents, and checked the plan's gate-level and layout claims.
+The function held in every case; the faults were in the verification plan,
+the layout steps and the sign-off configuration. The table gives each with
+its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A read with no event returns the same on a design whose clear
+       always loads 0 as on the ECO, so that case cannot show the fault
+       it was meant to catch.
+     - minor
+     - The case is held against release 1.0's RTL alone; the event swept
+       across a read's edge C is the case that must fail on a clear that
+       loads 0.
+     - +test=crc, +test=mfsync
+   * - E2
+     - A read in the window after a core reset returns 0 on every design,
+       since no slip or justification error can occur there, and with the
+       ring on fixed core edges the read may never execute inside the
+       window.
+     - serious
+     - The read's arrival is swept across the window until both outcomes
+       are seen, a second read follows each, and MF_ERR_COUNT gets an
+       error inside the window.
+     - +test=core_reset
+   * - E3
+     - A read cut by a ring reset passed when the next read returned the
+       pulses after any edge inside the cut read's window, which a design
+       that loses the event at C also meets.
+     - serious
+     - Exactly two results pass: the pulses since the previous read, or
+       those since the cut read's edge C, with an event placed at C.
+     - +test=ring_reset
+   * - E4
+     - No access was made in the first cycle after a ring reset ends with
+       the acknowledge still held, the one path on which a second
+       execution of a read would lose events.
+     - serious
+     - A counter read is presented at the first ring edge after the
+       release, with a read before the reset left with its acknowledge
+       held, and a further read checks the sum.
+     - +test=ring_reset
+   * - E5
+     - No case read a counter again after a read answered with an error,
+       so a refused read that cleared would pass.
+     - serious
+     - Every error-answered counter read is followed by a read that must
+       return every pulse since the last executed access.
+     - +test=core_reset, +test=ring
+   * - E6
+     - Saturation of SLIP_COUNT and CRC_COUNT was left out as needing 2.7
+       million cycles; slips can come 40 a frame, about 67,000 cycles to
+       0xFFFF.
+     - serious
+     - SLIP_COUNT saturates in the slip run where it fits; where a case
+       does not fit the bench's time it is listed as unchecked.
+     - +test=slip, runs/eco-01
+   * - E7
+     - The workload read seven of the thirteen counters.
+     - serious
+     - All thirteen are read in turn, each checked against its own OAM
+       output.
+     - +test=workload
+   * - E8
+     - The workload's final read had no cut-off against the pulses, so
+       the comparison could be one off by phase.
+     - serious
+     - The events stop, the last pulse is awaited, and only then is the
+       final read sent.
+     - +test=workload
+   * - E9
+     - A sweep of the read's start steps by whole ring cycles, seven core
+       cycles, and one delay does not place C for every station.
+     - serious
+     - The event is swept at a fixed read start instead, per station.
+     - +test=mfsync, +test=crc
+   * - E10
+     - No write of non-zero data was made, so a clear that loads the
+       write data would pass.
+     - serious
+     - Writes of 0x0000, 0x0001 and 0xFFFF, with and without an event at
+       C, each followed by a read.
+     - +test=crc, +test=mfsync
+   * - E11
+     - The layout steps added timing buffers in free sites after the fill
+       had taken every site.
+     - serious
+     - The layout met timing without a repair; a fix would repeat
+       placement with the fill removed first (ECO plan, section 4).
+     - runs/eco-01
+   * - E12
+     - No step made the synthesized netlist that the sign-off's equiv
+       check names.
+     - serious
+     - make synth-eco synthesizes the patched RTL into each ECO level's
+       folder.
+     - make synth-eco, sign-off equiv
+   * - E13
+     - The edit tables left out the D pin of bit 0 and the old next state
+       on the new AO21.
+     - minor
+     - The tables list every pin move, the D pins included (ECO plan,
+       section 3.1).
+     - eco/ edit tables, make equiv-eco
+   * - E14
+     - The pin comparison cannot show that the partition's LEF
+       obstructions are unchanged.
+     - minor
+     - The ECO partition's LEF was compared line for line with the
+       reduced one.
+     - runs/eco-01
+   * - E15
+     - The plan and the sign-off configuration gave different scopes for
+       removing fill.
+     - minor
+     - The fill is removed and placed again over the whole block, as both
+       now say.
+     - sign-off frozen
+   * - E16
+     - The multiframe saturation case ignored the errors of missing
+       mf_sync pulses after the burst.
+     - minor
+     - The schedule of mf_sync after saturation is given, with the next
+       read inside the multiframe.
+     - +test=mfsync
+   * - E17
+     - The plan said cfg_valid never clears in reset, and also that it
+       can be high in the first reset cycle.
+     - minor
+     - Reworded: the RTL's reset branch comes first, so the new gate
+       products keep the reset term.
+     - make equiv-eco
+   * - E18
+     - RC names a register that a write clears, the opposite of its usual
+       meaning in register models.
+     - minor
+     - None. The interface defines RC for release 1.0 in its access table
+       and RCR for release 1.1.
+     - interface, section 8

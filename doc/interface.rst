@@ -11,6 +11,10 @@ the partition, which the top connects. The function behind the ports is given
 in the ODUXC specification. T stands for ``NUM_TRIB`` and p for a port index,
 0 to 5.
 
+This document describes release 1.1, the ECO revision of the reduced outline.
+Release 1.0, in the base and the reduced outline, differs from it only in the
+three event counters (section 8.1).
+
 Core signals are sampled and driven on the rising edge of ``core_clk`` and
 ring signals on the rising edge of ``ring_clk``. All signals are active high
 except ``rst_n`` and ``ring_rst_n``. Each input is driven by
@@ -235,9 +239,10 @@ Registers are 16 bits wide and reset to 0, and unused bits read as 0. Indexes
 s, t and o at T or above are unmapped. A write of ``SLOT_MAP``, ``CAL`` or
 ``TX_SRC`` whose tributary field is T or more is refused with an error response
 and not stored, so no state array is indexed out of range. The access types are
-RW (read and write), RO (read only), RC (read, and a write of any value clears)
-and RS (a write starts an action, a read returns the last accepted value). Each
-port station (hop 1 + p) holds the registers below.
+RW (read and write), RO (read only), RCR (read clears, a read returns the count
+and clears it and a write of any value clears it, section 8.1) and RS (a write
+starts an action, a read returns the last accepted value). Each port station
+(hop 1 + p) holds the registers below.
 
 ========  ================  ==========================================  ======  ============================================
 Address   Name              Bits                                        Access  Effect of a write
@@ -245,8 +250,8 @@ Address   Name              Bits                                        Access  
 0x000     ``CTRL``          [0] rx_en, [1] tx_en                        RW      Enables each direction (section 12)
 0x001     ``STATUS``        [0] active page, [1] locked by a pending    RO
                             check or swap, [2] ingress aligned
-0x002     ``SLIP_COUNT``    [15:0] slips, saturating                    RC
-0x003     ``CRC_COUNT``     [15:0] justification errors, saturating     RC
+0x002     ``SLIP_COUNT``    [15:0] slips, saturating                    RCR     Clears the count (section 8.1)
+0x003     ``CRC_COUNT``     [15:0] justification errors, saturating     RCR     Clears the count (section 8.1)
 0x100+s   ``SLOT_MAP[s]``   [15] valid, [14] first, [6:0] trib          RW      From the next word of slot s
 0x200+t   ``RX_BASE[t]``    [8:0] region base                           RW      Restarts the writer at the base, lap 0
 0x280+t   ``RX_END[t]``     [8:0] region end                            RW      From the writer's next wrap
@@ -269,8 +274,71 @@ Address   Name              Bits                                        Access  
 0x000     ``SWITCH``        [5:0] port mask                             RS      Starts a check (section 9)
 0x001     ``CAL_STATUS``    [0] busy, [1] rejected, [2] conflict,       RO
                             [3] disabled source
-0x002     ``MF_ERR_COUNT``  [15:0] multiframe errors, saturating        RC
+0x002     ``MF_ERR_COUNT``  [15:0] multiframe errors, saturating        RCR     Clears the count (section 8.1)
 ========  ================  ==========================================  ======  ============================================
+
+8.1 Event counters
+------------------
+
+``SLIP_COUNT`` and ``CRC_COUNT`` of port p and ``MF_ERR_COUNT`` count the
+events that pulse ``oam_slip[p]``, ``oam_crc_err[p]`` and ``oam_mf_err``. Each
+is 16 bits wide and saturates at 0xFFFF. An event is counted at one
+``core_clk`` edge, and section 10 gives the edge of its pulse.
+
+A ring access to a counter executes at one ``core_clk`` edge C of its station's
+core domain. C is not visible at the ports. It lies after the request's W1 is
+sampled at ``ring_in`` and before the response's W0 is driven on ``ring_out``.
+A read returns the count held before edge C, which takes in every event since
+the last clear whose pulse is driven up to edge C. At edge C the counter is
+cleared to 1 when an event is counted at C and to 0 otherwise, so that event,
+whose pulse is driven at C + 1, is the first of the next count. A write clears
+the counter at its edge C by the same rule, whatever the data, and its response
+returns the written data, so the count before a write is discarded. The table
+gives the response and the count after edge C for each case, n being the count
+before it.
+
+==============  ===========  ==============  ==============  ==============
+Access at C     Event at C   Count before C  Response data   Count after C
+==============  ===========  ==============  ==============  ==============
+none            no           n               none            n
+none            yes          n below 0xFFFF  none            n + 1
+none            yes          0xFFFF          none            0xFFFF
+read            no           n               n               0
+read            yes          n               n               1
+write           no           n               written data    0
+write           yes          n               written data    1
+==============  ===========  ==============  ==============  ==============
+
+A read at 0xFFFF thus returns 0xFFFF and leaves 0, or 1 with an event at C.
+Events beyond 0xFFFF are not counted, though their pulses are driven, so a
+read that returns 0xFFFF stands for at least 65,535 events. While no read
+returns 0xFFFF and no write intervenes, successive reads of a counter lose no
+event. The values they return add up to the pulses driven from edge C + 1 of
+the access before the first of them, or from the release of a core reset, up
+to edge C of the last.
+
+A read whose response is lost to a ring reset (section 11) has executed once
+or not at all, and the host cannot tell which. If it executed, the counter was
+cleared at its edge C by the rule above and the count it read is lost.
+Otherwise the counter is untouched. The counter keeps counting through the ring
+reset, so the next read returns the events after the last edge C that
+executed. Software that loses a counter read to a ring reset must treat the
+interval since its previous read as incomplete and read the counter again
+after the reset to start a new interval. A total that must stay exact across
+ring resets can only be taken from the pulses of section 10.
+
+A core reset clears the counters, and an access that meets it is answered with
+an error and has no effect. A counter read that reaches its station inside the
+window after the release (section 11) is either answered with an error, and
+has no effect, or executed, and the order is free. Executed, it returns the
+events counted since the core domain left reset and clears the counter by the
+rule above. ``SLIP_COUNT`` and ``CRC_COUNT`` return 0 there, because the reset
+disables both directions of every port. ``MF_ERR_COUNT`` returns 0 unless an
+``mf_sync`` has already locked the timing and a later one has erred.
+
+In release 1.0 the three counters are RC. A read returns the count held before
+its edge C and leaves the counter as it is. A write clears the counter to 0 at
+its edge C, and an event counted at that edge is lost.
 
 9. Calendar switchover
 ======================
@@ -316,7 +384,9 @@ Output               Kind         Meaning
 ===================  ===========  ==========================================================
 
 Events of one kind in consecutive cycles give consecutive high cycles, so the
-number of high cycles equals the number of events.
+number of high cycles equals the number of events. A slip, a justification
+error or a multiframe error counted in its counter (section 8.1) at
+``core_clk`` edge E drives its pulse at edge E + 1.
 
 11. Resets
 ==========
@@ -338,11 +408,13 @@ station answers with an error until it has synchronized the end of the core
 reset, which takes two to three ``ring_clk`` cycles after edge k + 4 of
 ``core_clk``. An access that reaches it inside that window is either answered
 with an error or executed, and the order is free. A later access is executed.
+Section 8.1 gives what a counter read in that window returns.
 
 A ring reset alone leaves traffic, registers and OAM outputs running. Ring
 words in flight and words presented while the ring domain is in reset are
 lost. An access in flight is lost or completes once, so a write can take
-effect without a response, and the host repeats it after the reset. A request
+effect without a response, and the host repeats it after the reset. A counter
+read can likewise clear its counter without a response (section 8.1). A request
 presented at ``ring_clk`` edge k + 4 is taken. When the core side of a station
 still holds the acknowledge of an access from before the reset, the station
 delays a new access until the handshake is idle and then executes it once.
@@ -402,8 +474,26 @@ resource, or states that the order is free.
      - ``SLIP_COUNT`` counts it, ``oam_slip[p]`` pulses once, the read pointer
        is recentred and the output tributary's words are discontinuous there
        (ODUXC specification, section 7.4).
-   * - A counter clear by a write in the cycle of an event
-     - The clear wins and that event is not counted.
+   * - A counter read in the cycle of an event, the event counted at the
+       read's edge C
+     - The read returns the count without that event and leaves the counter
+       at 1, so the next read counts it (section 8.1). In release 1.0 the read
+       leaves the count and the event is added to it.
+   * - A counter write in the cycle of an event
+     - The count before the write is discarded and the counter is left at 1.
+       In release 1.0 the clear wins and that event is not counted.
+   * - A counter read at 0xFFFF
+     - Returns 0xFFFF and leaves 0, or 1 with an event at its edge C.
+   * - A counter read whose response is lost to a ring reset
+     - Executed once or not at all. If executed, its count is lost and the
+       counter restarts at its edge C, and the next read returns the events
+       since then. Otherwise the next read returns all events since the
+       previous read.
+   * - A counter read in the first cycle after a core reset ends, reaching
+       its station inside the window of section 11
+     - The order is free. Either an error response without effect, or the
+       read executes, returns the events since the release (0 for
+       ``SLIP_COUNT`` and ``CRC_COUNT``) and clears the counter.
    * - Region reconfiguration of a live tributary
      - A ``RX_BASE`` write restarts the writer at the new base and wins over
        the advance of that cycle. ``RX_END`` applies from the next wrap and

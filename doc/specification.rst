@@ -13,6 +13,10 @@ filled from any port's buffer through a 6x6 crossbar. Each port moves one word
 per cycle in each direction. The target is ASAP7 at 1.40 GHz (714 ps) at SS,
 0.63 V and 100 C with OCV, and hold is also checked at FF.
 
+Release 1.0 delivers the slice in a base and a reduced outline (section 12).
+Release 1.1 is the ECO revision of the reduced outline, in which the three
+event counters clear on a read (section 14).
+
 The design has two levels, listed below with the cell counts of one
 partition after synthesis and after placement (port-07) and of the top's own
 cells (top-09). Their names are used by the RTL, the constraints, the flow and
@@ -225,6 +229,34 @@ A reset of one side alone therefore neither repeats nor invents an access, and
 an access that had started completes at most once. ``core_rst`` is synchronized
 into ``ring_clk``, so a station whose core domain is in reset answers at once
 with an error.
+
+The core side executes an access in the one core cycle in which ``cfg_valid``
+is high. It copies the held access at the edge at which it first sees the
+request level high, raises ``cfg_valid`` at the next edge and lowers it at the
+edge after, edge C. At C a write takes effect, and every unit registers its
+hit, refusal and read data from the state held before C. At C + 1 the core
+side takes the read data and the error and raises the acknowledge level. C is
+the edge at which the ODUXC interface, section 8.1, places an access.
+
+3.6 Event counters
+------------------
+
+``SLIP_COUNT`` and ``CRC_COUNT`` are registers of the partition beside
+``CTRL`` and ``STATUS``, and ``MF_ERR_COUNT`` is held in ``mf_timing``. Each is
+a 16-bit saturating counter of one event: the ``slip`` register of
+``egress_remap``, the ``crc_error`` register of ``ingress_demap``, and each
+``mf_sync`` away from position 0 or missing there, as ``mf_timing`` finds it.
+A counter advances at the edge after its event, the edge at which the
+partition's ``stat_slip`` or ``stat_crc_err``, or the top's ``mf_error``,
+registers the same event, and the top's OAM register drives the pulse one edge
+later.
+
+In the ECO revision an access to a counter, read or write, loads it at its
+edge C with the event of that cycle, 1 or 0, in place of the advance. The read
+data register takes the count held before C at the same edge, so no event is
+lost between two reads. In release 1.0 only a write clears a counter, to 0,
+and an event in the cycle of that write is lost. The ODUXC interface, section
+8.1, gives the rules seen at the ports.
 
 4. Top units
 ============
@@ -703,7 +735,8 @@ In the next stepping the north edge moves south by 10% of the block height,
 197.802 um (184,391 um²). The core loses 82 rows and ends 1.242 um below the new
 edge. The RTL and the scan-inserted netlist of each level are frozen. The
 floorplan, partition outlines, placement, clock tree and routing may be
-redone, and both revisions are delivered.
+redone, and both revisions are delivered as release 1.0. The ECO revision of
+section 14 is made on the reduced revision's layouts.
 
 The spine gives up the strip first. Alone it would keep 61.2 um and 1.43 times
 the whole cut's tracks, so each partition gives 13 rows of its north side, at
@@ -738,3 +771,35 @@ first full sign-off of both levels. From then on an RTL change needs a reason
 from a sign-off or flow report, a review finding or a failing test, which its
 commit message names, and it is followed by a new full sign-off of both
 levels. The testbench, the constraints and the layout scripts are not frozen.
+The counter ECO leaves ``rtl/`` as it is. Its RTL change stands as a patch in
+``eco/`` that the build applies to a copy (section 14), so that release 1.0
+still builds from the frozen RTL.
+
+14. ECO revision
+================
+
+Release 1.1 is the ECO revision of the reduced outline for the next stepping.
+Its one change of function is in the event counters (section 3.6). A read of
+``SLIP_COUNT``, ``CRC_COUNT`` or ``MF_ERR_COUNT`` returns the count and clears
+it, and an event in the cycle of the clear counts as 1. In release 1.0 a read
+leaves the count and a separate write clears it, at least one ring round trip
+later, so the events between the two were lost and software's performance
+counts fell short. The base and reduced revisions of release 1.0 stay as they
+are.
+
+The change is made as an ECO on the reduced revision's routed layout of each
+level, the partition first and then the top with the partition's new views.
+The netlist edit touches only the next-state logic of the three counters. New
+cells take free sites without moving any placed cell, the clock tree is kept,
+the nets touched are routed again, and pins and outline stay as they are. The
+reduced layouts hold no spare cells, and bit 0 of each counter needs a new
+term in its event and the clear, so the ECO adds cells on the base layers and
+is not a metal-only change. The ODUXC counter ECO plan gives the edit, the
+layout steps and the checks.
+
+The ECO revision is held to every target of the reduced revision. Each ECO
+netlist is proved equivalent to the RTL with the ECO's change applied, with
+``scan_en`` held at 0 and the scan outputs left out, and the sign-off compares
+each ECO layout with its reduced start for ports, pins, outline, placement and
+clock tree. The chains keep their flops and order, and the scan shift
+simulation runs every chain of the ECO netlists.

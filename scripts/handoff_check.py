@@ -27,7 +27,7 @@
 # reads a copy of the Liberty without that condition, made in the work
 # folder, as the sign-off's timing does (doc/integration.rst, section 2).
 #
-#   handoff_check.py --handoff DIR --revision base|reduced --reference CSV
+#   handoff_check.py --handoff DIR --revision base|reduced|eco --reference CSV
 #                    --timer PATH --kit-lefs "..." --libs-slow "..."
 #                    --libs-typical "..." --libs-fast "..." --work DIR
 #                    [--jobs N] [--sdc LEVEL:MODE:FILE]
@@ -205,7 +205,7 @@ def session(args, level, mode, corner, sdc):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
-    parser.add_argument("--revision", required=True, choices=("base", "reduced"))
+    parser.add_argument("--revision", required=True, choices=("base", "reduced", "eco"))
     parser.add_argument("--reference", required=True)
     parser.add_argument("--timer", required=True)
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -259,7 +259,7 @@ def main():
     jobs = []
     results = {}
     for level in LEVELS:
-        layout = level if args.revision == "base" else f"{level}_reduced"
+        layout = level if args.revision == "base" else f"{level}_{args.revision}"
         def_path = os.path.join(args.handoff, level, f"{level}.def")
         try:
             digest = hashlib.sha256(open(def_path, "rb").read()).hexdigest()
@@ -287,7 +287,7 @@ def main():
             outcome[futures[future][:3]] = future.result()
 
     for level, mode, corner, sdc in jobs:
-        layout = level if args.revision == "base" else f"{level}_reduced"
+        layout = level if args.revision == "base" else f"{level}_{args.revision}"
         faults = results[(level, mode, corner)]
         more, setup, hold, log = outcome[(level, mode, corner)]
         faults += more

@@ -73,6 +73,8 @@ REASONS = [
      "shift path through the scan flops."),
 ]
 
+REVISIONS = {"base": "base", "reduced": "reduced", "eco": "counter ECO"}
+
 MODES = {
     "func": "functional mode: core_clk at 714 ps (1.40 GHz), ring_clk at 5,000 ps, scan_en held low",
     "shift": "scan shift mode: core_clk and ring_clk at 10,000 ps, scan_en held high",
@@ -199,7 +201,7 @@ def main():
         "# " + "=" * 70,
         f"# {level}_{mode}.sdc",
         "# " + "=" * 70,
-        wrap(f"Timing constraints of {level}, {revision} revision, "
+        wrap(f"Timing constraints of {level}, {REVISIONS.get(revision, revision)} revision, "
              f"{MODES[mode]}. Times in ps, capacitance in fF."),
         wrap("Written from the routed layout: the project's constraints were read "
              "with propagated clocks and every corner loaded, and written out as "

@@ -2,6 +2,7 @@
 # oduxc.toml                    Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 include = ["signoff/oduxc.limits.toml", "signoff/oduxc_common.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/oduxc/synth/oduxc.v"

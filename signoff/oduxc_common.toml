@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------
 # oduxc_common.toml             Sign-off settings of both revisions
 # ----------------------------------------------------------------------
-design  = "design.json"
-
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # oduxc_port.toml               Sign-off configuration of one partition
 # ----------------------------------------------------------------------
 include = ["signoff/oduxc_port.limits.toml", "signoff/oduxc_port_common.toml"]
+design  = "designs/oduxc_port.json"
 
 [files]
 synth = "build/oduxc_port/synth/oduxc_port.v"

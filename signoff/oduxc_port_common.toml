@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------
 # oduxc_port_common.toml        Sign-off settings of both revisions
 # ----------------------------------------------------------------------
-design  = "designs/oduxc_port.json"
-
 # The gate-level runs hold the partition's final netlist, and its entries
 # run took 8 to 12 minutes on a machine shared with three other sign-off
 # runs; the final netlist's ran past the 20-minute time-out (signoff-11).

@@ -2,6 +2,7 @@
 # oduxc_port_reduced.toml       Sign-off of the reduced partition
 # ----------------------------------------------------------------------
 include = ["signoff/oduxc_port.limits.toml", "signoff/oduxc_port_common.toml"]
+design  = "designs/oduxc_port.json"
 
 [files]
 synth = "build/oduxc_port/synth/oduxc_port.v"

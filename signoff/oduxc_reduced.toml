@@ -2,6 +2,7 @@
 # oduxc_reduced.toml            Sign-off of the reduced-outline top
 # ----------------------------------------------------------------------
 include = ["signoff/oduxc.limits.toml", "signoff/oduxc_common.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/oduxc/synth/oduxc.v"
