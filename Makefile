@@ -249,7 +249,7 @@ $(eval $(call eco_level,oduxc_port_eco,oduxc_port,eco/oduxc_port.mk,oduxc_port_r
 
 # The ECO's RTL, bench and model: copies with the patches of eco/ applied
 ECO_SRC       := $(BUILD)/eco/src
-ECO_PATCHES   := eco/counter_read_clear.patch
+ECO_PATCHES   := eco/counter_read_clear.patch eco/counter_read_clear_tb.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 $(ECO_SRC)/.patched: $(call sums,$(RTL_FILES) rtl/fakeregfile_128x64.sv $(wildcard tb/* model/*) $(ECO_PATCHES))
