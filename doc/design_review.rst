@@ -387,9 +387,11 @@ its fix.
        million cycles; slips can come 40 a frame, about 67,000 cycles to
        0xFFFF.
      - serious
-     - SLIP_COUNT saturates in the slip run where it fits; where a case
-       does not fit the bench's time it is listed as unchecked.
-     - +test=slip, runs/eco-01
+     - None in the bench: SLIP_COUNT would add about 67,000 cycles and 200
+       configuration writes, CRC_COUNT about 2.7 million cycles. Both are
+       listed as unchecked; their saturation term is release 1.0's, and
+       MF_ERR_COUNT's saturation is run.
+     - open (README); +test=mfsync for MF_ERR_COUNT
    * - E7
      - The workload read seven of the thirteen counters.
      - serious
@@ -407,15 +409,17 @@ its fix.
      - A sweep of the read's start steps by whole ring cycles, seven core
        cycles, and one delay does not place C for every station.
      - serious
-     - The event is swept at a fixed read start instead, per station.
-     - +test=mfsync, +test=crc
+     - The event is swept in single cycles around reads at a fixed start,
+       for the top station and stations 1 and 3; the other stations are
+       held to the bounds of the access window.
+     - +test=mfsync, +test=crc, +test=slip
    * - E10
      - No write of non-zero data was made, so a clear that loads the
        write data would pass.
      - serious
      - Writes of 0x0000, 0x0001 and 0xFFFF, with and without an event at
        C, each followed by a read.
-     - +test=crc, +test=mfsync
+     - +test=mfsync, +test=crc, +test=ring
    * - E11
      - The layout steps added timing buffers in free sites after the fill
        had taken every site.

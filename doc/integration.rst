@@ -189,3 +189,37 @@ slack (handoff-02). The README's tables give the figures with their runs. The fi
 analysis of dynamic drop or electromigration, timing of the macro at corners
 other than typical, and any check of the scan chains beyond shifting every
 chain through the routed netlist.
+
+9. Counter ECO revision
+=======================
+
+Release 1.1 is the ECO revision of the reduced outline, for the next
+stepping. Its pins, outline, abstracts, placement and clock tree are the
+reduced revision's, and its one change of function is in the three event
+counters, ``SLIP_COUNT`` and ``CRC_COUNT`` of each port and ``MF_ERR_COUNT``
+of the top. The base and reduced revisions of release 1.0 keep the old rule.
+
+The table gives what software sees in each release.
+
+==================  ==============================  ==============================
+Access              Release 1.0                     Release 1.1
+==================  ==============================  ==============================
+Read                Returns the count, keeps it     Returns the count, clears it
+Write, any data     Clears to 0; an event in the    Clears to 0, or to 1 with an
+                    same cycle is lost              event in the same cycle
+Events between a    Lost when the clearing write    Counted in the next read
+read and the next   follows the read
+==================  ==============================  ==============================
+
+Software that reads and then writes, as for release 1.0, still works on
+release 1.1, but its write discards the events counted since the read; on
+release 1.1 reading alone is enough. Two agents that read one counter split
+its count between them. No register tells the releases apart, so the driver
+must know which one it runs on. A counter read whose response is lost to a
+ring reset may have cleared the counter, so that interval is incomplete, and
+a count that must stay exact across ring resets is taken from the OAM pulses
+(interface, section 8.1).
+
+``make eco`` builds both ECO levels from the reduced revision's routed
+databases, and ``make handoff REVISION=eco`` gathers their views as for the
+other revisions, its SDCs checked against the ECO's own sign-off runs.

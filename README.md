@@ -123,6 +123,35 @@ comparison pins-01, repeated in signoff-13.
 | Free spine tracks, whole cut of 1,200 wires | 1.5 times | | 1,819, 1.52 times | revision-01 |
 | Equivalence to the RTL | proved | equivalent | equivalent | equiv-04 |
 
+### Counter ECO revision (release 1.1, not yet released)
+
+The ECO revision makes the three event counters clear on their read
+(interface, section 8.1) by a scripted ECO on the reduced revision's routed
+layouts, port-r03 and top-r06 (`make eco`; `runs/eco-01.rst`). Its RTL and
+bench changes are patches in `eco/` that the build applies to a copy, so
+release 1.0 still builds from `rtl/` as it was. The ECO partition's figures
+are from its first full sign-off run in release mode, which passed every
+check but the record of a new configuration (eco-01); the top's are from
+`make own-checks REVISION=eco` and a partial sign-off run.
+
+| Target | Limit | Partition | Top | Run |
+|---|---|---|---|---|
+| Cells added, moved, removed; nets rerouted | goals: 4 and 1, 0, 0; 13 and 6 | 4, 0, 0; 13 | 1, 0, 0; 6 | eco-01 |
+| Setup WNS, func and shift, SS | not negative | +21.1 ps, +393.1 ps | see eco-01 | eco-01 |
+| Hold WNS, FF | not negative | +10.8 ps | see eco-01 | eco-01 |
+| Flat setup, func and shift, SS | not negative | +10.7 ps, +238.4 ps | | eco-01 |
+| Flat hold, func and shift, FF | not negative | +10.4 ps, +10.4 ps | | eco-01 |
+| Insertion delay and skew, flat | 650 ps, 120 ps | 398.9 and 434.7 ps; 51.5 ps (100.8 early), 32.2 ps | | eco-01 |
+| Utilization, SLVT share | at most 66%, 28% | 61.0%, 6.9% | 14.6% SLVT | eco-01 |
+| Static IR drop, power | 1.0%; none set | 0.44%, 23.5 mW | | eco-01 |
+| DRC, LVS, router violations | clean | pass, pass, 0 | 0 router violations | eco-01 |
+| Frozen: placement, clock tree, ports, pins, outline | unchanged | pass | pass | eco-01 |
+| Pin and chain order comparison with the reduced revision | unchanged | pass | pass | eco-01 |
+| Scan shift, reset X check | every chain; no X | pass | pass | eco-01 |
+| Coverage, lines and branches | at least 90% | 99.4%, 97.7% | | eco-01 |
+| Mutants caught, all and control | 85% and 70% | 90%, 85% | | eco-01 |
+| Equivalence to the patched RTL | proved | equivalent | equivalent | eco-01 |
+
 Timed alone, each top's flow figures include the layout's port margins of
 30 ps on outputs and 20 ps on line and ring input hold, which keep the
 budgets met when the hierarchy is timed flat (`runs/flat-01.rst`). Insertion
@@ -176,6 +205,22 @@ Open:
   up to 2.0 ps (the reduced partition's shift hold at the slow corner;
   0.26 ps at the fast one, where hold is signed off; handoff-02). The
   hand-off's readings were made with OpenSTA in OpenROAD alone.
+
+- Release 1.1 is not named. The ECO's levels have not yet passed in one
+  `make signoff` from a clean checkout, and the partition's release-mode
+  run failed only the record, which a new configuration must first write
+  in a run of its own (eco-01). The hand-off of the ECO revision (`make
+  handoff REVISION=eco`) needs the ECO's sign-off slack table, which that
+  run writes, and was not run.
+- The ECO's bench leaves unchecked the saturation of `SLIP_COUNT` and
+  `CRC_COUNT` (about 67,000 and 2.7 million cycles), a read or write at
+  0xFFFF with no event in its cycle, and an event placed at the clear edge
+  of stations 2, 4, 5 and 6, which are held to the access window's bounds
+  only. A copy of the RTL whose clear loads 0 whatever the event was not
+  simulated.
+- The ECO costs the partition 4.5 ps of setup and the flat hierarchy 10.2
+  ps, on the path from the station's `cfg_valid` register, whose output
+  now drives nine loads (eco-01).
 
 `signoff/pending` lists no open sign-off item.
 
