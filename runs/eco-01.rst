@@ -114,6 +114,12 @@ configuration:
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for oduxc_port_eco: run once with --record, and commit it
 
+A second full run of the same layout, with ``--record`` and not in release
+mode, wrote the partition's 17 main figures to ``runs/signoff.csv`` and ended
+``SIGNOFF PASS oduxc_port_eco: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record`` in 46 minutes at 14 threads, with the same figures.
+A release-mode run against that record was not made.
+
 Coverage is 99.4% of lines and 97.7% of branches, and the bench catches 90%
 of drawn mutants and 85% in control logic (bars 85% and 70%); no survivor
 lies on a changed line. The netlists are proved equivalent to the patched RTL
