@@ -126,3 +126,30 @@ lies on a changed line. The netlists are proved equivalent to the patched RTL
 by ``make equiv-eco`` at both levels, and the ECO netlists' scan shift
 through every chain, the reset X check, the pin comparison and the chain
 order comparison against the reduced revision all pass.
+
+Sign-off of the top
+-------------------
+
+The top's recording run (``signoff run signoff/oduxc_eco.toml --record``,
+14 threads, with the ECO partition's passing run as its partition report)
+had passed 28 checks when this record was written, 55 minutes in, and was
+still running DRC and mutants:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed, 1472 s
+   PASS  lvs          7 of 7 items passed, 1682 s
+
+Its worst setup slack is +18.2 ps in func at SS (reduced +34.0 ps) and
++193.6 ps in shift, its hold +11.9 ps at FF (reduced +11.9 ps), and its IR
+drop 1.40% on VDD and 1.34% on VSS (reduced 1.39%). The top lost 15.8 ps of
+setup on one path: the multiframe error decode into ``error_count[0]``, which
+now passes the new AO21 (35 ps) after the AO32 of the old next state. The
+DRC, mutant, goal and record verdicts of this run are not in this record.
+

@@ -130,26 +130,27 @@ The ECO revision makes the three event counters clear on their read
 layouts, port-r03 and top-r06 (`make eco`; `runs/eco-01.rst`). Its RTL and
 bench changes are patches in `eco/` that the build applies to a copy, so
 release 1.0 still builds from `rtl/` as it was. The ECO partition's figures
-are from its first full sign-off run in release mode, which passed every
-check but the record of a new configuration (eco-01); the top's are from
-`make own-checks REVISION=eco` and a partial sign-off run.
+are from its full sign-off runs: in release mode every check passed but the
+record of a new configuration, and a recording run ended SIGNOFF PASS
+(eco-01). The top's are from its recording run, which had passed 28 checks,
+DRC and mutants still running, when these figures were taken (eco-01).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Cells added, moved, removed; nets rerouted | goals: 4 and 1, 0, 0; 13 and 6 | 4, 0, 0; 13 | 1, 0, 0; 6 | eco-01 |
-| Setup WNS, func and shift, SS | not negative | +21.1 ps, +393.1 ps | see eco-01 | eco-01 |
-| Hold WNS, FF | not negative | +10.8 ps | see eco-01 | eco-01 |
+| Setup WNS, func and shift, SS | not negative | +21.1 ps, +393.1 ps | +18.2 ps, +193.6 ps | eco-01 |
+| Hold WNS, FF | not negative | +10.8 ps | +11.9 ps | eco-01 |
 | Flat setup, func and shift, SS | not negative | +10.7 ps, +238.4 ps | | eco-01 |
 | Flat hold, func and shift, FF | not negative | +10.4 ps, +10.4 ps | | eco-01 |
 | Insertion delay and skew, flat | 650 ps, 120 ps | 398.9 and 434.7 ps; 51.5 ps (100.8 early), 32.2 ps | | eco-01 |
 | Utilization, SLVT share | at most 66%, 28% | 61.0%, 6.9% | 14.6% SLVT | eco-01 |
-| Static IR drop, power | 1.0%; none set | 0.44%, 23.5 mW | | eco-01 |
-| DRC, LVS, router violations | clean | pass, pass, 0 | 0 router violations | eco-01 |
+| Static IR drop, power | 1.0% and 2.0%; none set | 0.44%, 23.5 mW | 1.40% | eco-01 |
+| DRC, LVS, router violations | clean | pass, pass, 0 | not ended, pass, 0 | eco-01 |
 | Frozen: placement, clock tree, ports, pins, outline | unchanged | pass | pass | eco-01 |
 | Pin and chain order comparison with the reduced revision | unchanged | pass | pass | eco-01 |
 | Scan shift, reset X check | every chain; no X | pass | pass | eco-01 |
-| Coverage, lines and branches | at least 90% | 99.4%, 97.7% | | eco-01 |
-| Mutants caught, all and control | 85% and 70% | 90%, 85% | | eco-01 |
+| Coverage, lines and branches | at least 90% | 99.4%, 97.7% | pass | eco-01 |
+| Mutants caught, all and control | 85% and 70% | 90%, 85% | not ended | eco-01 |
 | Equivalence to the patched RTL | proved | equivalent | equivalent | eco-01 |
 
 Timed alone, each top's flow figures include the layout's port margins of
@@ -207,9 +208,10 @@ Open:
   hand-off's readings were made with OpenSTA in OpenROAD alone.
 
 - Release 1.1 is not named. The ECO's levels have not yet passed in one
-  `make signoff` from a clean checkout, and the partition's release-mode
-  run failed only the record, which a new configuration must first write
-  in a run of its own (eco-01). The hand-off of the ECO revision (`make
+  `make signoff` from a clean checkout. The partition passed a recording
+  run; the top's recording run had not ended its DRC and mutant checks
+  when this was written, so its row in `runs/signoff.csv` is missing and
+  no release-mode run of the top was made (eco-01). The hand-off of the ECO revision (`make
   handoff REVISION=eco`) needs the ECO's sign-off slack table, which that
   run writes, and was not run.
 - The ECO's bench leaves unchecked the saturation of `SLIP_COUNT` and
@@ -220,7 +222,8 @@ Open:
   simulated.
 - The ECO costs the partition 4.5 ps of setup and the flat hierarchy 10.2
   ps, on the path from the station's `cfg_valid` register, whose output
-  now drives nine loads (eco-01).
+  now drives nine loads, and the top 15.8 ps on the multiframe error
+  decode into `error_count[0]`, through the new AO21 (eco-01).
 
 `signoff/pending` lists no open sign-off item.
 
