@@ -132,24 +132,28 @@ Sign-off of the top
 
 The top's recording run (``signoff run signoff/oduxc_eco.toml --record``,
 14 threads, with the ECO partition's passing run as its partition report)
-had passed 28 checks when this record was written, 55 minutes in, and was
-still running DRC and mutants:
+ended ``SIGNOFF PASS oduxc_eco: 30 passed; not applicable: antenna, rebuilt,
+faults, record`` in 75 minutes and wrote its 17 main figures to
+``runs/signoff.csv``:
 
 .. code-block:: text
 
    PASS  equiv        6 of 6 items passed
    PASS  slack        36 of 36 items passed
    PASS  frozen       5 of 5 items passed
-   PASS  bench        16 of 16 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  gatesim      24 of 24 items passed
    PASS  ir           2 of 2 items passed, 1472 s
    PASS  lvs          7 of 7 items passed, 1682 s
+   PASS  mutants      2 of 2 items passed, 3330 s
+   PASS  drc          3 of 3 items passed, 4331 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
 
 Its worst setup slack is +18.2 ps in func at SS (reduced +34.0 ps) and
-+193.6 ps in shift, its hold +11.9 ps at FF (reduced +11.9 ps), and its IR
-drop 1.40% on VDD and 1.34% on VSS (reduced 1.39%). The top lost 15.8 ps of
-setup on one path: the multiframe error decode into ``error_count[0]``, which
-now passes the new AO21 (35 ps) after the AO32 of the old next state. The
-DRC, mutant, goal and record verdicts of this run are not in this record.
-
++193.6 ps in shift, its hold +11.9 ps at FF (reduced +11.9 ps), its IR drop
+1.40% (reduced 1.39%) and its power 148.5 mW (reduced 147.0 mW). Coverage is
+100% of lines and 98.4% of branches, and the bench catches 86.7% of drawn
+mutants and 90% in control logic; no survivor lies on a changed line. The top
+lost 15.8 ps of setup on one path: the multiframe error decode into
+``error_count[0]``, which now passes the new AO21 (35 ps) after the AO32 of
+the old next state. No release-mode run of either ECO level against the new
+record was made.

@@ -132,8 +132,8 @@ bench changes are patches in `eco/` that the build applies to a copy, so
 release 1.0 still builds from `rtl/` as it was. The ECO partition's figures
 are from its full sign-off runs: in release mode every check passed but the
 record of a new configuration, and a recording run ended SIGNOFF PASS
-(eco-01). The top's are from its recording run, which had passed 28 checks,
-DRC and mutants still running, when these figures were taken (eco-01).
+(eco-01). The top's recording run ended SIGNOFF PASS with 30 checks
+(eco-01). Neither level has had a release-mode run against that record.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -144,13 +144,14 @@ DRC and mutants still running, when these figures were taken (eco-01).
 | Flat hold, func and shift, FF | not negative | +10.4 ps, +10.4 ps | | eco-01 |
 | Insertion delay and skew, flat | 650 ps, 120 ps | 398.9 and 434.7 ps; 51.5 ps (100.8 early), 32.2 ps | | eco-01 |
 | Utilization, SLVT share | at most 66%, 28% | 61.0%, 6.9% | 14.6% SLVT | eco-01 |
-| Static IR drop, power | 1.0% and 2.0%; none set | 0.44%, 23.5 mW | 1.40% | eco-01 |
-| DRC, LVS, router violations | clean | pass, pass, 0 | not ended, pass, 0 | eco-01 |
+| Static IR drop, power | 1.0% and 2.0%; none set | 0.44%, 23.5 mW | 1.40%, 148.5 mW | eco-01 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (recording run) | PASS, 30 checks (recording run) | eco-01 |
+| DRC, LVS, router violations | clean | pass, pass, 0 | pass, pass, 0 | eco-01 |
 | Frozen: placement, clock tree, ports, pins, outline | unchanged | pass | pass | eco-01 |
 | Pin and chain order comparison with the reduced revision | unchanged | pass | pass | eco-01 |
 | Scan shift, reset X check | every chain; no X | pass | pass | eco-01 |
-| Coverage, lines and branches | at least 90% | 99.4%, 97.7% | pass | eco-01 |
-| Mutants caught, all and control | 85% and 70% | 90%, 85% | not ended | eco-01 |
+| Coverage, lines and branches | at least 90% | 99.4%, 97.7% | 100%, 98.4% | eco-01 |
+| Mutants caught, all and control | 85% and 70% | 90%, 85% | 86.7%, 90% | eco-01 |
 | Equivalence to the patched RTL | proved | equivalent | equivalent | eco-01 |
 
 Timed alone, each top's flow figures include the layout's port margins of
@@ -207,11 +208,9 @@ Open:
   0.26 ps at the fast one, where hold is signed off; handoff-02). The
   hand-off's readings were made with OpenSTA in OpenROAD alone.
 
-- Release 1.1 is not named. The ECO's levels have not yet passed in one
-  `make signoff` from a clean checkout. The partition passed a recording
-  run; the top's recording run had not ended its DRC and mutant checks
-  when this was written, so its row in `runs/signoff.csv` is missing and
-  no release-mode run of the top was made (eco-01). The hand-off of the ECO revision (`make
+- Release 1.1 is not named. Both ECO levels passed a recording run
+  (eco-01), but not yet a release-mode run against that record, nor one
+  `make signoff` from a clean checkout over all six levels. The hand-off of the ECO revision (`make
   handoff REVISION=eco`) needs the ECO's sign-off slack table, which that
   run writes, and was not run.
 - The ECO's bench leaves unchecked the saturation of `SLIP_COUNT` and
