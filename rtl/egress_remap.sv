@@ -365,6 +365,7 @@ module egress_remap
   // response results
   logic                 response_write;
   logic                 response_move;
+  logic                 response_slip;
   logic                 response_track;
   logic [TRIB_BITS-1:0] p2_trib;
   logic [ADDR_BITS-1:0] response_rd_addr;
@@ -381,7 +382,9 @@ module egress_remap
   // multiframe boundary
   logic                 boundary;
 
-  assign boundary = s1_mframe;
+  // Output tributary state is frozen while the egress is disabled: no
+  // word, response or justification in flight updates it.
+  assign boundary = s1_mframe & tx_enable;
 
   for (genvar trib = 0; trib < T; trib++) begin : g_trib
     logic [CM_BITS-1:0]   cm_current_entry;
@@ -419,7 +422,7 @@ module egress_remap
 
     assign kernel_hit   = kernel_active & (s2_trib == TRIB_BITS'(trib));
     assign response_hit = response_write & (p2_trib == TRIB_BITS'(trib));
-    assign justify_hit  = j1_valid & (j1_trib == TRIB_BITS'(trib));
+    assign justify_hit  = j1_valid & tx_enable & (j1_trib == TRIB_BITS'(trib));
     assign late_hit     = justify_hit & j1_late;
 
     clk_gate u_gate_state (
@@ -618,7 +621,7 @@ module egress_remap
   // ====================================================================
   // GMP kernel, connection and justification
   // ====================================================================
-  assign kernel_active = s2_request | s2_justify;
+  assign kernel_active = (s2_request | s2_justify) & tx_enable;
   assign connect       = kernel_active & (~s2_tracked | (s2_tracked_port != s2_port) | (s2_tracked_trib != s2_src_trib));
   assign mode_now      = connect ? ACQUIRE : s2_mode;
 
@@ -728,13 +731,13 @@ module egress_remap
   logic                 p1_valid;
   logic                 p1_stale;
 
-  // an update of a tributary makes its requests still in flight stale
+  // a slip or a restart makes the tributary's requests in flight stale
   logic                 moved;
   logic [TRIB_BITS-1:0] moved_trib;
   logic                 restarted;
   logic [TRIB_BITS-1:0] restarted_trib;
 
-  assign moved          = response_move;
+  assign moved          = response_slip;
   assign moved_trib     = p2_trib;
   assign restarted      = kernel_active & (connect | first_read);
   assign restarted_trib = s2_trib;
@@ -758,7 +761,7 @@ module egress_remap
       line_stale[0]   <= response_move && p2_trib == s2_trib;
       for (int stage = 1; stage < LINE_DEPTH; stage++) begin
         line_word[stage]    <= line_word[stage-1];
-        line_request[stage] <= line_request[stage-1];
+        line_request[stage] <= line_request[stage-1] & tx_enable;
         line_stale[stage]   <= line_stale[stage-1] | made_stale(line_trib[stage-1], moved, moved_trib, restarted, restarted_trib);
       end
     end
@@ -870,7 +873,7 @@ module egress_remap
 
 
   assign fill       = (p1_distance < 12'sd0) ? p1_distance + 12'(p1_size) * 12'sd2 : p1_distance;
-  assign p1_current = p1_valid & ~p1_stale & ~(restarted & (restarted_trib == p1_trib));
+  assign p1_current = p1_valid & tx_enable & ~p1_stale & ~(restarted & (restarted_trib == p1_trib));
   assign slip_now   = p1_current & (p1_mode == TRACK) & ((p1_read & (fill == 12'sd0)) | (fill > 12'(p1_size)));
 
   assign p2_trib             = p1_trib;
@@ -878,6 +881,7 @@ module egress_remap
   assign response_track      = (p1_mode == TRACK) & ~slip_now;
   assign response_write      = p1_current;
   assign response_move       = p1_current & ((p1_mode != TRACK) | slip_now);
+  assign response_slip       = slip_now;
   assign response_fill_error = 11'(fill - 12'(p1_half));
 
   assign response_rd_addr = p1_centre_addr;

@@ -38,7 +38,7 @@ module ring_station
   ring_state_t          ring_state;
   logic                 request_level;
   logic                 ack_seen;
-  logic                 core_in_reset;
+  logic                 core_ready;
   logic                 previous_header;
   logic                 reply_error;
   logic [15:0]          reply_data;
@@ -48,8 +48,11 @@ module ring_station
   logic [REG_BITS-1:0]  hold_addr;
   logic [15:0]          hold_wdata;
 
-  // core side results, held while acknowledge is high
+  // Core side results. They are not reset and change only with a rising
+  // acknowledge, so the ring side can take them whenever it sees the
+  // acknowledge, also while or after the core side is reset.
   logic                 ack_level;
+  logic                 armed;
   logic                 core_error;
   logic [15:0]          core_rdata;
 
@@ -59,10 +62,10 @@ module ring_station
     .data_out (ack_seen)
   );
 
-  sync_bit u_sync_core_reset (
+  sync_bit u_sync_core_ready (
     .clk      (ring_clk),
-    .data_in  (core_rst),
-    .data_out (core_in_reset)
+    .data_in  (armed),
+    .data_out (core_ready)
   );
 
   // word classification
@@ -107,7 +110,7 @@ module ring_station
           end
         end
         TAKE_DATA: begin
-          if (core_in_reset) begin
+          if (!core_ready) begin
             reply_error <= 1'b1;
             reply_data  <= '0;
             ring_state  <= SEND_HEADER;
@@ -116,7 +119,7 @@ module ring_station
           end
         end
         PENDING: begin
-          if (core_in_reset) begin
+          if (!core_ready) begin
             reply_error <= 1'b1;
             reply_data  <= '0;
             ring_state  <= SEND_HEADER;
@@ -131,7 +134,7 @@ module ring_station
             reply_error   <= core_error;
             reply_data    <= core_error ? 16'd0 : (hold_write ? hold_wdata : core_rdata);
             ring_state    <= SEND_HEADER;
-          end else if (core_in_reset) begin
+          end else if (!core_ready) begin
             request_level <= 1'b0;
             reply_error   <= 1'b1;
             reply_data    <= '0;
@@ -175,7 +178,6 @@ module ring_station
   // Core side
   // ====================================================================
   logic request_seen;
-  logic armed;
   logic [1:0] exec_step;
 
   sync_bit u_sync_request (
@@ -185,16 +187,15 @@ module ring_station
   );
 
   // An access runs once per request level. After its own reset the core
-  // side waits for the level to fall, so a level left high from before
-  // the reset is answered with an error and never executed again.
+  // side stays unarmed until it has seen the level low, so a level left
+  // high from before the reset is never executed again. The ring side
+  // sees the core side unarmed and answers that access with an error.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      ack_level  <= 1'b0;
-      armed      <= 1'b0;
-      exec_step  <= 2'd0;
-      cfg_valid  <= 1'b0;
-      core_error <= 1'b0;
-      core_rdata <= '0;
+      ack_level <= 1'b0;
+      armed     <= 1'b0;
+      exec_step <= 2'd0;
+      cfg_valid <= 1'b0;
     end else begin
       cfg_valid <= 1'b0;
       case (exec_step)
@@ -202,14 +203,8 @@ module ring_station
           if (!request_seen) begin
             armed     <= 1'b1;
             ack_level <= 1'b0;
-          end else if (!ack_level) begin
-            if (armed) begin
-              exec_step <= 2'd1;
-            end else begin
-              core_error <= 1'b1;
-              core_rdata <= '0;
-              ack_level  <= 1'b1;
-            end
+          end else if (!ack_level && armed) begin
+            exec_step <= 2'd1;
           end
         end
         2'd1: begin
@@ -220,12 +215,17 @@ module ring_station
           exec_step <= 2'd3;
         end
         default: begin
-          core_error <= ~cfg_hit | cfg_refused;
-          core_rdata <= cfg_rdata;
-          ack_level  <= 1'b1;
-          exec_step  <= 2'd0;
+          ack_level <= 1'b1;
+          exec_step <= 2'd0;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (exec_step == 2'd3) begin
+      core_error <= ~cfg_hit | cfg_refused;
+      core_rdata <= cfg_rdata;
     end
   end
 

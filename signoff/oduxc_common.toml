@@ -24,13 +24,8 @@ sdc  = ["constraints/oduxc.sdc"]
 # ----------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_top_station.request_level", "u_top_station.ack_level"]
-reason = "four-phase request and acknowledge levels of the ring station, each through a two-flop sync_bit"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst"]
-reason = "the core reset reaches the ring side through a two-flop sync_bit, so the station answers with an error while its core is in reset"
+from   = ["u_top_station.request_level", "u_top_station.ack_level", "u_top_station.armed"]
+reason = "four-phase request and acknowledge levels of the ring station and the core side's armed level, each through a two-flop sync_bit; the ring side answers with an error while the core side is unarmed"
 
 [[crossing]]
 scheme = "qualified"
@@ -42,7 +37,7 @@ reason = "the ring side holds the access while the request level is high; the co
 scheme = "qualified"
 from   = ["u_top_station.core_error", "u_top_station.core_rdata"]
 to     = ["u_top_station.reply_error", "u_top_station.reply_data"]
-reason = "the core side holds read data and error while the acknowledge level is high; the ring side takes them only when it sees the synchronized acknowledge"
+reason = "the core side writes read data and error only with a rising acknowledge and keeps them through its own reset, so they stay stable whenever the ring side, which takes them only when it sees the synchronized acknowledge, can take them"
 
 [[crossing]]
 scheme = "reset"

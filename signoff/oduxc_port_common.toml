@@ -78,13 +78,8 @@ load_ff = 5
 # ----------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_station.request_level", "u_station.ack_level"]
-reason = "four-phase request and acknowledge levels of the ring station, each through a two-flop sync_bit"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst"]
-reason = "the core reset reaches the ring side through a two-flop sync_bit, so the station answers with an error while its core is in reset"
+from   = ["u_station.request_level", "u_station.ack_level", "u_station.armed"]
+reason = "four-phase request and acknowledge levels of the ring station and the core side's armed level, each through a two-flop sync_bit; the ring side answers with an error while the core side is unarmed"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,7 +91,7 @@ reason = "the ring side holds the access while the request level is high; the co
 scheme = "qualified"
 from   = ["u_station.core_error", "u_station.core_rdata"]
 to     = ["u_station.reply_error", "u_station.reply_data"]
-reason = "the core side holds read data and error while the acknowledge level is high; the ring side takes them only when it sees the synchronized acknowledge"
+reason = "the core side writes read data and error only with a rising acknowledge and keeps them through its own reset, so they stay stable whenever the ring side, which takes them only when it sees the synchronized acknowledge, can take them"
 
 # ----------------------------------------------------------------------
 # Scan, added in the layout
