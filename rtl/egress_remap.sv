@@ -761,7 +761,7 @@ module egress_remap
       line_stale[0]   <= response_move && p2_trib == s2_trib;
       for (int stage = 1; stage < LINE_DEPTH; stage++) begin
         line_word[stage]    <= line_word[stage-1];
-        line_request[stage] <= line_request[stage-1] & tx_enable;
+        line_request[stage] <= line_request[stage-1];
         line_stale[stage]   <= line_stale[stage-1] | made_stale(line_trib[stage-1], moved, moved_trib, restarted, restarted_trib);
       end
     end

@@ -44,7 +44,9 @@ module ingress_demap
   logic         in_mframe;
   logic         data_clk;
 
-  // the word registers stop while the ingress is disabled
+  // The word registers stop while the ingress is disabled, so the input's
+  // valid bit and every state update are qualified by rx_enable as well:
+  // no word in flight at a clear or a set meets a stale data register.
   clk_gate u_gate_data (
     .clk         (clk),
     .enable      (rst | rx_enable),
@@ -56,7 +58,7 @@ module ingress_demap
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= rx_valid;
+      in_valid <= rx_valid & rx_enable;
     end
     in_frame  <= rx_frame;
     in_mframe <= rx_mframe;
@@ -250,7 +252,7 @@ module ingress_demap
   logic cm_copy;
   logic cm_copy_clk;
 
-  assign cm_copy = s2_mframe;
+  assign cm_copy = s2_mframe & rx_enable;
 
   clk_gate u_gate_copy (
     .clk         (clk),
@@ -431,7 +433,7 @@ module ingress_demap
   // ====================================================================
   // GMP kernel and justification check
   // ====================================================================
-  assign kernel_step = s3_valid & ~s3_overhead;
+  assign kernel_step = s3_valid & rx_enable & ~s3_overhead;
   assign acc_sum     = {1'b0, s3_acc} + (POS_BITS + 1)'(s3_cm);
   assign kernel_data = kernel_step & (acc_sum >= {1'b0, s3_period});
   assign acc_new     = (acc_sum >= {1'b0, s3_period}) ? POS_BITS'(acc_sum - {1'b0, s3_period}) : POS_BITS'(acc_sum);
@@ -440,13 +442,13 @@ module ingress_demap
   assign wr_lap_new  = s3_wr_lap ^ wr_wrap;
 
   assign jc_accept = (jc_crc(s3_data[23:0]) == s3_data[31:24]) && ({1'b0, s3_data[CM_BITS-1:0]} <= (CM_BITS + 1)'(s3_period));
-  assign jc_update = s3_valid & s3_overhead & jc_accept;
+  assign jc_update = s3_valid & rx_enable & s3_overhead & jc_accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       crc_error <= 1'b0;
     end else begin
-      crc_error <= s3_valid & s3_overhead & ~jc_accept;
+      crc_error <= s3_valid & rx_enable & s3_overhead & ~jc_accept;
     end
   end
 

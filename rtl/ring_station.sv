@@ -39,6 +39,7 @@ module ring_station
   logic                 request_level;
   logic                 ack_seen;
   logic                 core_ready;
+  logic [1:0]           wait_count;
   logic                 previous_header;
   logic                 reply_error;
   logic [15:0]          reply_data;
@@ -125,16 +126,24 @@ module ring_station
             ring_state  <= SEND_HEADER;
           end else if (!ack_seen) begin
             request_level <= 1'b1;
+            wait_count    <= 2'd0;
             ring_state    <= WAIT_ACK;
           end
         end
+        // The armed level seen in the first three cycles may predate the
+        // request, and a core side re-armed before it saw the request still
+        // executes it. From the fourth cycle an unarmed core side has seen
+        // the request and stays unarmed until it falls, so the error is safe.
         WAIT_ACK: begin
+          if (wait_count != 2'd3) begin
+            wait_count <= wait_count + 2'd1;
+          end
           if (ack_seen) begin
             request_level <= 1'b0;
             reply_error   <= core_error;
             reply_data    <= core_error ? 16'd0 : (hold_write ? hold_wdata : core_rdata);
             ring_state    <= SEND_HEADER;
-          end else if (!core_ready) begin
+          end else if (!core_ready && wait_count == 2'd3) begin
             request_level <= 1'b0;
             reply_error   <= 1'b1;
             reply_data    <= '0;
