@@ -68,9 +68,10 @@ other entries are checks of the flow or of the project's own scripts.
        the station busy and repeats the last access.
      - serious
      - Each side reloads its state from the other side's synchronized copy,
-       holding registers are not reset, and ``core_rst`` is synchronized into
-       ``ring_clk`` so that the station answers with an error. R16 replaces
-       the toggles by levels.
+       holding registers are not reset, and the core side's armed level is
+       synchronized into ``ring_clk`` so that the station answers with an
+       error while its core side is in reset or unarmed. R16 replaces the
+       toggles by levels.
      - +test=ring_reset, +test=core_reset
    * - R5
      - A port disabled one cycle after registering a request holds

@@ -12,7 +12,7 @@ in the ODUXC specification. T stands for ``NUM_TRIB`` and p for a port index,
 0 to 5.
 
 This document describes release 1.1, the ECO revision of the reduced outline.
-Release 1.0, in the base and the reduced outline, differs from it only in the
+Release 1.0.2, in the base and the reduced outline, differs from it only in the
 three event counters (section 8.1).
 
 Core signals are sampled and driven on the rising edge of ``core_clk`` and
@@ -174,8 +174,11 @@ takes its other page as active from frame 0 of that multiframe on.
 
 ``mf_timing`` counts positions 0 to T(T + 1) − 1, one per cycle, and issues
 ``mf_start`` to the partitions at position 0. ``mf_sync`` is a one-cycle pulse
-marking position 0. After reset the counter is unlocked and runs from 0. The
-outcomes of the other cases are listed below.
+marking position 0, and position 0 falls at the edge at which that pulse is
+sampled (section 4). After reset the counter is unlocked and stands at position
+0 at edge k + 3 of section 11, as if ``mf_sync`` had been sampled there. Until
+the first ``mf_sync``, an enabled port therefore drives ``tx<p>_mframe`` = 1 at
+edges k + 17 + n·T(T + 1). The outcomes of the other cases are listed below.
 
 ==========================================  ==============================================  ======
 Case                                        Outcome                                         Errors
@@ -212,25 +215,28 @@ W0 [14]     1 for a write                     1 for a write
 W0 [13]     station, bit 2                    1 for an error
 W0 [12:11]  station, bits 1 and 0             0
 W0 [10:0]   register address                  register address
-W1 [15:0]   write data, any value for a read  read data for a read, written data for a
-                                              write, 0 for an error
+W1 [15:0]   write data, any value for a read  read data for a read, the request's W1
+                                              as sent (all 16 bits) for a write, 0 for
+                                              an error
 ==========  ================================  ==========================================
 
 The host sends a request only after the W1 of the previous response has left
 ``ring_out``. The head ends an access two ``ring_clk`` cycles after it drives
 that W1 onto ``ring_out``, and refuses a request sampled at ``ring_in`` before
 then. It answers such a request with an error response and does not forward
-it, so a request can never overtake an earlier one. A returning response goes
-out before a refusal reply, and a further request that arrives while a refusal
-reply still waits is dropped without a reply. A request for station 7 passes
-all stations and is answered by the head with an error. The response time
-depends on the clock crossing and is not fixed. ``ring_out_data`` is 0 in
+it, so a request can never overtake an earlier one. The refusal reply waits
+only while a returning response passes the head's output. It goes out in the
+first two consecutive cycles free of such a response, and so usually ahead of
+the response of the access outstanding. A further request that arrives while a
+refusal reply still waits is dropped without a reply. A request for station 7
+passes all stations and is answered by the head with an error. The response
+time depends on the clock crossing and is not fixed. ``ring_out_data`` is 0 in
 every cycle in which ``ring_out_valid`` is 0, in reset too.
 
 A station answers with an error, without effect, an access to an unmapped
 address, a write to a read-only register, a standby write while the pages are
-locked, a write naming a tributary out of range (section 8), and any access
-while its core domain is in reset.
+locked, a write naming a tributary out of range (section 8), and an access
+that meets a core reset of its station as section 11 gives.
 
 8. Registers
 ============
@@ -254,7 +260,7 @@ Address   Name              Bits                                        Access  
 0x003     ``CRC_COUNT``     [15:0] justification errors, saturating     RCR     Clears the count (section 8.1)
 0x100+s   ``SLOT_MAP[s]``   [15] valid, [14] first, [6:0] trib          RW      From the next word of slot s
 0x200+t   ``RX_BASE[t]``    [8:0] region base                           RW      Restarts the writer at the base, lap 0
-0x280+t   ``RX_END[t]``     [8:0] region end                            RW      From the writer's next wrap
+0x280+t   ``RX_END[t]``     [8:0] region end                            RW      Next advance from it or beyond wraps to base
 0x300+t   ``RX_SLOTS[t]``   [6:0] slot count                            RW      P of the tributary at once
 0x400+s   ``CAL[s]``        [15] valid, [14] first, [6:0] out_trib      RW      Standby page, refused while locked
 0x480+o   ``TX_SRC[o]``     [12:10] src_port, [6:0] src_trib            RW      Standby page, refused while locked
@@ -293,9 +299,9 @@ the last clear whose pulse is driven up to edge C. At edge C the counter is
 cleared to 1 when an event is counted at C and to 0 otherwise, so that event,
 whose pulse is driven at C + 1, is the first of the next count. A write clears
 the counter at its edge C by the same rule, whatever the data, and its response
-returns the written data, so the count before a write is discarded. The table
-gives the response and the count after edge C for each case, n being the count
-before it.
+returns the request's W1 (section 7), so the count before a write is discarded.
+The table gives the response and the count after edge C for each case, n being
+the count before it.
 
 ==============  ===========  ==============  ==============  ==============
 Access at C     Event at C   Count before C  Response data   Count after C
@@ -305,8 +311,8 @@ none            yes          n below 0xFFFF  none            n + 1
 none            yes          0xFFFF          none            0xFFFF
 read            no           n               n               0
 read            yes          n               n               1
-write           no           n               written data    0
-write           yes          n               written data    1
+write           no           n               request's W1    0
+write           yes          n               request's W1    1
 ==============  ===========  ==============  ==============  ==============
 
 A read at 0xFFFF thus returns 0xFFFF and leaves 0, or 1 with an event at C.
@@ -327,16 +333,16 @@ interval since its previous read as incomplete and read the counter again
 after the reset to start a new interval. A total that must stay exact across
 ring resets can only be taken from the pulses of section 10.
 
-A core reset clears the counters, and an access that meets it is answered with
-an error and has no effect. A counter read that reaches its station inside the
-window after the release (section 11) is either answered with an error, and
+A core reset clears the counters, and a counter access that meets it is
+answered as section 11 gives. A counter read that reaches its station inside
+the window after the release (section 11) is either answered with an error, and
 has no effect, or executed, and the order is free. Executed, it returns the
 events counted since the core domain left reset and clears the counter by the
 rule above. ``SLIP_COUNT`` and ``CRC_COUNT`` return 0 there, because the reset
 disables both directions of every port. ``MF_ERR_COUNT`` returns 0 unless an
 ``mf_sync`` has already locked the timing and a later one has erred.
 
-In release 1.0 the three counters are RC. A read returns the count held before
+In release 1.0.2 the three counters are RC. A read returns the count held before
 its edge C and leaves the counter as it is. A write clears the counter to 0 at
 its edge C, and an event counted at that edge is lost.
 
@@ -350,18 +356,21 @@ effect. An accepted write sets ``CAL_STATUS.busy`` and ``oam_cal_busy``,
 clears the three rejection bits of ``CAL_STATUS`` with ``oam_cal_reject``, and
 locks the standby pages of all ports.
 
-The check takes each slot s in turn. Port p uses its standby page when M[p] =
-1 and its active page otherwise. When ``CAL[s]`` of that page is valid, its
-source port q is ``TX_SRC[out_trib].src_port`` of the same page. The page set
-is rejected for a conflict when two ports name the same q in one slot, and for
-a disabled source when a valid entry names q ≥ 6 or a port with ``CTRL.rx_en``
-= 0. A rejection sets ``rejected`` and the bit of each cause found, raises
-``oam_cal_reject`` until the next accepted ``SWITCH``, clears busy and unlocks
-the pages, and nothing switches.
+The check takes each slot s in turn and lasts T + 5 ``core_clk`` cycles. It
+ends at edge C + T + 5, C being the edge at which the ``SWITCH`` write executes
+(section 8.1). Port p uses its standby page when M[p] = 1 and its active page
+otherwise. When ``CAL[s]`` of that page is valid, its source port q is
+``TX_SRC[out_trib].src_port`` of the same page. The page set is rejected for a
+conflict when two ports name the same q in one slot, and for a disabled source
+when a valid entry names q ≥ 6 or a port with ``CTRL.rx_en`` = 0. A rejection
+sets ``rejected`` and the bit of each cause found, raises ``oam_cal_reject``
+until the next accepted ``SWITCH``, clears busy and unlocks the pages, and
+nothing switches.
 
 A page set that passes is swapped by all ports in M at the same multiframe
-boundary, the first after the check ends, which is the first or second
-boundary after the ``SWITCH`` write executes. Busy then clears, the pages
+boundary, the first whose position 0 (section 6) falls at edge C + T + 4 or
+later, because the check samples ``mf_start`` two edges after position 0.
+This is the first or second boundary after edge C. Busy then clears, the pages
 unlock and ``oam_page`` and ``STATUS[0]`` show the new active pages. Ports
 outside M are untouched. An output tributary whose ``TX_SRC``, ``TX_BASE``,
 ``TX_END`` and ``TX_SLOTS`` are equal in both pages runs on without a word
@@ -386,7 +395,18 @@ Output               Kind         Meaning
 Events of one kind in consecutive cycles give consecutive high cycles, so the
 number of high cycles equals the number of events. A slip, a justification
 error or a multiframe error counted in its counter (section 8.1) at
-``core_clk`` edge E drives its pulse at edge E + 1.
+``core_clk`` edge E drives its pulse at edge E + 1. Seen from the ports, each
+pulse follows the event that causes it by the edges in the next table.
+
+===================  ===================================================================  ==========
+Output               Event at ``core_clk`` edge n                                         Pulse edge
+===================  ===================================================================  ==========
+``oam_crc_err[p]``   The overhead word carrying the failed JC is sampled at ``rx<p>_*``   n + 6
+``oam_mf_err``       An erring ``mf_sync`` is sampled, or the locked counter reaches      n + 2
+                     position 0 without one
+``oam_slip[p]``      ``tx<p>_*`` drives the word of the request whose response found      n + 3
+                     the slip
+===================  ===================================================================  ==========
 
 11. Resets
 ==========
@@ -400,15 +420,27 @@ on ``ring_clk``. Both levels leave reset at the same edge.
 A core reset alone drops the line input and returns all core registers to their
 reset values. Both directions of all ports are disabled, both calendar pages
 and all configuration are cleared and ``mf_timing`` is unlocked. The outputs
-``tx<p>_*`` and ``oam_*`` are 0 and all ring accesses are answered with an
-error. After the release, line words are still ignored until software sets
-``CTRL.rx_en``, and output starts after ``CTRL.tx_en`` is set and the next
-``mf_start``. An ``mf_sync`` at edge k + 4 is taken as the first after reset. A
-station answers with an error until it has synchronized the end of the core
-reset, which takes two to three ``ring_clk`` cycles after edge k + 4 of
-``core_clk``. An access that reaches it inside that window is either answered
-with an error or executed, and the order is free. A later access is executed.
-Section 8.1 gives what a counter read in that window returns.
+``tx<p>_*`` and ``oam_*`` are 0. After the release, line words are still
+ignored until software sets ``CTRL.rx_en``. Because ``mf_timing`` issues
+``mf_start`` at edge k + 4, the output starts as soon as ``CTRL.tx_en`` is set,
+at the current position of the multiframe, as in section 12. An ``mf_sync`` at
+edge k + 4 is taken as the first after reset.
+
+The ring accesses that meet a core reset, of any length, are answered as
+follows. An access whose acknowledge the station's core side raised before the
+reset is answered either with its result or with an error, and which of the
+two is free. A read answered with its result returns the value read before the
+reset. Any other access in progress at a station when the reset begins, or
+reaching it during the reset, is answered with an error and is not executed,
+except after a reset so short that the core side is armed again before it
+sees the access's request; that access is executed once and answered with its
+result. No access is answered with success and data other than its own
+result. The core side of a station is armed again at edge k + 4, or, if the
+request of an access is still high there, once it has seen that request low.
+The station answers with an error until two to three ``ring_clk`` cycles after
+that. An access that reaches it inside that window is either answered with an
+error or executed, and the order is free. A later access is executed. Section
+8.1 gives what a counter read in that window returns.
 
 A ring reset alone leaves traffic, registers and OAM outputs running. Ring
 words in flight and words presented while the ring domain is in reset are
@@ -448,22 +480,27 @@ resource, or states that the order is free.
        counters are written as usual.
    * - A ``CTRL`` write that changes rx_en while a check runs
      - The order is free. The check may or may not see the new value.
-   * - A ring access while a station's core is in reset
-     - Error response at once, no effect (section 11 for the release).
+   * - A ring access that meets a core reset of its station
+     - Section 11.
    * - A second ring request while one is outstanding
      - The head answers it with an error and does not forward it (section 7).
    * - rx_en cleared in mid-traffic
-     - From the next word the ingress discards words and is unaligned.
-       Tributary state is kept and the buffer keeps answering reads, so the
+     - From edge C + 1 of the ``CTRL`` write the ingress discards words and
+       is unaligned, and no word still in it updates tributary state, the
+       buffer or ``CRC_COUNT``. Tributary state is kept and the buffer keeps answering reads, so the
        readers of its tributaries underflow, slip and recentre repeatedly.
        When rx_en is set again the ingress aligns on the next ``rx_mframe``.
    * - tx_en cleared in mid-traffic
-     - ``tx<p>_*`` are 0 from the next cycle, no request is issued and the
-       responses still in flight are dropped. Output tributary state is
-       frozen. When tx_en is set again the output resumes at the current
-       position of the shared multiframe, and ``tx<p>_valid`` returns when
-       the first word entered after the write reaches the output. A tributary
-       in TRACK resumes with its old pointer and may slip once and recentre.
+     - From edge C + 1 of the ``CTRL`` write (section 8.1) ``tx<p>_*`` are 0
+       and no request is issued. No word, response or justification still in
+       the egress updates output tributary state from that edge, and the
+       responses in flight are dropped. When tx_en is set again the output
+       resumes at the current position of the shared multiframe, and
+       ``tx<p>_valid`` returns when the first word entered after the write
+       reaches the output. A tributary in TRACK resumes with its read pointer
+       as it stood after edge C, so its first read reads the address that
+       followed its last read before the clear, unless a slip recentred the
+       pointer after that read. It may then slip once and recentre.
    * - ``mf_sync`` early, late or missing
      - Section 6.
    * - A JC with a CRC-8 failure or Cm > P
@@ -477,11 +514,11 @@ resource, or states that the order is free.
    * - A counter read in the cycle of an event, the event counted at the
        read's edge C
      - The read returns the count without that event and leaves the counter
-       at 1, so the next read counts it (section 8.1). In release 1.0 the read
+       at 1, so the next read counts it (section 8.1). In release 1.0.2 the read
        leaves the count and the event is added to it.
    * - A counter write in the cycle of an event
      - The count before the write is discarded and the counter is left at 1.
-       In release 1.0 the clear wins and that event is not counted.
+       In release 1.0.2 the clear wins and that event is not counted.
    * - A counter read at 0xFFFF
      - Returns 0xFFFF and leaves 0, or 1 with an event at its edge C.
    * - A counter read whose response is lost to a ring reset
@@ -496,8 +533,10 @@ resource, or states that the order is free.
        ``SLIP_COUNT`` and ``CRC_COUNT``) and clears the counter.
    * - Region reconfiguration of a live tributary
      - A ``RX_BASE`` write restarts the writer at the new base and wins over
-       the advance of that cycle. ``RX_END`` applies from the next wrap and
-       ``RX_SLOTS`` at once, with a normal pattern from the next multiframe.
+       the advance of that cycle. After an ``RX_END`` write the writer returns
+       to ``RX_BASE`` at its next advance from the new end or beyond.
+       ``RX_SLOTS`` applies at once, with a normal pattern from the next
+       multiframe.
        The reader's region changes only with its page. Until writer and reader
        agree, the reader slips and recentres, and only that tributary is hit.
    * - A response and the kernel update one output tributary in one cycle

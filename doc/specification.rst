@@ -13,7 +13,7 @@ filled from any port's buffer through a 6x6 crossbar. Each port moves one word
 per cycle in each direction. The target is ASAP7 at 1.40 GHz (714 ps) at SS,
 0.63 V and 100 C with OCV, and hold is also checked at FF.
 
-Release 1.0 delivers the slice in a base and a reduced outline (section 12).
+Release 1.0.2 delivers the slice in a base and a reduced outline (section 12).
 Release 1.1 is the ECO revision of the reduced outline, in which the three
 event counters clear on a read (section 14).
 
@@ -206,8 +206,11 @@ Overhead words have ``tx_frame`` = 1, and the overhead word of frame 0 also has
 ``tx_mframe`` = 1. The overhead word of output frame f carries the JC of o =
 ``CAL[f].out_trib`` when ``CAL[f]`` is valid and first. With ``tx_en`` = 0 the
 port drives ``tx_valid``, ``tx_frame``, ``tx_mframe`` and ``tx_data`` to 0 and
-issues no request. The read path and the rate regeneration are given in
-sections 6 and 7.
+issues no request. The kernel, the multiframe boundary, the justification and
+the response's state update are all qualified by ``tx_en``, so no word or
+response still in flight at a clear updates output tributary state, which
+stays as it was while the egress is disabled. The read path and the
+rate regeneration are given in sections 6 and 7.
 
 3.5 ring_station
 ----------------
@@ -216,19 +219,10 @@ Each partition holds one station of the register ring. Its ring stop adds two
 register stages on ``ring_clk``, the input register at the west edge and the
 station's output register. The ring side takes the requests addressed to its
 station and forwards all other words. An access crosses into the core domain
-by a four-phase handshake. The request level and the acknowledge level each
-pass a two-flop ``sync_bit``. Address and write data sit in holding registers
-that are not reset and stay stable while the request is high, and the core side
-holds read data and error while acknowledge is high.
-
-The core side executes an access once per request level. After its own reset
-it executes nothing until it has seen the request level low, and answers a
-request still high from before its reset with an error, without executing it.
-After its own reset the ring side issues nothing until it sees acknowledge low.
-A reset of one side alone therefore neither repeats nor invents an access, and
-an access that had started completes at most once. ``core_rst`` is synchronized
-into ``ring_clk``, so a station whose core domain is in reset answers at once
-with an error.
+by a four-phase handshake. The request level, the acknowledge level and the
+core side's armed level each pass a two-flop ``sync_bit``. Address and write
+data sit in holding registers that are not reset and stay stable while the
+request is high.
 
 The core side executes an access in the one core cycle in which ``cfg_valid``
 is high. It copies the held access at the edge at which it first sees the
@@ -237,6 +231,30 @@ edge after, edge C. At C a write takes effect, and every unit registers its
 hit, refusal and read data from the state held before C. At C + 1 the core
 side takes the read data and the error and raises the acknowledge level. C is
 the edge at which the ODUXC interface, section 8.1, places an access.
+
+The core side's read data and error registers are not reset and are written
+only at edge C + 1 of an execution. The ring side takes them only when it sees
+the synchronized acknowledge high, so it always takes stable values, also
+during and after a core reset of any length. A core reset at edge C + 1 itself
+writes them but holds the acknowledge low.
+
+The core side executes an access once per request level. After its own reset
+it stays unarmed until it has seen the request level low, and it executes
+nothing while unarmed. It arms at the first edge out of reset at which it sees
+no request. The ring side answers an access with an error while it sees the
+core side unarmed when it takes the write data or is about to raise the
+request. Once the request is high it waits for the acknowledge, and it answers
+with an error only if it still sees the core side unarmed from the fourth
+``ring_clk`` cycle of that wait on. An armed level seen earlier may predate the
+request, and a core side that armed again before it saw the request executes
+the access. An unarmed level sampled three cycles after the request rose shows
+a core side that has seen the request, since ``core_clk`` is the faster clock,
+and that stays unarmed until the request falls, so the access is never
+executed. An acknowledge seen takes precedence. After its own reset the ring
+side issues nothing until it sees acknowledge low. A reset of one side alone
+therefore neither repeats nor invents an access, an access that had started
+completes at most once, and an access answered with an error is not executed
+after the reset.
 
 3.6 Event counters
 ------------------
@@ -254,7 +272,7 @@ later.
 In the ECO revision an access to a counter, read or write, loads it at its
 edge C with the event of that cycle, 1 or 0, in place of the advance. The read
 data register takes the count held before C at the same edge, so no event is
-lost between two reads. In release 1.0 only a write clears a counter, to 0,
+lost between two reads. In release 1.0.2 only a write clears a counter, to 0,
 and an event in the cycle of that write is lost. The ODUXC interface, section
 8.1, gives the rules seen at the ports.
 
@@ -308,7 +326,7 @@ Wrapper        Contents                                         Used for
 ``buf_ram``    One ``fakeregfile_128x64``, write mask all ones  The eight macros of ``trib_buffer``
 ``clk_gate``   One ICGx cell, SE tied to ``scan_en``            Per-entry state, bank clocks, the cm copy
 ``sync_bit``   Two flops on the receiving clock                 Reset synchronizers, handshake levels, and
-                                                                ``core_rst`` into ``ring_clk``
+                                                                the armed level into ``ring_clk``
 =============  ===============================================  =================================================
 
 5. Per-tributary state
@@ -411,7 +429,11 @@ cycle stand.
 The request and the response carry no output tributary. The egress keeps the
 context of each word from cycle 3 to cycle 9 in a delay line: the output
 tributary, the data flag, the address and lap sent, a valid bit and a stale
-bit. Marking the requests of a tributary stale clears nothing else in flight.
+bit. The requests of a tributary in flight are marked stale only at a connect,
+at the first read (section 7.1) and at a slip (section 7.4). A reload of
+rd_addr in ACQ, ARMED or READY marks only the kernel's request of its own cycle
+(section 6.2). Marking the requests of a tributary stale clears nothing else in
+flight.
 
 7. Rate regeneration
 ====================
@@ -438,7 +460,8 @@ ARMED. ARMED becomes READY at the next multiframe boundary, the overhead word
 of frame 0, where the Cm it announced comes into force.
 
 In READY the first data decision reads the buffer and the mode becomes TRACK.
-The responses of the requests issued before that read are stale. A READY
+The responses of the requests issued before that read are stale. A response
+taken in the cycle of a connect or of the first read is stale as well. A READY
 multiframe whose Cm is 0 makes no data decision and stays READY. A connection
 thus starts reading half a region behind the writer, as last seen by a
 response shortly before its first read.
@@ -457,11 +480,13 @@ reads interfering.
 
 The region of o holds R = ``TX_END[o]`` − ``TX_BASE[o]`` + 1 words, and half
 = floor(R / 2). The position pos(a, l) of an address a with lap l is a −
-``TX_BASE[o]``, plus R when l = 1. For a response that is not stale the fill is
-(pos(wr, wr_lap) − pos(rd_sent, rd_lap_sent)) modulo 2R, where rd_sent and
-rd_lap_sent are the address and lap sent with the request. At fill R the word
-read is the next one that the writer will replace, and when both happen in one
-cycle the read gets the old word (section 3.2).
+``TX_BASE[o]``, plus R when l = 1. R, half and pos use ``TX_BASE[o]`` and
+``TX_END[o]`` of the page from which the request's word was read, also when a
+swap falls between the request and its response. For a response that is not
+stale the fill is (pos(wr, wr_lap) − pos(rd_sent, rd_lap_sent)) modulo 2R,
+where rd_sent and rd_lap_sent are the address and lap sent with the request.
+At fill R the word read is the next one that the writer will replace, and when
+both happen in one cycle the read gets the old word (section 3.2).
 
 7.4 Slip
 --------
@@ -549,12 +574,12 @@ synchronously. Every clock gate is open while its domain is in reset, so the
 reset reaches the flops behind it. The release cycle is given in the ODUXC
 interface, section 11.
 
-A core reset alone drops the line input, returns all core state and
+A core reset alone drops the line input and returns all core state and
 registers to their reset values (both directions of all ports disabled, pages
-cleared, ``mf_timing`` unlocked) and makes all stations answer ring accesses
-with an error until its core side is out of reset. A ring reset alone leaves
-traffic running. An access in flight is lost or completes once, and the host
-repeats it after the reset.
+cleared, ``mf_timing`` unlocked). The stations answer ring accesses with an
+error while they see their core sides unarmed (section 3.5). A ring reset alone
+leaves traffic running. An access in flight is lost or completes once, and the
+host repeats it after the reset.
 
 10. Test
 ========
@@ -582,8 +607,8 @@ Clock gates (``clk_gate``, SE tied to ``scan_en``) serve each per-tributary
 entry, the copy of cm_next into cm_cur at the ingress, the read and write
 clocks of each buffer bank, the ingress word registers and the egress read
 data register, 531 in a partition. An entry's gate opens only for an update of
-that entry, and a disabled direction of a port makes none, since the words
-entered while it is disabled carry no valid bit. The word registers of a
+that entry, and a disabled direction of a port makes none, since its valid
+bits and state updates are qualified by its enable. The word registers of a
 direction stop while that direction is disabled. The buffer read
 side and the crossbar interface are never gated by a port's enables. SLVT
 cells stay under 28% of cells, and take 8.7% of the routed partition (port-10)
@@ -735,7 +760,7 @@ In the next stepping the north edge moves south by 10% of the block height,
 197.802 um (184,391 um²). The core loses 82 rows and ends 1.242 um below the new
 edge. The RTL and the scan-inserted netlist of each level are frozen. The
 floorplan, partition outlines, placement, clock tree and routing may be
-redone, and both revisions are delivered as release 1.0. The ECO revision of
+redone, and both revisions are delivered as release 1.0.2. The ECO revision of
 section 14 is made on the reduced revision's layouts.
 
 The spine gives up the strip first. Alone it would keep 61.2 um and 1.43 times
@@ -766,14 +791,13 @@ and the north pins in their order at their x positions.
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit 571e234, the last change to ``rtl/`` ahead of the
-first full sign-off of both levels. From then on an RTL change needs a reason
-from a sign-off or flow report, a review finding or a failing test, which its
-commit message names, and it is followed by a new full sign-off of both
-levels. The testbench, the constraints and the layout scripts are not frozen.
-The counter ECO leaves ``rtl/`` as it is. Its RTL change stands as a patch in
-``eco/`` that the build applies to a copy (section 14), so that release 1.0
-still builds from the frozen RTL.
+The RTL is frozen at commit 8621a9e. An RTL change needs a reason from a
+sign-off or flow report, a review finding or a failing test, which its commit
+message names, and it is followed by new layouts of both revisions and a new
+full sign-off of every level. The testbench, the constraints and the layout
+scripts are not frozen. The counter ECO leaves ``rtl/`` as it is. Its RTL
+change stands as a patch in ``eco/`` that the build applies to a copy
+(section 14).
 
 14. ECO revision
 ================
@@ -781,11 +805,17 @@ still builds from the frozen RTL.
 Release 1.1 is the ECO revision of the reduced outline for the next stepping.
 Its one change of function is in the event counters (section 3.6). A read of
 ``SLIP_COUNT``, ``CRC_COUNT`` or ``MF_ERR_COUNT`` returns the count and clears
-it, and an event in the cycle of the clear counts as 1. In release 1.0 a read
+it, and an event in the cycle of the clear counts as 1. In release 1.0.2 a read
 leaves the count and a separate write clears it, at least one ring round trip
 later, so the events between the two were lost and software's performance
-counts fell short. The base and reduced revisions of release 1.0 stay as they
-are.
+counts fell short. The base and reduced revisions of release 1.0.2 stay as
+they are.
+
+The ECO is made on the reduced revision's routed layouts of release 1.0.2. Its
+edit tables in ``eco/`` name the cells and nets of the earlier reduced layouts
+of commit 0e6354d, on which the ECO scripts run at that commit, so the build
+leaves the ECO out until the tables are drawn again from the present
+layouts.
 
 The change is made as an ECO on the reduced revision's routed layout of each
 level, the partition first and then the top with the partition's new views.
