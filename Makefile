@@ -887,9 +887,9 @@ own-check-cases: check-scan-case check-reset-case check-vt-case check-util-case 
 # Layouts of both revisions against the signed-off ones
 # ----------------------------------------------------------------------
 # Each routed layout's DEF, netlist, SPEF and GDS (its dates set aside)
-# against the digests of the layouts that signoff-13 signed off, so that
-# the release's sign-off stands for a build that matches them all.
-REBUILT_REFERENCE ?= runs/signoff-13-layouts.csv
+# against the digests of the layouts that signoff-14 signs off, so that
+# the sign-off stands for a build that matches them all.
+REBUILT_REFERENCE ?= runs/signoff-14-layouts.csv
 REBUILT_LAYOUTS   := oduxc_port=$(oduxc_port_RESULTS) oduxc=$(oduxc_RESULTS) \
                      oduxc_port_reduced=$(oduxc_port_reduced_RESULTS) oduxc_reduced=$(oduxc_reduced_RESULTS)
 
