@@ -277,6 +277,20 @@ module oduxc_line_sink
   // ======================================================================
   // Data position of output tributary o
   // ======================================================================
+  // A lenient tributary is not judged for order or position, but a word
+  // other than zero must still be a data word of its source
+  function automatic void check_origin(int o, logic [127:0] word);
+    tag_t tag;
+    if (word == 0)
+      return;
+    tag = data_decode(word);
+    if (!tag.ok)
+      fail($sformatf("corrupt data word %h at %s", word, where(o)));
+    else if (int'(tag.port) != source_port[o] || int'(tag.trib) != source_trib[o])
+      fail($sformatf("word of port %0d trib %0d seq %0d where port %0d trib %0d is expected at %s",
+                     tag.port, tag.trib, tag.seq, source_port[o], source_trib[o], where(o)));
+  endfunction
+
   function automatic void check_data(int o, logic [127:0] word, bit loose, longint at);
     tag_t        tag;
     int unsigned newest;
@@ -291,6 +305,7 @@ module oduxc_line_sink
     if (lenient[PORT][o]) begin
       resync[o]     = 1'b1;
       fill_count[o] = 0;
+      check_origin(o, word);
       return;
     end
     if (!loose && since[o] == 0) begin
@@ -418,6 +433,8 @@ module oduxc_line_sink
       check_data(o, e.data, 1'b0, e.at);
     else if (e.data != 0 && !lenient[PORT][o])
       fail($sformatf("stuff word not zero (%h) at %s", e.data, where(o)));
+    else if (lenient[PORT][o] && !slip_window(e.at))
+      check_origin(o, e.data);
     else if (since[o] >= 1 && started[o] && !resync[o] && !lenient[PORT][o] && !slip_window(e.at))
       note_fill(o, next_seq[o], e.at);
   endfunction

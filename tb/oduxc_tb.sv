@@ -14,7 +14,6 @@ module oduxc_tb;
   oduxc_tb_if bus ();
 
   string      test_name;
-  real        ring_phase;
   logic       core_clk;
   logic       ring_clk;
   logic       rst_n;
@@ -34,9 +33,9 @@ module oduxc_tb;
     // Outside the workload the ring runs on the core clock's edges, which
     // adds no simulation steps
     ring_period = test_name == "workload" ? 5.0 : core_period;
-    ring_phase  = test_name == "workload" ? 0.31 : 0.0;
+    ring_phase  = test_name == "workload" ? RING_PHASE : 0.0;
     if ($value$plusargs("ring_ns=%f", ring_period))
-      ring_phase = 0.31;
+      ring_phase = RING_PHASE;
     if ($value$plusargs("max_errors=%d", max_errors))
       ;
     bus.core_clk      = 1'b0;
@@ -50,12 +49,16 @@ module oduxc_tb;
         #(core_period / 2.0);
         bus.core_clk = ~bus.core_clk;
       end
-      begin
+      // A run changes the ring period through ring_retime. The clock then
+      // restarts at the next core negedge after it falls, as from time 0.
+      forever begin
         #(ring_phase);
-        forever begin
+        do begin
           #(ring_period / 2.0);
           bus.ring_clk = ~bus.ring_clk;
-        end
+        end while (bus.ring_clk || !ring_retime);
+        ring_retime = 1'b0;
+        @(negedge bus.core_clk);
       end
     join_none
   end
@@ -405,6 +408,17 @@ module oduxc_tb;
     end
     if (ring_out_judged && !ring_out_valid && ring_out_data != 0)
       fail($sformatf("ring_out_data %h without ring_out_valid", ring_out_data));
+  end
+
+  // Words of the watched port
+  always @(posedge core_clk) begin
+    tx_word_t word;
+    if (watch_port >= 0) begin
+      word.at     = cycle;
+      word.valid  = tx_valid[watch_port];
+      word.data   = tx_data[watch_port];
+      watched.push_back(word);
+    end
   end
 
   always @(posedge core_clk) begin

@@ -37,8 +37,13 @@ package oduxc_tb_pkg;
     report::note(message);
   endfunction
 
+  // Clocks. ring_phase delays the first ring edge after each start.
+  localparam real RING_PHASE = 0.31;
+
   real         core_period;
   real         ring_period;
+  real         ring_phase;
+  bit          ring_retime;
 
   // ======================================================================
   // Line sources
@@ -221,6 +226,16 @@ package oduxc_tb_pkg;
   longint      count_cycles;
   longint      rx_count [PORTS];
   longint      tx_count [PORTS];
+
+  // Line words of one port as sampled, for the checks of a single run
+  typedef struct {
+    longint       at;
+    logic         valid;
+    logic [127:0] data;
+  } tx_word_t;
+
+  int          watch_port = -1;
+  tx_word_t    watched [$];
 
   // ======================================================================
   // Connections

@@ -567,6 +567,19 @@ package oduxc_tests_pkg;
       vif.ring_rst_n = 1'b1;
     endtask
 
+    // Ring clock for the steps that follow, changed at an idle ring. The
+    // clock stops low and restarts at a fixed phase to the core clock.
+    task ring_clock(real period, real phase);
+      if (ring_expected != 0)
+        fail("ring clock changed with an access outstanding");
+      wait_ring(2);
+      ring_phase  = phase;
+      ring_period = period;
+      ring_retime = 1'b1;
+      while (ring_retime)
+        @(posedge vif.core_clk);
+    endtask
+
     // ======================================================================
     // workload: six ports at one word per cycle each way
     // ======================================================================
@@ -793,9 +806,10 @@ package oduxc_tests_pkg;
     // slip: underflow of a stopped source and an overflow past R
     // ======================================================================
     task test_slip();
-      conn_t  a, b, o;
+      conn_t  a, b, o, r;
       conn_t  c [$];
       longint deadline;
+      longint base;
       int     value;
       int     plan;
       int     prior;
@@ -805,8 +819,21 @@ package oduxc_tests_pkg;
       b = connection(3, 2, slot(2), 4, 2, slot(5), 0, 32, nominal_cm(1, 1));
       o = connection(4, 2, slot(5) | slot(6) | slot(7), 5, 6, slot(8) | slot(9) | slot(10), 0, 48, 0);
       add_source(o);
-      c = '{a, b};
-      launch(c, 6'b011001, 6'b110010);
+
+      // Pointer reloads of a new connection in a region of two words: port
+      // 2 trib 10 at Cm = P, read in slots 20 and 25. The source's frames
+      // lead the output's by 8 words, which puts the write of its slot 20
+      // word between the lookups of the reader's two slots, so their
+      // responses reload the pointer to different addresses. The second
+      // reload must stand, so the first data read finds fill 2 = R and does
+      // not slip. Only the leads from 6 to 10 words run without slips.
+      r = connection(2, 10, slot(20) | slot(33), 1, 20, slot(20) | slot(25), 12, 2, 2 * T);
+      base = latest_pos0() + MFRAME + D_INTERFACE + 1;
+      while (base - 2 * FRAME - 20 < cycle)
+        base = base + MFRAME;
+      src_start[2] = base - 2 * FRAME - 8;
+      c = '{a, b, r};
+      launch(c, 6'b011101, 6'b110010);
 
       // The overflow source starts from Cm 0 with its writer where reset left
       // it, at address 0 and lap 0, so the bench knows wr_addr and the lap
@@ -819,7 +846,7 @@ package oduxc_tests_pkg;
       wait_mframes(1.5);
       add_output(o);
       switch_pages(6'b100000);
-      c = '{a, b, o};
+      c = '{a, b, r, o};
       wait_tracking(c);
 
       // Underflow: port 3 stops, its reader on port 4 slips and recentres
@@ -909,6 +936,126 @@ package oduxc_tests_pkg;
     endtask
 
     // ======================================================================
+    // core_reset: ring accesses across core resets
+    // ======================================================================
+    function string reply(int status, string result);
+      if (status == RING_OK)
+        return result;
+      return "error";
+    endfunction
+
+    // An access of RX_END[8] of port 2 with a core reset asserted `delay`
+    // core cycles after the request is presented and held for `length`
+    // cycles, or with a length of 0 for four ring cycles at least and until
+    // the reply is back. The ring restarts at 5 ns for each access, so the
+    // crossing is real and every trial sees the same phase of the clocks.
+    task access_across_reset(bit write, int value, int delay, int length, output int rdata,
+                             output int status);
+      longint first_edge;
+      real    period;
+      real    phase;
+      bit     replied;
+      period  = ring_period;
+      phase   = ring_phase;
+      replied = 1'b0;
+      ring_clock(5.0, RING_PHASE);
+      fork
+        begin
+          ring_access(write, 1 + 2, REG_RX_END + 8, write ? value : 16'hffff, 1'b0, rdata, status);
+          replied = 1'b1;
+        end
+        begin
+          while (!vif.ring_in_valid)
+            @(posedge vif.core_clk);
+          wait_cycles(delay);
+          core_reset_assert();
+          if (length > 0) begin
+            wait_cycles(length - 1);
+          end else begin
+            wait_ring(4);
+            while (!replied)
+              @(posedge vif.core_clk);
+          end
+          core_reset_release(first_edge);
+          wait_cycles(12);
+          reset_window = 1'b0;
+        end
+      join
+      ring_clock(period, phase);
+    endtask
+
+    task resets_across_accesses();
+      int     value;
+      int     rdata;
+      int     status;
+      int     after;
+      int     lengths [$];
+      int     read_lengths [$];
+      int     read_delays [$];
+
+      // Long resets around the acknowledge of a read. A reset asserted 78
+      // core cycles after the request is presented meets the acknowledge
+      // as it rises, and from 80 cycles on the acknowledge crosses to the
+      // ring while the core side is in reset.
+      note("core resets while a read's reply crosses to the ring");
+      for (int delay = 76; delay <= 96; delay += 2) begin
+        reg_write(1 + 2, REG_RX_END + 8, 16'h068);
+        access_across_reset(1'b0, 0, delay, 0, rdata, status);
+        note($sformatf("reset %0d cycles after the read: %s %h", delay, reply(status, "data"),
+                       16'(rdata)));
+        if (status == RING_OK && rdata != 16'h068)
+          fail($sformatf("read of RX_END[8] across a core reset answered with %h, written 0068",
+                         16'(rdata)));
+      end
+
+      // Short resets around the request's rise at the station. A reset
+      // asserted 72 cycles after the request is presented reaches the
+      // core side as the request rises. A write answered with an error must
+      // leave the reset value, and one answered with its result either ran
+      // after the reset or was cleared by it.
+      note("short core resets around a write");
+      lengths = '{1, 3, 6, 10, 20};
+      value   = 16'h100;
+      foreach (lengths[k]) begin
+        for (int delay = 58; delay <= 74; delay += 2) begin
+          value++;
+          access_across_reset(1'b1, value, delay, lengths[k], rdata, status);
+          reg_read(1 + 2, REG_RX_END + 8, after);
+          note($sformatf("write, reset of %0d cycles %0d after: %s, reads %h", lengths[k], delay,
+                         reply(status, "done"), 16'(after)));
+          if (status == RING_ERR && after != 0)
+            fail($sformatf("write of %h answered with an error took effect (reset of %0d at %0d)",
+                           16'(value), lengths[k], delay));
+          if (status == RING_OK && after != value && after != 0)
+            fail($sformatf("RX_END[8] reads %h after a write of %h across a core reset",
+                           16'(after), 16'(value)));
+        end
+      end
+
+      // A read returns the value held before the reset, or 0 when it ran
+      // after a reset that ended before the core side saw the request
+      note("short core resets around a read");
+      read_lengths = '{1, 6, 20};
+      read_delays  = '{60, 72, 84};
+      foreach (read_lengths[k]) begin
+        foreach (read_delays[i]) begin
+          value++;
+          reg_write(1 + 2, REG_RX_END + 8, value);
+          access_across_reset(1'b0, 0, read_delays[i], read_lengths[k], rdata, status);
+          note($sformatf("read, reset of %0d cycles %0d after: %s %h", read_lengths[k],
+                         read_delays[i], reply(status, "data"), 16'(rdata)));
+          if (status == RING_OK && rdata != value && rdata != 0)
+            fail($sformatf("read of RX_END[8] across a core reset answered with %h, holding %h",
+                           16'(rdata), 16'(value)));
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        tx_expect[p] = TX_OFF;
+      page_clear();
+      clear_counts();
+    endtask
+
+    // ======================================================================
     // core_reset: core reset alone in mid-traffic
     // ======================================================================
     task test_core_reset();
@@ -918,6 +1065,7 @@ package oduxc_tests_pkg;
       int     status;
       int     tries;
       bring_up();
+      resets_across_accesses();
       c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(2, 2, slot(2) | slot(5), 3, 2, slot(6) | slot(7), 0, 48, nominal_cm(2, 1)));
       c.push_back(connection(4, 3, slot(3), 4, 3, slot(9), 0, 32, nominal_cm(1, 2)));
@@ -1093,6 +1241,7 @@ package oduxc_tests_pkg;
     task test_disable();
       conn_t  c [$];
       conn_t  others [$];
+      conn_t  feed;
       int     value;
       bring_up();
       c.push_back(connection(0, 1, slot(1), 1, 1, slot(3), 0, 32, nominal_cm(1, 0)));
@@ -1100,7 +1249,13 @@ package oduxc_tests_pkg;
       c.push_back(connection(3, 3, slot(3), 2, 3, slot(6), 0, 32, nominal_cm(1, 2)));
       c.push_back(connection(4, 4, slot(4), 5, 4, slot(7), 0, 32, nominal_cm(1, 0)));
       c.push_back(connection(5, 5, slot(5), 4, 5, slot(8), 0, 32, nominal_cm(1, 1)));
-      others = '{c[0], c[3], c[4]};
+      feed = connection(0, 2, slot(2) | slot(3), 1, 4, slot(16) | slot(17), 64, 48, nominal_cm(2, 0));
+      c.push_back(feed);
+      others = '{c[0], c[3], c[4], feed};
+
+      // Port 2 trib 0 has no reader. Its JC is the overhead word of frame 0,
+      // which carries rx_mframe.
+      add_source(connection(2, 0, slot(0), 2, 0, '0, 64, 32, nominal_cm(1, 2)));
       launch(c, 6'h3f, 6'b111110);
 
       note("port 2 disabled");
@@ -1128,6 +1283,267 @@ package oduxc_tests_pkg;
       switch_pages(6'b001000);
       expect_progress(c, 0.3);
       check_counters();
+
+      // Port 1's readers stay lenient through the second hold, which
+      // spares a wait for their recovery
+      output_hold(feed);
+      ingress_hold();
+      wait_mframes(1.5);
+      lenient[1][1] = 1'b0;
+      lenient[1][4] = 1'b0;
+      lenient[2][3] = 1'b0;
+      lenient[3][2] = 1'b0;
+      wait_mframes(0.5);
+      for (int p = 1; p <= 3; p++)
+        slip_allowed[p] = 1'b0;
+      expect_progress(c, 0.5);
+      check_counters();
+    endtask
+
+    // Word of the output multiframe that a port sends at sample `at`. The
+    // bench sees tx_mframe one cycle after the delay from position 0.
+    function int output_word(longint at);
+      longint word;
+      word = (at - latest_pos0() - mframe_delay - 1) % MFRAME;
+      if (word < 0)
+        word = word + MFRAME;
+      return int'(word);
+    endfunction
+
+    function int output_slot(longint at);
+      return output_word(at) % FRAME - 1;
+    endfunction
+
+    function bit slot_of(int p, int o, int s);
+      cal_entry_t entry;
+      if (s < 0)
+        return 1'b0;
+      entry = page[p][active[p]].cal[s];
+      return entry.valid && int'(entry.trib) == o;
+    endfunction
+
+    // Data decision of out_trib o of the watched port p at sample `at`, by
+    // the GMP rule with the Cm of its last justification seen before that
+    // multiframe. Valid only in a multiframe that started with tx_en set.
+    function bit watched_data(int p, int o, longint at);
+      longint start;
+      int     word;
+      int     index;
+      int     cm;
+      jc_t    jc;
+      word  = output_word(at);
+      start = at - word;
+      index = 0;
+      for (int w = 0; w <= word; w++)
+        if (w % FRAME != 0 && slot_of(p, o, w % FRAME - 1))
+          index++;
+      cm = -1;
+      foreach (watched[i]) begin
+        word = output_word(watched[i].at);
+        if (watched[i].at < start && watched[i].valid && word % FRAME == 0 &&
+            slot_of(p, o, word / FRAME) && page[p][active[p]].cal[word / FRAME].first) begin
+          jc = jc_unpack(watched[i].data);
+          cm = jc.cm;
+        end
+      end
+      if (cm < 0)
+        fail($sformatf("port %0d out_trib %0d: no justification seen before %0d", p, o, start));
+      return gmp_is_data(index, cm, page[p][active[p]].tx[o].slots * T);
+    endfunction
+
+    // Port 1 out_trib 4 in TRACK, reading a two-slot ODUflex of port 0, has
+    // tx_en cleared and about 700 ns later set, four times. The first word
+    // sent after the set must come from the address after the last one
+    // read before the clear.
+    task output_hold(conn_t feed);
+      tag_t   sent_tag;
+      tag_t   resumed_tag;
+      longint sent;
+      longint cleared;
+      longint enabled;
+      longint latency;
+      int     offsets [$];
+      int     last;
+      int     first;
+      int     dropped;
+      int     size;
+      int     step;
+      int     s;
+      note("port 1 output held by tx_en");
+      size = feed.last - feed.base + 1;
+      watch_port = 1;
+      wait_after_pos0(0);
+
+      // The resumed readers may slip once; out_trib 4 is judged here
+      lenient[1][1]   = 1'b1;
+      lenient[1][4]   = 1'b1;
+      slip_allowed[1] = 1'b1;
+      latency         = -1;
+
+      // Each clear falls in a multiframe that started with the port enabled.
+      // The first falls where the ring puts it, the others so that slot 16
+      // reaches the port 6 to 8 words after tx_valid drops, next to the last
+      // word whose read starts before the clear.
+      offsets = '{-1, 7, 6, 8};
+      foreach (offsets[k]) begin
+        wait_after_pos0(mframe_delay + 1 + 2 * FRAME);
+        if (offsets[k] >= 0)
+          while (output_slot(cycle + latency + offsets[k]) != 16)
+            @(posedge vif.core_clk);
+        sent = cycle;
+        set_ctrl(1, 1'b1, 1'b0);
+        cleared = -1;
+        foreach (watched[i])
+          if (cleared < 0 && watched[i].at > sent && !watched[i].valid)
+            cleared = watched[i].at;
+        if (cleared < 0) begin
+          fail("tx_valid of port 1 still high after tx_en was cleared");
+          return;
+        end
+        if (latency < 0)
+          latency = cleared - sent;
+        while (cycle < cleared + 980)
+          @(posedge vif.core_clk);
+        enabled = cycle;
+        set_ctrl(1, 1'b1, 1'b1);
+        wait_cycles(4 * FRAME);
+
+        // Words of out_trib 4: the last sent before the clear, the data
+        // reads of the seven words whose read started before the clear, and
+        // the first word sent after tx_en is set
+        last    = -1;
+        first   = -1;
+        dropped = 0;
+        foreach (watched[i]) begin
+          if (watched[i].at < sent - 2 * FRAME || !slot_of(1, 4, output_slot(watched[i].at)))
+            continue;
+          if (watched[i].at < cleared && watched[i].valid && watched[i].data != 0)
+            last = i;
+          if (watched[i].at >= cleared && watched[i].at < cleared + 7)
+            dropped += watched_data(1, 4, watched[i].at);
+          if (first < 0 && watched[i].at > enabled && watched[i].valid && watched[i].data != 0)
+            first = i;
+        end
+        if (last < 0 || first < 0) begin
+          fail($sformatf("port 1 out_trib 4 sent no data word %s tx_en was cleared",
+                         last < 0 ? "before" : "after"));
+          return;
+        end
+        sent_tag    = data_decode(watched[last].data);
+        resumed_tag = data_decode(watched[first].data);
+        if (!sent_tag.ok || !resumed_tag.ok || sent_tag.port != 0 || sent_tag.trib != 2 ||
+            resumed_tag.port != 0 || resumed_tag.trib != 2) begin
+          fail($sformatf("port 1 out_trib 4 words %h and %h around tx_en not from port 0 trib 2",
+                         watched[last].data, watched[first].data));
+          return;
+        end
+
+        // Source word n sits at base + (n mod R), so the sequence numbers
+        // give the distance in addresses even when the writer moved on
+        step = int'(resumed_tag.seq - sent_tag.seq) - 1;
+        s    = 0;
+        while (output_slot(cleared + s) != 16)
+          s++;
+        note($sformatf("tx_en cleared at %0d, slot 16 %0d on, %0d reads dropped, seq %0d then %0d",
+                       cleared, s, dropped, sent_tag.seq, resumed_tag.seq));
+        if (step < 0 || step % size != dropped)
+          fail($sformatf("port 1 out_trib 4 resumed at seq %0d after seq %0d: %0d addresses on, %s",
+                         resumed_tag.seq, sent_tag.seq, step % size,
+                         $sformatf("expected %0d of R = %0d", dropped, size)));
+      end
+      watch_port = -1;
+      watched.delete();
+    endtask
+
+    // Cycle at which the ingress of port q samples word w of frame f of the
+    // source's multiframe n, for a source without gaps or extra words
+    function longint source_word_at(int q, longint n, int f, int w);
+      return src_start[q] + n * MFRAME + f * FRAME + w + 1;
+    endfunction
+
+    // First source multiframe of port q whose rx_mframe is sampled after `at`
+    function longint source_mframe_after(int q, longint at);
+      return (at - src_start[q]) / MFRAME + 1;
+    endfunction
+
+    // CTRL of port 2 is cleared so that a word of trib 2 was sampled at the
+    // port one to three edges before the write's edge C: its JC (frame 2)
+    // three times and a data word of slot 2, behind the noise of slot 1,
+    // once. Edge C is seen as the first sample with tx_valid low, C + 2. No
+    // word still inside the ingress may count a JC error or write the
+    // buffer with another word's data. The last set has its edge C where
+    // the ingress samples rx_mframe, whose word carries the JC of trib 0.
+    task ingress_hold();
+      longint latency;
+      longint sent;
+      longint edge_c;
+      longint target;
+      longint n;
+      int     frames [$];
+      int     words [$];
+      int     depths [$];
+      int     acc;
+      note("port 2 ingress cleared with words inside");
+      if (src_gap_pm[2] != 0 || src_extra_pm[2] != 0) begin
+        fail("ingress_hold needs a source without gaps or extra words");
+        return;
+      end
+
+      // The payload word of slot 2 in frame 5 must be a data word
+      acc = 0;
+      for (int f = 0; f < 5; f++)
+        acc = gmp_next(acc, src_cm_plan[2][2], T);
+      if (!gmp_data(acc, src_cm_plan[2][2], T))
+        fail("port 2 trib 2 has a stuff word in frame 5");
+
+      watch_port = 2;
+      slip_allowed[2] = 1'b1;
+      slip_allowed[3] = 1'b1;
+      lenient[2][3]   = 1'b1;
+      lenient[3][2]   = 1'b1;
+      // The first clear falls where the ring puts it and gives the latency
+      frames  = '{-1, 2, 2, 2, 5};
+      words   = '{0, 0, 0, 0, 3};
+      depths  = '{0, 1, 2, 3, 2};
+      latency = -1;
+      foreach (frames[k]) begin
+        if (latency >= 0) begin
+          n      = source_mframe_after(2, cycle);
+          target = source_word_at(2, n, frames[k], words[k]) + depths[k];
+          while (cycle < target - latency)
+            @(posedge vif.core_clk);
+        end
+        sent = cycle;
+        set_ctrl(2, 1'b0, 1'b0);
+        edge_c = -1;
+        foreach (watched[i])
+          if (edge_c < 0 && watched[i].at > sent && !watched[i].valid)
+            edge_c = watched[i].at - 2;
+        if (edge_c < 0) begin
+          fail("tx_valid of port 2 still high after CTRL was cleared");
+          return;
+        end
+        if (latency < 0) begin
+          latency = edge_c - sent;
+        end else begin
+          note($sformatf("CTRL of port 2 cleared at edge %0d, %0d after frame %0d word %0d",
+                         edge_c, depths[k], frames[k], words[k]));
+          if (edge_c != target)
+            fail($sformatf("CTRL of port 2 cleared at edge %0d, aimed at %0d", edge_c, target));
+        end
+        if (k < frames.size() - 1)
+          set_ctrl(2, 1'b1, 1'b1);
+      end
+      watch_port = -1;
+      watched.delete();
+
+      // The last set meets rx_mframe at its edge C
+      n      = source_mframe_after(2, cycle + latency);
+      target = source_word_at(2, n, 0, 0);
+      while (cycle < target - latency)
+        @(posedge vif.core_clk);
+      set_ctrl(2, 1'b1, 1'b1);
+      note($sformatf("CTRL of port 2 set at edge %0d, rx_mframe sampled there", target));
     endtask
 
     // ======================================================================
