@@ -47,3 +47,7 @@ top-r01,oduxc_reduced,routed and final,31.9,0.0,11.9,0,0,115271,63.4,reduced rev
 top-r03,oduxc_reduced,routed and final,16.8,0.0,12.3,0,0,112461,61.9,on port-r01 with the reduced partitions' LEF; 1819 free spine tracks (1.52 times the cut); die edge at 197.802 um
 port-r03,oduxc_port_reduced,routed and final,20.9,0.0,11.0,0,0,10930,61.0,layout keeps the frozen logic (no remap); on the scan netlist of port-22; SLVT 6.9%
 top-r06,oduxc_reduced,routed and final,29.2,0.0,12.4,0,0,112269,61.8,layout keeps the frozen logic; on port-r03; flat +20.9 ps setup and +10.4 ps hold; SLVT 14.6%
+port-23,oduxc_port,routed and final,15.6,0.0,10.3,0,0,10953,59.5,RTL of 8621a9e (mend-01); 52149 cells; SLVT 4.5%
+top-32,oduxc,routed and final,50.2,0.0,11.9,0,0,115431,57.0,on port-23; flat +15.6 ps setup and +10.2 ps hold; SLVT 18.1%
+port-r04,oduxc_port_reduced,routed and final,22.5,0.0,10.9,0,0,10881,60.7,reduced revision from the scan netlist of port-23; 51777 cells
+top-r07,oduxc_reduced,routed and final,33.2,0.0,12.2,0,0,112312,61.8,on port-r04; flat +26.0 ps setup

@@ -37,19 +37,19 @@ oduxc_port,bench_cycles,20804
 oduxc_port,bench_port_words_per_kcycle,1000
 oduxc_port,bench_ring_accesses,68
 oduxc_port,bench_traffic_start_ns,13098
-oduxc_port,cell_area_um2,8531.63
+oduxc_port,cell_area_um2,8592.33
 oduxc_port,core_area_um2,18419.7
 oduxc_port,die_area_um2,18714.4
 oduxc_port,excepted_endpoints,206
 oduxc_port,exceptions,8
-oduxc_port,hold_slack_ns,0.01088
+oduxc_port,hold_slack_ns,0.009312
 oduxc_port,max_delays_ns,10.714
 oduxc_port,period_ns,0.714
-oduxc_port,power_mw,24.0485
-oduxc_port,setup_slack_ns,0.034061
-oduxc_port,synth_cells,43570
-oduxc_port,timed_endpoints,53849
-oduxc_port,wire_length_um,416723
+oduxc_port,power_mw,24.0442
+oduxc_port,setup_slack_ns,0.022377
+oduxc_port,synth_cells,43273
+oduxc_port,timed_endpoints,53857
+oduxc_port,wire_length_um,413833
 oduxc_port_eco,bench_cycles,26348
 oduxc_port_eco,bench_port_words_per_kcycle,1000
 oduxc_port_eco,bench_ring_accesses,107
@@ -71,19 +71,19 @@ oduxc_port_reduced,bench_cycles,20804
 oduxc_port_reduced,bench_port_words_per_kcycle,1000
 oduxc_port_reduced,bench_ring_accesses,68
 oduxc_port_reduced,bench_traffic_start_ns,13098
-oduxc_port_reduced,cell_area_um2,8571.32
+oduxc_port_reduced,cell_area_um2,8519.65
 oduxc_port_reduced,core_area_um2,17918.7
 oduxc_port_reduced,die_area_um2,18209.6
 oduxc_port_reduced,excepted_endpoints,206
 oduxc_port_reduced,exceptions,8
-oduxc_port_reduced,hold_slack_ns,0.010718
+oduxc_port_reduced,hold_slack_ns,0.011575
 oduxc_port_reduced,max_delays_ns,10.714
 oduxc_port_reduced,period_ns,0.714
-oduxc_port_reduced,power_mw,23.3789
-oduxc_port_reduced,setup_slack_ns,0.025568
-oduxc_port_reduced,synth_cells,43570
-oduxc_port_reduced,timed_endpoints,53849
-oduxc_port_reduced,wire_length_um,417472
+oduxc_port_reduced,power_mw,24.1622
+oduxc_port_reduced,setup_slack_ns,0.032221
+oduxc_port_reduced,synth_cells,43273
+oduxc_port_reduced,timed_endpoints,53857
+oduxc_port_reduced,wire_length_um,412487
 oduxc_reduced,bench_cycles,20804
 oduxc_reduced,bench_port_words_per_kcycle,1000
 oduxc_reduced,bench_ring_accesses,68
