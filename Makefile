@@ -286,7 +286,7 @@ $(eval $(call handoff_level,oduxc_reduced,oduxc,reduced,oduxc_port_reduced))
 # constraints, which source the sign-off helper and read variables.
 HANDOFF       := $(BUILD)/handoff/$(REVISION)
 HANDOFF_WORK  := $(BUILD)/own/handoff/$(REVISION)
-HANDOFF_REFERENCE ?= runs/signoff-13-slack.csv
+HANDOFF_REFERENCE ?= runs/signoff-14-slack.csv
 HANDOFF_JOBS  ?= 6
 HANDOFF_FILES := $(foreach name,$(PORT):oduxc_port $(TOP):oduxc,$(foreach mode,func shift, \
                    $(BUILD)/$(word 1,$(subst :, ,$(name)))/handoff/$(word 2,$(subst :, ,$(name)))_$(mode).sdc))

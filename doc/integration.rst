@@ -149,16 +149,16 @@ so that the budgets also hold with the block timed flat (run flat-01).
 The block has 69 chains of mux-D scan flops, each in one clock domain, shifted
 at 100 MHz with ``scan_en`` at 1. Each flop inverts, so a chain of odd length
 returns its input inverted. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``, as the table gives (runs port-22 and top-31; the reduced
+``scan_out[k]``, as the table gives (runs port-23 and top-32; the reduced
 revision keeps the same chains).
 
 ================================  ============  ======  ==========================
 Chains                            Clock         Count   Flops each
 ================================  ============  ======  ==========================
 0 and 1, the top                  ``core_clk``  2       663
-2, the top                        ``ring_clk``  1       183
+2, the top                        ``ring_clk``  1       185
 3 + 11p to 12 + 11p, partition p  ``core_clk``  60      1,267, the last of each 1,259
-13 + 11p, partition p             ``ring_clk``  6       89
+13 + 11p, partition p             ``ring_clk``  6       91
 ================================  ============  ======  ==========================
 
 7. Power
@@ -167,28 +167,28 @@ Chains                            Clock         Count   Flops each
 Layers M1 to M7 carry the block's signals, and M8 and M9 its power grid. The
 ``VDD`` and ``VSS`` pins are the M9 straps, 43 shapes each, in the same x
 positions in both revisions. The bump map is the chip's, so the drop
-figures were taken with the grid fed along every M9 strap: 0.46% in the base
-partition, 0.44% in the reduced one, 1.43% in the base top and 1.39% in the
-reduced top (signoff-13). Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V, of
+figures were taken with the grid fed along every M9 strap: 0.38% in the base
+partition, 0.54% in the reduced one, 1.43% in the base top and 1.44% in the
+reduced top (signoff-14). Static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V, of
 which each partition takes 1.0% and the top 2.0%. The figures are drawn at
 1.5 mW for each of the 48 macros and are estimates on the macro's abstract.
 
 8. What was run
 ===============
 
-Both revisions were built from the checkout and checked by the project's own
-checks, also from a clean checkout, which rebuilds all four layouts byte for
-byte (project-checks-07, signoff-12, signoff-13). One ``make signoff`` in
-release mode from a clean checkout of a64ab51 passed all four levels in full
-runs of the sign-off command, with the own checks of both revisions, the pin
-comparison and the chain order comparison (signoff-13): this is release 1.0. Release 1.0.1 (commit 4c890dd)
-changes only the hand-off, CI and documents: a clean checkout rebuilt all four layouts equal to signoff-13's
-(ci-08), and its ``make handoff`` of both revisions read every SDC as delivered within 2 ps of sign-off's
-slack (handoff-02). The README's tables give the figures with their runs. The final netlists were proved equal to the RTL with
-``scan_en`` held at 0. Not run: timing with the chip's bump map, an
-analysis of dynamic drop or electromigration, timing of the macro at corners
-other than typical, and any check of the scan chains beyond shifting every
-chain through the routed netlist.
+The layouts of the RTL of commit 8621a9e (port-23, top-32, port-r04 and
+top-r07) were built from the checkout, route with no router violation and
+positive slack, and were proved equal to the RTL with ``scan_en`` held at 0.
+Their own checks, the pin comparison and the chain order comparison pass
+(mend-01). In signoff-14 the sign-off command ran in full, in recording
+runs, on every level, and every level ended SIGNOFF PASS. No release-mode run and no ``make
+signoff`` from a clean checkout were made on these layouts, so release
+1.0.2 is not named. Releases 1.0 and 1.0.1 (signoff-13, handoff-02) carry
+the RTL of commit 571e234, whose faults section 10 lists. Not run: the
+hand-off check of the new layouts, timing with the chip's bump map, an
+analysis of dynamic drop or electromigration, timing of the macro at
+corners other than typical, and any check of the scan chains beyond
+shifting every chain through the routed netlist.
 
 9. Counter ECO revision
 =======================
@@ -220,6 +220,32 @@ ring reset may have cleared the counter, so that interval is incomplete, and
 a count that must stay exact across ring resets is taken from the OAM pulses
 (interface, section 8.1).
 
-``make eco`` builds both ECO levels from the reduced revision's routed
-databases, and ``make handoff REVISION=eco`` gathers their views as for the
-other revisions, its SDCs checked against the ECO's own sign-off runs.
+The ECO was built and signed off in recording runs on the reduced layouts
+of the RTL of commit 571e234 (``make eco`` at commit 0e6354d). It is not yet
+made on the layouts of release 1.0.2, whose RTL it must carry as well.
+
+10. Changes of release 1.0.2
+============================
+
+Release 1.0.2 mends five faults of the RTL of releases 1.0 and 1.0.1, each
+of which broke a rule of the interface with legal input. The table gives
+what a user of those releases could see and what the present RTL does.
+
+==========================  ==========================================  ==========================================
+Case                        Releases 1.0 and 1.0.1                      Release 1.0.2
+==========================  ==========================================  ==========================================
+``tx_en`` cleared and set   An output tributary in TRACK could resume   Output tributary state is frozen from
+                            one address on, skipping a word, with a     the edge after the write; the first read
+                            Cm and CnD taken after the clear            after the set is the next address
+``rx_en`` cleared or set    A word in flight could be written with      No word in flight updates the ingress
+                            the previous word's data or count a false   (interface, section 12)
+                            ``CRC_COUNT`` event
+New connection or small     A reload dropped the next response, so a    Every response that is not stale
+region in ACQ to READY      region of two words could slip once and a   reloads the pointer and takes the Cm
+                            new connection announce Cm 0                (specification, section 7.1)
+Register read meeting a     Could return success with data 0            Returns its result or an error
+core reset
+Access meeting a core       Could be executed although answered with    An access answered with an error is not
+reset of about 10 ns        an error                                    executed (interface, section 11)
+==========================  ==========================================  ==========================================
+

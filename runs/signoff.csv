@@ -3,19 +3,19 @@ oduxc,bench_cycles,20804
 oduxc,bench_port_words_per_kcycle,1000
 oduxc,bench_ring_accesses,68
 oduxc,bench_traffic_start_ns,13098
-oduxc,cell_area_um2,2622.49
+oduxc,cell_area_um2,2753.84
 oduxc,core_area_um2,202396
 oduxc,die_area_um2,204879
 oduxc,excepted_endpoints,298
 oduxc,exceptions,11
-oduxc,hold_slack_ns,0.011808
+oduxc,hold_slack_ns,0.01165
 oduxc,max_delays_ns,19.1416
 oduxc,period_ns,0.714
-oduxc,power_mw,150.895
-oduxc,setup_slack_ns,0.031931
-oduxc,synth_cells,6897
-oduxc,timed_endpoints,11849
-oduxc,wire_length_um,700338
+oduxc,power_mw,151.168
+oduxc,setup_slack_ns,0.043515
+oduxc,synth_cells,6853
+oduxc,timed_endpoints,11857
+oduxc,wire_length_um,712048
 oduxc_eco,bench_cycles,26348
 oduxc_eco,bench_port_words_per_kcycle,1000
 oduxc_eco,bench_ring_accesses,107
@@ -88,16 +88,16 @@ oduxc_reduced,bench_cycles,20804
 oduxc_reduced,bench_port_words_per_kcycle,1000
 oduxc_reduced,bench_ring_accesses,68
 oduxc_reduced,bench_traffic_start_ns,13098
-oduxc_reduced,cell_area_um2,2666.68
+oduxc_reduced,cell_area_um2,2709.36
 oduxc_reduced,core_area_um2,181805
 oduxc_reduced,die_area_um2,184391
 oduxc_reduced,excepted_endpoints,298
 oduxc_reduced,exceptions,11
-oduxc_reduced,hold_slack_ns,0.011922
+oduxc_reduced,hold_slack_ns,0.011892
 oduxc_reduced,max_delays_ns,19.1416
 oduxc_reduced,period_ns,0.714
-oduxc_reduced,power_mw,146.996
-oduxc_reduced,setup_slack_ns,0.03398
-oduxc_reduced,synth_cells,6897
-oduxc_reduced,timed_endpoints,11849
-oduxc_reduced,wire_length_um,698301
+oduxc_reduced,power_mw,151.36
+oduxc_reduced,setup_slack_ns,0.030633
+oduxc_reduced,synth_cells,6853
+oduxc_reduced,timed_endpoints,11857
+oduxc_reduced,wire_length_um,700579
