@@ -184,8 +184,10 @@ Their own checks, the pin comparison and the chain order comparison pass
 runs, on every level, and every level ended SIGNOFF PASS. No release-mode run and no ``make
 signoff`` from a clean checkout were made on these layouts, so release
 1.0.2 is not named. Releases 1.0 and 1.0.1 (signoff-13, handoff-02) carry
-the RTL of commit 571e234, whose faults section 10 lists. Not run: the
-hand-off check of the new layouts, timing with the chip's bump map, an
+the RTL of commit 571e234, whose faults section 10 lists. The base
+revision's hand-off SDCs were read as delivered within 2 ps of signoff-14's
+slack at every level, mode and corner. Not run: the hand-off check of the
+reduced revision's new layouts, timing with the chip's bump map, an
 analysis of dynamic drop or electromigration, timing of the macro at
 corners other than typical, and any check of the scan chains beyond
 shifting every chain through the routed netlist.

@@ -154,10 +154,13 @@ Open:
   Release 1.0.2 is not named.
 - The counter ECO revision is not built on the mended RTL's layouts (see
   above); its sign-off at 0e6354d is of the RTL with the faults.
-- The hand-off of the new layouts (`make handoff`, both revisions) has
-  not been checked; its check now compares each SDC with signoff-14's
-  slack table (`runs/signoff-14-slack.csv`, written by
-  `scripts/signoff_slack.py` from the four runs' reports).
+- The hand-off of the reduced revision's new layouts (`make handoff
+  REVISION=reduced`) was not run. For the base revision, `make handoff` at
+  852f44a read each level's SDC of both modes as delivered, and all 12
+  readings lay within 2 ps of signoff-14's slack (`runs/signoff-14-slack.csv`,
+  written by `scripts/signoff_slack.py`): the largest difference was 1.63
+  ps, the top's func setup at the fast corner, and 0.79 ps of hold at the
+  same corner. Both faulty SDCs were refused.
 - Weakness: the bench takes 107 to 131 s for its twelve runs (signoff-14),
   over the 40 s guideline, which the sign-off notes as slowing its gatesim
   and mutants checks.
