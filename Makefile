@@ -74,7 +74,8 @@ sums = $(patsubst %,$(SUMS)/%.sha,$(1))
 # Revision
 # ----------------------------------------------------------------------
 # REVISION=reduced picks the outline revision's partition and top for
-# the level targets, the views and the project's checks.
+# the level targets, the views and the project's checks, and REVISION=eco
+# the counter ECO's, for the views, the hand-off and the checks.
 REVISION ?= base
 ifeq ($(REVISION),base)
 PORT := oduxc_port
@@ -82,8 +83,11 @@ TOP  := oduxc
 else ifeq ($(REVISION),reduced)
 PORT := oduxc_port_reduced
 TOP  := oduxc_reduced
+else ifeq ($(REVISION),eco)
+PORT := oduxc_port_eco
+TOP  := oduxc_eco
 else
-$(error REVISION must be base or reduced, not $(REVISION))
+$(error REVISION must be base, reduced or eco, not $(REVISION))
 endif
 
 # ----------------------------------------------------------------------
@@ -201,6 +205,7 @@ endef
 
 $(eval $(call port_views,oduxc_port))
 $(eval $(call port_views,oduxc_port_reduced))
+$(eval $(call port_views,oduxc_port_eco))
 PORT_VIEWS := $($(PORT)_VIEWS)
 
 $(eval $(call synth,oduxc,$(call sums,$(oduxc_port_VIEWS))))
@@ -208,6 +213,97 @@ $(eval $(call level,oduxc,oduxc,flow/oduxc/config.mk,$(BUILD)/oduxc/synth/oduxc.
 $(eval $(call level,oduxc_reduced,oduxc,flow/oduxc/reduced.mk,$(BUILD)/oduxc/scan/oduxc_scan.v,$(call sums,$(oduxc_port_reduced_VIEWS) tools/frozen_floorplan.tcl),$(BUILD)/oduxc_port_reduced/stamps/gds))
 
 PORT_RESULTS  = $($(PORT)_RESULTS)
+
+# ----------------------------------------------------------------------
+# Counter ECO revision
+# ----------------------------------------------------------------------
+# A script on the reduced revision's routed database of each level
+# (eco/eco_counters.tcl with the level's edit table), then the flow's
+# final stage and stream out. Nothing is synthesized or placed again.
+# eco_level NAME, DESIGN, CONFIG, START NAME, EXTRA INPUTS, GDS INPUTS
+define eco_level
+$(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(2)/base
+$(1)_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(PROJECT_DIR)/$(3) PROJECT_DIR=$(PROJECT_DIR) \
+                  NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS) SKIP_REPORT_METRICS=1 \
+                  DONT_USE_CELLS='$(LAYOUT_DONT_USE) $(LAYOUT_DONT_USE_$(2))'
+
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(4)/stamps/final \
+		$(call sums,eco/eco_counters.tcl eco/$(2)_edits.tcl $(3)) $(5)
+	@mkdir -p $$($(1)_RESULTS) $$(@D)
+	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_counters.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_START=$(PROJECT_DIR)/$$($(4)_RESULTS)/6_final.odb ECO_EDITS=$(PROJECT_DIR)/eco/$(2)_edits.tcl \
+	  ECO_SDC=$(PROJECT_DIR)/$$($(4)_RESULTS)/6_final.sdc
+	touch $$@
+
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/stamps/route
+	$$($(1)_ORFS) do-finish
+	touch $$@
+
+$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/stamps/final $(6)
+	$$($(1)_ORFS) do-gds
+	touch $$@
+endef
+
+$(eval $(call eco_level,oduxc_port_eco,oduxc_port,eco/oduxc_port.mk,oduxc_port_reduced,,))
+
+# The ECO's RTL, bench and model: copies with the patches of eco/ applied
+ECO_SRC       := $(BUILD)/eco/src
+ECO_PATCHES   := eco/counter_read_clear.patch eco/counter_read_clear_tb.patch
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+$(ECO_SRC)/.patched: $(call sums,$(RTL_FILES) rtl/fakeregfile_128x64.sv $(wildcard tb/* model/*) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-src equiv-eco-port equiv-eco-top
+eco-src: $(ECO_SRC)/.patched $(BUILD)/eco/designs/oduxc_port.json $(BUILD)/eco/designs/oduxc.json
+
+# The sign-off's descriptions of the ECO design: the committed ones with
+# the RTL, bench and model taken from the patched copies
+$(BUILD)/eco/designs/oduxc_port.json: designs/oduxc_port.json scripts/eco_design.py $(ECO_SRC)/.patched
+	python3 scripts/eco_design.py $< $(ECO_SRC) eco/oduxc_port.mk $@
+$(BUILD)/eco/designs/oduxc.json: design.json scripts/eco_design.py $(ECO_SRC)/.patched
+	python3 scripts/eco_design.py $< $(ECO_SRC) eco/oduxc.mk $@
+
+# The patched RTL synthesized, the reference of the sign-off's equiv check
+$(BUILD)/oduxc_port_eco/synth/oduxc_port.v: RTL_FILES := $(ECO_RTL_FILES)
+$(BUILD)/oduxc_port_eco/synth/oduxc_port.v: $(ECO_SRC)/.patched \
+		$(call sums,tools/synth.tcl tools/tools.mk constraints/oduxc_port.sdc)
+	@mkdir -p $(@D)
+	$(call run_synth,oduxc_port,$(BUILD)/oduxc_port_eco/synth)
+
+$(BUILD)/oduxc_eco/synth/oduxc.v: RTL_FILES := $(ECO_RTL_FILES)
+$(BUILD)/oduxc_eco/synth/oduxc.v: SYNTH_MACRO_LIBS_oduxc := $(MACRO_LIB) $(BUILD)/oduxc_port_eco/views/oduxc_port_slow.lib
+$(BUILD)/oduxc_eco/synth/oduxc.v: $(ECO_SRC)/.patched $(oduxc_port_eco_VIEWS) \
+		$(call sums,tools/synth.tcl tools/tools.mk constraints/oduxc.sdc)
+	@mkdir -p $(@D)
+	$(call run_synth,oduxc,$(BUILD)/oduxc_eco/synth)
+
+.PHONY: synth-eco
+synth-eco: $(BUILD)/oduxc_port_eco/synth/oduxc_port.v $(BUILD)/oduxc_eco/synth/oduxc.v
+
+# Each ECO netlist against the patched RTL
+equiv-eco-port: RTL_FILES := $(ECO_RTL_FILES)
+equiv-eco-port: $(BUILD)/oduxc_port_eco/stamps/final $(ECO_SRC)/.patched
+	$(call run_equiv,oduxc_port,$(oduxc_port_eco_RESULTS)/6_final.v,oduxc_port_eco)
+
+equiv-eco-top: RTL_FILES := $(ECO_RTL_FILES)
+equiv-eco-top: $(BUILD)/oduxc_eco/stamps/final $(ECO_SRC)/.patched
+	$(call run_equiv,oduxc,$(oduxc_eco_RESULTS)/6_final.v,oduxc_eco)
+
+.PHONY: equiv-eco
+equiv-eco: equiv-eco-port equiv-eco-top
+
+$(eval $(call eco_level,oduxc_eco,oduxc,eco/oduxc.mk,oduxc_reduced,$(call sums,$(oduxc_port_eco_VIEWS)),$(BUILD)/oduxc_port_eco/stamps/gds))
+
+.PHONY: eco-port eco-top eco
+eco-port: $(BUILD)/oduxc_port_eco/stamps/gds $(oduxc_port_eco_VIEWS)
+eco-top:  $(BUILD)/oduxc_eco/stamps/gds
+eco:      eco-port eco-top
 
 TOP_RESULTS   = $($(TOP)_RESULTS)
 
@@ -276,8 +372,11 @@ $(eval $(call handoff_level,oduxc_port,oduxc_port,base,))
 $(eval $(call handoff_level,oduxc,oduxc,base,oduxc_port))
 $(eval $(call handoff_level,oduxc_port_reduced,oduxc_port,reduced,))
 $(eval $(call handoff_level,oduxc_reduced,oduxc,reduced,oduxc_port_reduced))
+$(eval $(call handoff_level,oduxc_port_eco,oduxc_port,eco,))
+$(eval $(call handoff_level,oduxc_eco,oduxc,eco,oduxc_port_eco))
 .SECONDARY: $(foreach name,oduxc_port oduxc_port_reduced,$(foreach mode,func shift,$(BUILD)/$(name)/handoff/oduxc_port_$(mode).raw)) \
-            $(foreach name,oduxc oduxc_reduced,$(foreach mode,func shift,$(BUILD)/$(name)/handoff/oduxc_$(mode).raw))
+            $(foreach name,oduxc oduxc_reduced oduxc_eco,$(foreach mode,func shift,$(BUILD)/$(name)/handoff/oduxc_$(mode).raw)) \
+            $(foreach mode,func shift,$(BUILD)/oduxc_port_eco/handoff/oduxc_port_$(mode).raw)
 
 # Each level's GDS, netlist, SPEF, DEF, views, SDC of each mode and pin
 # table, under the revision's name; then the hand-off check reads every
@@ -286,7 +385,7 @@ $(eval $(call handoff_level,oduxc_reduced,oduxc,reduced,oduxc_port_reduced))
 # constraints, which source the sign-off helper and read variables.
 HANDOFF       := $(BUILD)/handoff/$(REVISION)
 HANDOFF_WORK  := $(BUILD)/own/handoff/$(REVISION)
-HANDOFF_REFERENCE ?= runs/signoff-14-slack.csv
+HANDOFF_REFERENCE ?= $(if $(filter eco,$(REVISION)),runs/eco-02-slack.csv,runs/signoff-14-slack.csv)
 HANDOFF_JOBS  ?= 6
 HANDOFF_FILES := $(foreach name,$(PORT):oduxc_port $(TOP):oduxc,$(foreach mode,func shift, \
                    $(BUILD)/$(word 1,$(subst :, ,$(name)))/handoff/$(word 2,$(subst :, ,$(name)))_$(mode).sdc))
@@ -448,14 +547,17 @@ clean:
 # ----------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------
-# Both revisions to GDS, then the sign-off command on each level. A top
-# counts each partition with the power of that partition's own run and
-# needs that run to have passed, so each revision's top starts once its
-# partition's run has ended: both partitions side by side, then both tops
-# side by side (each top's run holds 8 to 9 GB, and four runs at once
-# needed more than the machine's 47 GB). The own checks of both revisions
-# run once both partitions have ended. The pin and chain order
-# comparisons run last. Every step runs, and the target fails
+# Both revisions and the counter ECO to GDS, then the sign-off command on
+# each level. A top counts each partition with the power of that
+# partition's own run and needs that run to have passed, so each
+# revision's top starts once its partition's run has ended: both
+# partitions side by side, then both tops side by side (each top's run
+# holds 8 to 9 GB, and four runs at once needed more than the machine's
+# 47 GB). The own checks of both revisions run once both partitions have
+# ended. The ECO's partition, then its top, start once the base
+# revision's top has ended, so that no more than two runs overlap, and
+# its own checks run once its partition has ended. The pin and chain
+# order comparisons run last. Every step runs, and the target fails
 # unless each level ends SIGNOFF PASS and every check passes.
 SIGNOFF_PORT_CORES ?= 7
 SIGNOFF_TOP_CORES  ?= 6
@@ -475,6 +577,7 @@ run_revision = { $(call run_signoff,$(1),$(SIGNOFF_PORT_CORES)); port=$$?; \
 signoff:
 	$(MAKE) gds NUM_CORES=$(NUM_CORES)
 	$(MAKE) gds REVISION=reduced NUM_CORES=$(NUM_CORES)
+	$(MAKE) eco eco-src synth-eco NUM_CORES=$(NUM_CORES)
 	@mkdir -p $(BUILD)/logs
 	@rm -f $(BUILD)/logs/signoff_*.ended
 	@status=0; \
@@ -488,8 +591,13 @@ signoff:
 	$(MAKE) own-checks REVISION=reduced > $(BUILD)/logs/own_checks_reduced.log 2>&1 || status=1; \
 	tail -2 $(BUILD)/logs/own_checks_reduced.log; \
 	wait $$base || status=1; \
+	( $(call run_revision,oduxc_port_eco,oduxc_eco) ) & eco=$$!; \
 	wait $$reduced || status=1; \
-	$(MAKE) check-pins check-chain-order || status=1; \
+	until [ -e $(BUILD)/logs/signoff_oduxc_port_eco.ended ] || ! kill -0 $$eco 2>/dev/null; do sleep 30; done; \
+	$(MAKE) own-checks REVISION=eco > $(BUILD)/logs/own_checks_eco.log 2>&1 || status=1; \
+	tail -2 $(BUILD)/logs/own_checks_eco.log; \
+	wait $$eco || status=1; \
+	$(MAKE) check-pins check-chain-order check-pins-eco check-chain-order-eco || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every level of both revisions signed off"; \
 	else echo "make signoff: not signed off, see build/logs and signoff/pending"; fi; \
 	exit $$status
@@ -510,8 +618,8 @@ OWN_DEF_oduxc_port     ?= $(PORT_RESULTS)/6_final.def
 OWN_DEF_oduxc          ?= $(TOP_RESULTS)/6_final.def
 OWN_NETLIST_oduxc_port ?= $(PORT_RESULTS)/6_final.v
 OWN_NETLIST_oduxc      ?= $(TOP_RESULTS)/6_final.v
-OWN_STAMP_oduxc_port   ?= $(BUILD)/$(PORT)/stamps/cts
-OWN_STAMP_oduxc        ?= $(BUILD)/$(TOP)/stamps/cts
+OWN_STAMP_oduxc_port   ?= $(BUILD)/$(PORT)/stamps/$(if $(filter eco,$(REVISION)),route,cts)
+OWN_STAMP_oduxc        ?= $(BUILD)/$(TOP)/stamps/$(if $(filter eco,$(REVISION)),route,cts)
 OWN_SPEF_oduxc_port    ?= $(PORT_RESULTS)/6_final.spef
 OWN_SPEF_oduxc         ?= $(TOP_RESULTS)/6_final.spef
 OWN_TREE               ?= 1
@@ -597,6 +705,11 @@ check-scan-case:
 .PHONY: check-reset check-reset-rtl check-reset-port check-reset-top check-reset-case
 check-reset: check-reset-rtl check-reset-port check-reset-top
 
+# The ECO's own checks take the RTL with its patch
+ifeq ($(REVISION),eco)
+check-reset-rtl: RTL_FILES := $(ECO_RTL_FILES)
+check-reset-rtl: $(ECO_SRC)/.patched
+endif
 check-reset-rtl:
 	$(OWN_SIM) RESET_WORK=$(OWN)/reset_xcheck/rtl RESET_LABEL=RTL scripts/reset_xcheck.sh oduxc $(RTL_FILES)
 
@@ -648,6 +761,7 @@ check-vt-case:
 # revision and 66% in the reduced one.
 UTIL_LIMIT_base    := 60
 UTIL_LIMIT_reduced := 66
+UTIL_LIMIT_eco     := 66
 .PHONY: check-util check-util-port check-util-top check-util-case
 check-util: check-util-port check-util-top
 
@@ -831,6 +945,8 @@ ORDER_LEFS_oduxc_port         := $(CHECK_LEFS_oduxc_port)
 ORDER_LEFS_oduxc_port_reduced := $(CHECK_LEFS_oduxc_port)
 ORDER_LEFS_oduxc              := $(CHECK_LEFS_oduxc_port) $(PROJECT_DIR)/$(BUILD)/oduxc_port/views/oduxc_port.lef
 ORDER_LEFS_oduxc_reduced      := $(CHECK_LEFS_oduxc_port) $(PROJECT_DIR)/$(BUILD)/oduxc_port_reduced/views/oduxc_port.lef
+ORDER_LEFS_oduxc_port_eco     := $(CHECK_LEFS_oduxc_port)
+ORDER_LEFS_oduxc_eco          := $(CHECK_LEFS_oduxc_port) $(PROJECT_DIR)/$(BUILD)/oduxc_port_eco/views/oduxc_port.lef
 ORDER_CASES                   := tests/cases/chain_order
 
 # chain_trace LEVEL, NAME: the order of one revision's routed DEF
@@ -855,6 +971,16 @@ check-chain-order-port:
 
 check-chain-order-top:
 	@$(call chain_order,oduxc,oduxc,oduxc_reduced)
+
+# The counter ECO against the reduced revision it was made on
+.PHONY: check-chain-order-eco check-pins-eco
+check-chain-order-eco:
+	@$(call chain_order,oduxc_port,oduxc_port_reduced,oduxc_port_eco)
+	@$(call chain_order,oduxc,oduxc_reduced,oduxc_eco)
+
+check-pins-eco:
+	@$(call pin_compare,oduxc_port_eco,$(PINS_REDUCED_oduxc_port),$(oduxc_port_eco_RESULTS)/6_final.def)
+	@$(call pin_compare,oduxc_eco,$(PINS_REDUCED_oduxc),$(oduxc_eco_RESULTS)/6_final.def)
 
 # Two flops swapped and one moved to another chain, and unreadable orders
 check-chain-order-case:

@@ -93,10 +93,10 @@ reset or its window, raises no ``cfg_valid`` and clears nothing.
 Synthesis mapped each counter to sixteen scan flops whose next state takes
 the clear as a synchronous reset and the advance as an enable, in AND-OR cells
 in front of each D pin. The table gives, for each counter, where the clear
-enters in the reduced revision's final netlists (port-r03 and top-r06, as read
+enters in the reduced revision's final netlists (port-r04 and top-r07, as read
 from the layouts, not synthesized again) and the edit. The clear term loses
-its write qualifier by moving pins alone, and bit 0 takes the event of the
-clear cycle through new cells.
+its write qualifier by moving a pin, and bit 0 takes the event of the clear
+cycle through new cells.
 
 .. list-table::
    :header-rows: 1
@@ -108,34 +108,41 @@ clear cycle through new cells.
      - Bit 0 in the clear cycle
      - Cells
    * - ``SLIP_COUNT``
-     - NAND of ``cfg_valid`` and ``cfg_write`` (an OR2 of their QN nets,
-       shared with the ``CTRL`` write) into one OA332 and one OA21 that feed
-       all sixteen bits
-     - Both pins move to the QN net of the ``cfg_valid`` register
-     - NOR3 of the QN of ``cfg_valid``, the inverted ``slip_sel`` and the QN
-       of ``slip``, and an AO21 that ANDs it with the inverted reset and ORs
-       in the old next state of bit 0
+     - NAND2 of (``cfg_valid`` AND ``cfg_write``), a NOR2 of their QN nets
+       shared with the other register writes, and ``slip_sel``, whose output
+       feeds the AND-OR terms of all sixteen bits
+     - The NAND2's input moves to the net ``cfg_valid`` AND NOT ``rst``, which
+       already feeds the station's read decode
+     - NOR2 of the new inverted clear and the QN of ``slip``, and an OR2 that
+       ORs it into the old next state of bit 0
      - 2
    * - ``CRC_COUNT``
-     - The same shared NAND into its own OA332 and OA21
-     - Both pins move to the same QN net
-     - The same with ``crc_sel`` and the QN of ``crc_error``
+     - The same shared AND into its own NAND2 with ``crc_sel``
+     - The NAND2's input moves to the same net
+     - The same with the QN of ``crc_error``
      - 2
    * - ``MF_ERR_COUNT``
-     - AND2 of (``cfg_valid`` AND ``cfg_write``) and the decode of address 2
-     - The AND2's input moves to the net ``cfg_valid`` AND NOT ``rst``, which
-       already feeds ``cfg_hit``
-     - AO21 that ANDs the new clear with the error condition and ORs in the
-       old next state of bit 0
-     - 1
+     - NAND2 of (``cfg_valid`` AND ``cfg_write``) and the decode of address 2,
+       buffered to all sixteen bits
+     - The NAND2's input moves to a new inverter of the QN of ``cfg_valid``
+     - AO31 of the net ``cfg_valid`` AND NOT ``rst``, which already feeds
+       ``cfg_hit``, the decode and the error condition, ORed into the old next
+       state of bit 0
+     - 2
 
 The reset term is kept in every new product, because the RTL's reset branch
 comes first: a ``cfg_valid`` still high in the first reset cycle would
-otherwise load 1 where the RTL loads 0.
+otherwise load 1 where the RTL loads 0. In the partition the net ``cfg_valid``
+AND NOT ``rst`` carries it into the new clear and so into each new product.
+At the top the clear takes ``cfg_valid`` from its own inverter, because that
+net comes through the reset's buffer tree, and the first layout, with the
+clear on it, missed setup by 142 ps into all sixteen bits. Every bit's next
+state there holds NOT ``rst`` already, so only the AO31 takes the net.
 The table gives the instances and nets of this database that the edit
-touches. The ECO script finds them by query, from the D pins of the counters'
-registers and the outputs of the station's ``cfg_valid`` and ``cfg_write``
-registers, and stops when the structure it finds differs from the table.
+touches. They were found by tracing the netlist back from the D pins of the
+counters' registers to the outputs of the station's ``cfg_valid``,
+``cfg_write`` and ``rst`` registers. The ECO script checks every old
+connection of the table and stops where the database differs from it.
 
 .. list-table::
    :header-rows: 1
@@ -148,27 +155,27 @@ registers, and stops when the structure it finds differs from the table.
      - Nets the new cells take
    * - Partition
      - ``SLIP_COUNT``
-     - ``_62713_/C2`` and ``_62715_/A2``, from ``_14096_`` (OR2 ``_44354_``)
-       to ``_12268_`` (QN of ``cfg_valid``)
-     - ``_32494_``
-     - ``_12268_``, inverted select ``_29876_``, QN of ``slip`` ``_12536_``,
-       inverted reset ``net3939``
+     - ``_62308_/A``, from ``_15045_`` (NOR2 ``_45053_``) to ``_43120_``
+       (NOR2 ``_73097_``)
+     - ``_32343_``
+     - Inverted clear ``_32330_``, QN of ``slip`` ``_12538_``
    * - Partition
      - ``CRC_COUNT``
-     - ``_62663_/C1`` and ``_62665_/A2``, from ``_14096_`` to ``_12268_``
-     - ``_32444_``
-     - ``_12268_``, inverted select ``_29880_``, QN of ``crc_error``
-       ``_12535_``, inverted reset ``net3939``
+     - ``_62259_/A``, from ``_15045_`` to ``_43120_``
+     - ``_32293_``
+     - Inverted clear ``_32281_``, QN of ``crc_error`` ``_12537_``
    * - Top
      - ``MF_ERR_COUNT``
-     - ``_12792_/A``, from ``_03808_`` to ``_07991_``
-     - ``_07429_``
-     - New clear ``_07407_``, error condition ``_07416_``
+     - ``_12808_/A``, from ``_03811_`` to ``eco_cfg_valid_y``, the output of
+       a new inverter of ``_01343_`` (QN of ``cfg_valid``)
+     - ``_07491_``
+     - ``_07958_``, decode ``_07424_``, error condition ``_07485_``
 
-In each row the AO21 also takes the old next state of bit 0, the net of the
-column "Bit 0 D net", on its OR input, and the D pin of bit 0 moves from that
-net to the AO21's output, a new net. The edit tables in ``eco/`` list every
-pin move, the D pins included, with its old and new net.
+In each row the last new cell (OR2 or AO31) also takes the old next state of
+bit 0, the net of the column "Bit 0 D net", on its OR input, and the D pin of
+bit 0 moves from that net to the new cell's output, a new net. The edit
+tables in ``eco/`` list every pin move, the D pins included, with its old and
+new net.
 
 3.2 Cells added
 ---------------
@@ -177,11 +184,14 @@ The estimate below counts the cells of section 3.1 and allows one hold or slew
 buffer for each new cell, which the routed timing decides. The partition is
 hardened once, so its edit serves all six instances.
 
+The cells in the layout are counted in the reduced DEF without fill, decap and
+tap cells.
+
 ===========  ================  ===============  ===============  ==================
 Level        Cells in layout   New cells        With buffers     Fill and decap
 ===========  ================  ===============  ===============  ==================
-Partition    52,372            4                at most 8        58,908
-Top          23,036            1                at most 2        240,610
+Partition    51,237            4                at most 8        59,026
+Top          23,467            2                at most 4        240,430
 ===========  ================  ===============  ===============  ==================
 
 3.3 Metal-only change
@@ -189,9 +199,10 @@ Top          23,036            1                at most 2        240,610
 
 A metal-only change is not possible. The reduced layouts hold no spare cells,
 since every free site carries a fill or decap cell (``FILLER_*``) and every
-logic cell has loads. Moving pins removes the write qualifier with metal
-alone, and such an ECO would give a read that clears, with an event in the
-clear cycle lost. Bit 0 needs a product of the clear, the event and the reset,
+logic cell has loads. In the partition, moving pins removes the write
+qualifier with metal alone, and such an ECO would give a read that clears,
+with an event in the clear cycle lost. At the top even that needs a new
+inverter. Bit 0 needs a product of the clear, the event and the reset,
 which no placed cell computes and no pin move can form, so the requested rule
 needs new cells on the base layers. The ECO therefore changes base layers of
 both levels, and the layout keeps every placed cell where it is.
@@ -227,12 +238,13 @@ connection before it edits anything, so it stops on a database that differs.
    partition master and reads the ECO partition's timing views and GDS.
 5. The top's edits and steps 2 to 4 run on the reduced top's database.
 
-No repair that moves or resizes a placed cell runs. Had timing missed, the
-fix would have been a new cell or a larger one in the same loop of steps 1 to
-4, with the fill removed again before it; the first layout met timing
-(runs/eco-01). The fill is placed again over the whole block, not only round
-the new cells, because the flow's fill command fills every gap; the sign-off
-configuration lists ``FILLER_*`` as the cells the ECO may remove.
+No repair that moves or resizes a placed cell runs. Where timing misses, the
+fix is a new cell or a larger one in the same loop of steps 1 to 4, with the
+fill removed again before it. The top's first layout missed setup, and its
+edit table gained the inverter of section 3.1 (runs/eco-02). The fill is
+placed again over the whole block, not only round the new cells, because the
+flow's fill command fills every gap. The sign-off configuration lists
+``FILLER_*`` as the cells the ECO may remove.
 
 5. Verification
 ===============
@@ -300,8 +312,8 @@ into the configurations of the base and reduced revisions, which keeps their
 meaning. Each ``[frozen]`` table starts from the level's reduced DEF and keeps
 placement, clock tree, ports, pins and outline, with the fill and decap cells
 as the only exception. The goals on the frozen check's figures are the edit
-itself: at most 4 cells added in the partition and 1 at the top, no cell moved,
-and at most 13 and 6 nets rerouted, the nets that the edit tables touch.
+itself: at most 4 cells added in the partition and 2 at the top, no cell moved,
+and at most 12 and 8 nets rerouted, the nets that the edit tables touch.
 
 ``make signoff`` runs both ECO levels once the base revision's top has ended,
 the top once its partition has ended, and the ECO's own checks and

@@ -222,9 +222,7 @@ ring reset may have cleared the counter, so that interval is incomplete, and
 a count that must stay exact across ring resets is taken from the OAM pulses
 (interface, section 8.1).
 
-The ECO was built and signed off in recording runs on the reduced layouts
-of the RTL of commit 571e234 (``make eco`` at commit 0e6354d). It is not yet
-made on the layouts of release 1.0.2, whose RTL it must carry as well.
+The ECO is made on the reduced layouts of release 1.0.2 and carries its RTL.
 
 10. Changes of release 1.0.2
 ============================

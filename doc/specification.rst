@@ -811,11 +811,8 @@ later, so the events between the two were lost and software's performance
 counts fell short. The base and reduced revisions of release 1.0.2 stay as
 they are.
 
-The ECO is made on the reduced revision's routed layouts of release 1.0.2. Its
-edit tables in ``eco/`` name the cells and nets of the earlier reduced layouts
-of commit 0e6354d, on which the ECO scripts run at that commit, so the build
-leaves the ECO out until the tables are drawn again from the present
-layouts.
+The ECO is made on the reduced revision's routed layouts of release 1.0.2
+(port-r04 and top-r07), whose RTL it carries.
 
 The change is made as an ECO on the reduced revision's routed layout of each
 level, the partition first and then the top with the partition's new views.

@@ -32,6 +32,12 @@ foreach {inst pin old new} $eco_moves {
     }
     eco_net $new
 }
+foreach {inst pin old new} $eco_loads {
+    set net [[eco_iterm $inst $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne $old} {
+        error "eco: $inst/$pin is not on $old, the database differs from the edit table"
+    }
+}
 foreach {name master pins} $eco_cells {
     if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists already" }
     if {[[ord::get_db] findMaster $master] eq "NULL"} { error "eco: no master $master" }

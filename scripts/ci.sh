@@ -10,7 +10,9 @@
 #                        equivalence, early sign-off and own checks
 #                        (3 threads once the reduced lane starts)
 #   reduced   4 threads  the reduced revision, once the base revision's
-#                        scan-inserted netlists exist, with its checks
+#                        scan-inserted netlists exist, with its checks,
+#                        then the counter ECO on its routed databases
+#                        and the ECO netlists' equivalence
 # The pin and chain order comparisons, and the comparison of all four
 # layouts with the signed-off ones, run once both revisions are routed. Every step runs whatever another step's outcome, and each
 # writes its verdict and time under build/ci; the run fails unless every
@@ -66,6 +68,8 @@ function_lane() {
 reduced_lane() {
     step flow_route_reduced make place route gds REVISION=reduced NUM_CORES=4
     step equivalence_reduced make equiv REVISION=reduced NUM_CORES=4
+    step eco_route make eco NUM_CORES=4
+    step equivalence_eco make equiv-eco NUM_CORES=4
     signoff_step top_reduced_early 4 signoff/oduxc_reduced.toml --early build/oduxc_reduced/place/oduxc.def
     step floorplan_check_reduced make check-top REVISION=reduced
 }
@@ -111,7 +115,7 @@ for result in "$CI"/*.result; do
         failures+=("$name")
     fi
 done
-expected=16
+expected=18
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "only $((passed + failed)) of $expected steps left a verdict"
     failed=$((failed + expected - passed - failed))

@@ -9,8 +9,8 @@ synth = "build/oduxc_eco/synth/oduxc.v"
 def   = "build/oduxc_eco/results/asap7/oduxc/base/6_final.def"
 gds   = "build/oduxc_eco/results/asap7/oduxc/base/6_final.gds"
 
-# The ECO edits the reduced top's routed database: new cell in free
-# sites, the fill placed again round it, and the touched nets rerouted.
+# The ECO edits the reduced top's routed database: new cells in free
+# sites, the fill placed again round them, and the touched nets rerouted.
 [frozen]
 start  = "build/oduxc_reduced/results/asap7/oduxc/base/6_final.def"
 keep   = ["placement", "clock_tree", "ports", "pins", "outline"]
@@ -21,10 +21,11 @@ reason = "the counter ECO is made on the reduced top's routed layout, which keep
 figure = "die_area_um2"
 max    = 184400
 
-# One cell for the multiframe error counter, and the nets it touches
+# Two cells for the multiframe error counter, and the nets they touch
+# (runs/eco-02)
 [[goal]]
 figure = "cells_added"
-max    = 1
+max    = 2
 
 [[goal]]
 figure = "cells_moved"
@@ -32,7 +33,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 6
+max    = 8
 
 # The ECO's partitions, with their own sign-off run
 [[macro]]

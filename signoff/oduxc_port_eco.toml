@@ -21,7 +21,7 @@ reason = "the counter ECO is made on the reduced partition's routed layout, whic
 figure = "die_area_um2"
 max    = 18250
 
-# Two cells a counter, and the nets they touch (runs/eco-01)
+# Two cells a counter, and the nets they touch (runs/eco-02)
 [[goal]]
 figure = "cells_added"
 max    = 4
@@ -32,4 +32,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 13
+max    = 12
