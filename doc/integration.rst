@@ -181,14 +181,14 @@ top-r07) were built from the checkout, route with no router violation and
 positive slack, and were proved equal to the RTL with ``scan_en`` held at 0.
 Their own checks, the pin comparison and the chain order comparison pass
 (mend-01). In signoff-14 the sign-off command ran in full, in recording
-runs, on every level, and every level ended SIGNOFF PASS. No release-mode run and no ``make
-signoff`` from a clean checkout were made on these layouts, so release
-1.0.2 is not named. Releases 1.0 and 1.0.1 (signoff-13, handoff-02) carry
-the RTL of commit 571e234, whose faults section 10 lists. The base
-revision's hand-off SDCs were read as delivered within 2 ps of signoff-14's
-slack at every level, mode and corner. Not run: the hand-off check of the
-reduced revision's new layouts, timing with the chip's bump map, an
-analysis of dynamic drop or electromigration, timing of the macro at
+runs, on every level, and every level ended SIGNOFF PASS. Both partitions
+then ended SIGNOFF PASS in release runs against that record (release-03).
+No ``make signoff`` from a clean checkout was made on these layouts, so
+release 1.0.2 is not named. Releases 1.0 and 1.0.1 (signoff-13,
+handoff-02) carry the RTL of commit 571e234, whose faults section 10 lists.
+The hand-off SDCs of both revisions were read as delivered within 2 ps of
+signoff-14's slack at every level, mode and corner. Not run: timing with
+the chip's bump map, an analysis of dynamic drop or electromigration, timing of the macro at
 corners other than typical, and any check of the scan chains beyond
 shifting every chain through the routed netlist.
 

@@ -51,3 +51,6 @@ port-23,oduxc_port,routed and final,15.6,0.0,10.3,0,0,10953,59.5,RTL of 8621a9e 
 top-32,oduxc,routed and final,50.2,0.0,11.9,0,0,115431,57.0,on port-23; flat +15.6 ps setup and +10.2 ps hold; SLVT 18.1%
 port-r04,oduxc_port_reduced,routed and final,22.5,0.0,10.9,0,0,10881,60.7,reduced revision from the scan netlist of port-23; 51777 cells
 top-r07,oduxc_reduced,routed and final,33.2,0.0,12.2,0,0,112312,61.8,on port-r04; flat +26.0 ps setup
+port-e01,oduxc_port_eco,routed and final,32.2,0.0,,0,0,10881,60.7,counter ECO on port-r04 (eco-02): 4 cells added; slack from the sign-off slack check, hold not read there
+top-e01,oduxc_eco,routed and final,-141.8,-1688.0,11.9,0,0,112312,61.8,counter ECO on top-r07 with the clear on cfg_valid AND NOT rst: 16 endpoints of MF_ERR_COUNT miss; sign-off slack check (eco-02)
+top-e02,oduxc_eco,routed and final,30.6,0.0,11.9,0,0,112312,61.8,counter ECO on top-r07 and port-e01 with an inverter for the clear: 2 cells added; sign-off slack check (eco-02)

@@ -1,0 +1,113 @@
+eco-02: the counter ECO on the mended RTL's reduced layouts
+===========================================================
+
+The counter ECO of eco-01 was made on port-r03 and top-r06, the reduced
+layouts of the RTL of 571e234. The RTL of 8621a9e gave new reduced layouts,
+port-r04 and top-r07, whose netlists share no instance or net name with the
+old ones, so the edit tables of ``eco/`` were drawn again and the ECO was
+made, proved and signed off on those layouts. The RTL change
+(``eco/counter_read_clear.patch``) still applies as it stands. Nothing was
+synthesized or placed again.
+
+Netlist change
+--------------
+
+The nets were found by tracing each final netlist back from the D pins of
+the counters' bit-0 registers to the outputs of the station's ``cfg_valid``,
+``cfg_write`` and ``rst`` registers. The structure differs from port-r03's.
+In the partition each counter's clear is a NAND2 of ``cfg_valid AND
+cfg_write`` (``_15045_``) and the counter's select, feeding the AND-OR terms
+of all sixteen bits, and every bit's next state already holds NOT ``rst``.
+
+=========  ==========================================  ==================================  =====
+Level      Pin moves                                   Cells added                         Nets
+=========  ==========================================  ==================================  =====
+Partition  ``_62308_/A`` and ``_62259_/A`` from        ``eco_slip_take``, ``eco_crc_take``  12
+           ``_15045_`` to ``_43120_`` (cfg_valid AND   (NOR2x1, RVT); ``eco_slip_d0``,
+           NOT rst); 2 D pins                          ``eco_crc_d0`` (OR2x2, RVT)
+Top        ``_12808_/A`` from ``_03811_`` to the new   ``eco_cfg_valid`` (INVx2, RVT);       8
+           inverter's output; 1 D pin                  ``eco_mferr_d0`` (AO31x2, RVT)
+=========  ==========================================  ==================================  =====
+
+First layout of the top
+-----------------------
+
+The first top table moved ``_12808_/A`` to ``_07958_`` (cfg_valid AND NOT
+rst), as eco-01 had done, with one AO31 for bit 0. The sign-off's slack check
+(``--only slack,electrical,frozen,goals``) failed:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 434 s
+           fail setup/func/SS: -0.14184 ns (at least 0), rst$_DFF_P_/QN to u_mf_timing.error_count[0]$_SDFFE_PP0P_/D; 16 of 5070 endpoints miss, by 1.688 ns in all
+
+The path ran from the ``rst`` register through four buffers of the reset
+tree (0.21 ns) into the NOR2x1 that makes ``_07958_``, which drove six loads
+with a slew of 226 ps (129 ps), then the clear's NAND2 (95 ps) and the three
+slew buffers behind it (150 ps) to all sixteen bits. Every bit's next state
+at the top holds NOT ``rst`` already, so the clear needs ``cfg_valid`` alone,
+which the netlist has only inverted. A new inverter of its QN (``_01343_``)
+now drives the NAND2, and only the AO31 of bit 0 takes ``_07958_``. The
+second layout's slack check passed 36 of 36 items with setup +30.6 ps and
+hold +11.9 ps, top-r07's figures.
+
+Placement and routing
+---------------------
+
+With fill and decap cells removed and every placed cell locked, detailed
+placement put each new cell beside the cell it starts on, and the rows were
+filled again (59,031 fill and decap cells in the partition, 5 more than in
+port-r04, and 240,431 at the top, 1 more). The detailed route ended with 0
+violations at both levels, and the partition's LEF came out byte for byte
+port-r04's.
+
+.. code-block:: text
+
+   eco: eco_slip_take at (50.598, 66.150) um, 0.324 um from slip_count\[0\]$_SDFFE_PP0P_
+   eco: eco_slip_d0 at (50.922, 65.610) um, 0.540 um from slip_count\[0\]$_SDFFE_PP0P_
+   eco: eco_crc_take at (50.004, 62.910) um, 0.270 um from crc_count\[0\]$_SDFFE_PP0P_
+   eco: eco_crc_d0 at (50.004, 63.450) um, 0.270 um from crc_count\[0\]$_SDFFE_PP0P_
+   eco: 12 nets rerouted: _12537_, _12538_, _15045_, _32281_, _32293_, _32330_, _32343_, _43120_, eco_crc_d0_y, eco_crc_take_y, eco_slip_d0_y, eco_slip_take_y
+   eco: eco_cfg_valid at (71.496, 133.380) um, 1.026 um from _12808_
+   eco: eco_mferr_d0 at (7.020, 97.200) um, 1.080 um from u_mf_timing.error_count\[0\]$_SDFFE_PP0P_
+   eco: 8 nets rerouted: _01343_, _03811_, _07424_, _07485_, _07491_, _07958_, eco_cfg_valid_y, eco_mferr_d0_y
+
+The goals of the ECO's sign-off configurations are the edit itself: at most
+4 cells added in the partition and 2 at the top, none moved, and at most 12
+and 8 nets rerouted.
+
+Bench
+-----
+
+The bench patch (``eco/counter_read_clear_tb.patch``) was drawn again on the
+bench of 190a19f. Four hunks no longer applied: the ring clock, which a run
+can now retime, so ``ring_on_core`` is set wherever the period or phase is
+set; a declaration in ``test_slip``; and two paragraphs of the testbench
+description. Its first run on the ECO copy (the sign-off's bench check alone)
+failed one run:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 307 s
+           fail run/test=slip: BENCH FAIL, after: [27220] ERROR oam_slip[1] where no slip is expected
+
+The ECO's slip train clears ``rx_en`` of port 2, and since 190a19f the same
+run holds a reader of port 2 trib 10 on port 1 (the reload check of
+mend-01), whose source then stops. That reader may now slip and is judged
+leniently from the train on. The second run passed all twelve runs in 182 s.
+
+Checks
+------
+
+``make equiv-eco`` proved both ECO netlists equivalent to the patched RTL,
+with ``scan_en`` held at 0 and the scan outputs left out. ``make own-checks
+REVISION=eco`` passed every check on port-e01 and top-e02: scan shift of
+every chain, the reset X check on the patched RTL and both netlists, SLVT
+8.2% and 14.8%, utilization 60.7%, insertion delay 401.3 ps (core_clk) and
+407.9 ps (ring_clk) with skew 67.7 ps (113.9 ps early) and 27.8 ps, and flat
+timing of the hierarchy at +24.4 ps func setup (top-r07 with port-r04:
++26.0 ps), +245.7 ps shift setup and +12.2 ps hold. ``make check-pins-eco
+check-chain-order-eco`` found 688 and 1,771 pin shapes unchanged and the
+chains' 12,753 and 1,511 flops in the same order as in the reduced revision.
+The macro check of the own checks runs the bench of ``tb/`` on the RTL of
+``rtl/``, not on the patched copy.

@@ -33,9 +33,10 @@ core reset could turn a station's register read into success with data 0,
 or have an access executed that had been answered with an error. Each
 fault has a bench check that fails with it (tb/README.rst, section 5). Both
 revisions were laid out again from that RTL, and signoff-14's recording
-runs ended SIGNOFF PASS at all four levels. The release needs release-mode
-runs of every level against that record, then one `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout.
+runs ended SIGNOFF PASS at all four levels, and both partitions passed
+release runs against that record (release-03). The release needs release
+runs of both tops, then one `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout.
 
 Releases 1.0 (commit a64ab51, signoff-13) and 1.0.1 (commit 4c890dd, the
 same layouts with stand-alone hand-off SDCs, faster CI and the tool check
@@ -60,7 +61,7 @@ the same layouts (mend-01).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks (recording run) | PASS, 28 checks (recording run) | signoff-14 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks (recording run); PASS, 29 checks (release run) | PASS, 28 checks (recording run) | signoff-14, release-03 |
 | Setup WNS, func and shift, SS | not negative | +22.4 ps, +382.2 ps | +43.5 ps, +222.9 ps | signoff-14 |
 | Hold WNS, FF | not negative | +9.3 ps | +11.7 ps | signoff-14 |
 | Flat setup WNS, func and shift, SS | not negative | +15.6 ps, +221.5 ps | | mend-01 |
@@ -89,7 +90,7 @@ pin and chain order comparisons of the same layouts (mend-01).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (recording run) | PASS, 29 checks (recording run) | signoff-14 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (recording run); PASS, 30 checks (release run) | PASS, 29 checks (recording run) | signoff-14, release-03 |
 | Setup WNS, func and shift, SS | not negative | +32.2 ps, +417.8 ps | +30.6 ps, +235.5 ps | signoff-14 |
 | Hold WNS, FF | not negative | +11.6 ps | +11.9 ps | signoff-14 |
 | Flat setup WNS, func and shift, SS | not negative | +26.0 ps, +245.7 ps | | mend-01 |
@@ -116,18 +117,31 @@ delay and skew are judged on the late arrivals at the slow corner; against
 the early arrivals, with both derates, the base revision's core_clk skew is
 114.4 ps, inside the 120 ps.
 
-### Counter ECO revision (release 1.1, not built)
+### Counter ECO revision (release 1.1, not yet released)
 
 The ECO revision makes the three event counters clear on their read
 (interface, section 8.1) by a scripted ECO on the reduced revision's routed
-layouts. It was built, proved and signed off in recording runs on the
-reduced layouts of the RTL of 571e234, port-r03 and top-r06
-(`runs/eco-01.rst`): `make eco` at commit 0e6354d rebuilds it there. Its
-edit tables name cells and nets of those layouts, so they do not fit
-port-r04 and top-r07, and the build, `make signoff` and CI leave the ECO
-out until the tables are drawn again from the mended RTL's reduced layouts.
-The ECO scripts, its patches in `eco/`, its sign-off configurations and
-`scripts/eco_design.py` stay in the tree.
+layouts, port-r04 and top-r07 (`make eco`; `runs/eco-02.rst`). Its RTL and
+bench changes are patches in `eco/` that the build applies to a copy, so
+release 1.0.2 still builds from `rtl/` as it is. The figures below are from
+the ECO's own checks and the sign-off's slack check; its full sign-off runs
+have not ended.
+
+| Target | Limit | Partition | Top | Run |
+|---|---|---|---|---|
+| Cells added, moved, removed; nets rerouted | goals: 4 and 2, 0, 0; 12 and 8 | 4, 0, 0; 12 | 2, 0, 0; 8 | eco-02 |
+| Setup WNS, func, SS | not negative | +32.2 ps | +30.6 ps | eco-02 |
+| Hold WNS, FF | not negative | | +11.9 ps | eco-02 |
+| Flat setup, func and shift, SS | not negative | +24.4 ps, +245.7 ps | | eco-02 |
+| Flat hold, func and shift, FF | not negative | +12.2 ps, +12.2 ps | | eco-02 |
+| Insertion delay and skew, flat | 650 ps, 120 ps | 401.3 and 407.9 ps; 67.7 ps (113.9 early), 27.8 ps | | eco-02 |
+| Utilization, SLVT share | at most 66%, 28% | 60.7%, 8.2% | 14.8% SLVT | eco-02 |
+| Router violations | none | 0 | 0 | eco-02 |
+| Frozen: placement, clock tree, ports, pins, outline | unchanged | pass | pass | eco-02 |
+| Pin and chain order comparison with the reduced revision | unchanged | pass | pass | eco-02 |
+| Scan shift, reset X check | every chain; no X | pass | pass | eco-02 |
+| Bench on the patched RTL | every run passes | pass, twelve runs | | eco-02 |
+| Equivalence to the patched RTL | proved | equivalent | equivalent | eco-02 |
 
 ## Status
 
@@ -145,22 +159,27 @@ layouts of the mended RTL route clean with positive slack, their final
 netlists are proved equal to the RTL, and their own checks, the pin
 comparison and the chain order comparison pass (mend-01). Both partitions
 and both tops ended SIGNOFF PASS in signoff-14's recording runs, each run
-in full with DRC, LVS, IR drop, coverage and mutants.
+in full with DRC, LVS, IR drop, coverage and mutants, and both partitions
+then ended SIGNOFF PASS in release runs against that record (release-03).
+`make handoff` read each level's SDC of both modes as delivered, for both
+revisions, and all 24 readings lay within 2 ps of signoff-14's slack
+(`runs/signoff-14-slack.csv`, written by `scripts/signoff_slack.py`): the
+largest difference was 1.63 ps in the base revision (the top's func setup
+at the fast corner) and 0.70 ps in the reduced one (the partition's func
+setup at the typical corner). Both faulty SDCs were refused each time.
 
 Open:
 
-- No release-mode run of any level has been made against signoff-14's
-  record, and no `make signoff` from a clean checkout of the mended RTL.
-  Release 1.0.2 is not named.
-- The counter ECO revision is not built on the mended RTL's layouts (see
-  above); its sign-off at 0e6354d is of the RTL with the faults.
-- The hand-off of the reduced revision's new layouts (`make handoff
-  REVISION=reduced`) was not run. For the base revision, `make handoff` at
-  852f44a read each level's SDC of both modes as delivered, and all 12
-  readings lay within 2 ps of signoff-14's slack (`runs/signoff-14-slack.csv`,
-  written by `scripts/signoff_slack.py`): the largest difference was 1.63
-  ps, the top's func setup at the fast corner, and 0.79 ps of hold at the
-  same corner. Both faulty SDCs were refused.
+- No release run of either top has ended yet, and no `make signoff` from
+  a clean checkout of the mended RTL has been made. Release 1.0.2 is not
+  named.
+- The counter ECO revision is laid out again on port-r04 and top-r07 and
+  its netlists are proved equal to the patched RTL (see above), but its
+  sign-off on these layouts has not ended.
+- The top's mutant survivors 20 and 107 (signoff-14) have no bench check.
+  Survivor 20 holds the egress delay line's request bits at 1, which the
+  crossbar's answers make invisible at the ports; survivor 107 shows only
+  with a core reset in one ring cycle of the station's handshake.
 - Weakness: the bench takes 107 to 131 s for its twelve runs (signoff-14),
   over the 40 s guideline, which the sign-off notes as slowing its gatesim
   and mutants checks.
