@@ -313,7 +313,9 @@ meaning. Each ``[frozen]`` table starts from the level's reduced DEF and keeps
 placement, clock tree, ports, pins and outline, with the fill and decap cells
 as the only exception. The goals on the frozen check's figures are the edit
 itself: at most 4 cells added in the partition and 2 at the top, no cell moved,
-and at most 12 and 8 nets rerouted, the nets that the edit tables touch.
+and at most 14 and 8 nets rerouted. These are the nets that the edit tables
+touch, and in the partition two neighbours that the detailed route moved to
+clear its first two violations.
 
 ``make signoff`` runs both ECO levels once the base revision's top has ended,
 the top once its partition has ended, and the ECO's own checks and

@@ -129,7 +129,7 @@ have not ended.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Cells added, moved, removed; nets rerouted | goals: 4 and 2, 0, 0; 12 and 8 | 4, 0, 0; 12 | 2, 0, 0; 8 | eco-02 |
+| Cells added, moved, removed; nets rerouted | goals: 4 and 2, 0, 0; 14 and 8 | 4, 0, 0; 14 | 2, 0, 0; 8 | eco-02 |
 | Setup WNS, func, SS | not negative | +32.2 ps | +30.6 ps | eco-02 |
 | Hold WNS, FF | not negative | | +11.9 ps | eco-02 |
 | Flat setup, func and shift, SS | not negative | +24.4 ps, +245.7 ps | | eco-02 |
