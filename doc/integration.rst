@@ -182,7 +182,8 @@ positive slack, and were proved equal to the RTL with ``scan_en`` held at 0.
 Their own checks, the pin comparison and the chain order comparison pass
 (mend-01). In signoff-14 the sign-off command ran in full, in recording
 runs, on every level, and every level ended SIGNOFF PASS. Both partitions
-then ended SIGNOFF PASS in release runs against that record (release-03).
+and the base top then ended SIGNOFF PASS in release runs against that
+record (release-03).
 No ``make signoff`` from a clean checkout was made on these layouts, so
 release 1.0.2 is not named. Releases 1.0 and 1.0.1 (signoff-13,
 handoff-02) carry the RTL of commit 571e234, whose faults section 10 lists.

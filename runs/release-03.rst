@@ -10,6 +10,12 @@ figure with signoff-14's rows of ``runs/signoff.csv``.
 
 - 03:53 to 05:29 UTC, 2026-12-23: both partitions side by side at ``-j 6``,
   beside the counter ECO's layout runs and checks (eco-02).
+- 05:29 to 08:14: the base top at ``-j 7``, after its partition's run had
+  passed, beside the ECO's sign-off runs.
+
+The reduced top's release run was not made: the ECO's runs took the
+machine's other cores, and it would have ended after this record was
+written.
 
 Partitions
 ----------
@@ -42,3 +48,28 @@ gatesim's 24 items and the mutants took 5,726 s at the base partition and
    PASS  mutants      2 of 2 items passed, 5590 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS oduxc_port_reduced: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Base top
+--------
+
+SIGNOFF PASS with 30 checks, among them lock, levels (the base partition's
+release run above) and record, whose 19 items were all within 2% of
+signoff-14's figures. Setup +43.5 ps (func, SS), hold +11.7 ps (FF), power
+151.2 mW with the partitions' runs counted, IR drop 1.43% (VDD) and 1.37%
+(VSS), lines 100% and branches 98.4%, mutants 26 of 30 and 18 of 20 (86.7%
+and 90%, two more proved equivalent). The run took 9,909 s against
+signoff-14's 8,012 s, the difference in DRC and mutants, which ran beside
+two other sign-off runs.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 141 s
+   PASS  bench        16 of 16 items passed, 798 s
+   PASS  gatesim      24 of 24 items passed, 1289 s
+   PASS  ir           2 of 2 items passed, 2043 s
+   PASS  mutants      2 of 2 items passed, 9057 s
+   PASS  drc          3 of 3 items passed, 9909 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS oduxc: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -33,10 +33,10 @@ core reset could turn a station's register read into success with data 0,
 or have an access executed that had been answered with an error. Each
 fault has a bench check that fails with it (tb/README.rst, section 5). Both
 revisions were laid out again from that RTL, and signoff-14's recording
-runs ended SIGNOFF PASS at all four levels, and both partitions passed
-release runs against that record (release-03). The release needs release
-runs of both tops, then one `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout.
+runs ended SIGNOFF PASS at all four levels, and both partitions and the
+base top passed release runs against that record (release-03). The release
+needs the reduced top's release run, then one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout.
 
 Releases 1.0 (commit a64ab51, signoff-13) and 1.0.1 (commit 4c890dd, the
 same layouts with stand-alone hand-off SDCs, faster CI and the tool check
@@ -61,7 +61,7 @@ the same layouts (mend-01).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks (recording run); PASS, 29 checks (release run) | PASS, 28 checks (recording run) | signoff-14, release-03 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks (recording run); PASS, 29 checks (release run) | PASS, 28 checks (recording run); PASS, 30 checks (release run) | signoff-14, release-03 |
 | Setup WNS, func and shift, SS | not negative | +22.4 ps, +382.2 ps | +43.5 ps, +222.9 ps | signoff-14 |
 | Hold WNS, FF | not negative | +9.3 ps | +11.7 ps | signoff-14 |
 | Flat setup WNS, func and shift, SS | not negative | +15.6 ps, +221.5 ps | | mend-01 |
@@ -160,7 +160,8 @@ netlists are proved equal to the RTL, and their own checks, the pin
 comparison and the chain order comparison pass (mend-01). Both partitions
 and both tops ended SIGNOFF PASS in signoff-14's recording runs, each run
 in full with DRC, LVS, IR drop, coverage and mutants, and both partitions
-then ended SIGNOFF PASS in release runs against that record (release-03).
+and the base top then ended SIGNOFF PASS in release runs against that
+record (release-03).
 `make handoff` read each level's SDC of both modes as delivered, for both
 revisions, and all 24 readings lay within 2 ps of signoff-14's slack
 (`runs/signoff-14-slack.csv`, written by `scripts/signoff_slack.py`): the
@@ -170,8 +171,8 @@ setup at the typical corner). Both faulty SDCs were refused each time.
 
 Open:
 
-- No release run of either top has ended yet, and no `make signoff` from
-  a clean checkout of the mended RTL has been made. Release 1.0.2 is not
+- The reduced top has had no release run, and no `make signoff` from a
+  clean checkout of the mended RTL has been made. Release 1.0.2 is not
   named.
 - The counter ECO revision is laid out again on port-r04 and top-r07 and
   its netlists are proved equal to the patched RTL (see above), but its
