@@ -145,3 +145,25 @@ The run's figures, which the next run repeats on the same layout: setup
 branches 98.0%; 27 of 30 drawn mutants and 17 of 20 in control logic caught
 (90% and 85%), with no survivor in the lines that the patch changes. The
 bench's twelve runs took 152 s.
+
+The second full recording run, from a clean clone of 95407f4 with the goal of
+14 nets, ran from 07:20 to 09:00 UTC beside the top's run below. It wrote to
+a folder of its own (``--out``), so that the top's run, which had started at
+the same time, kept reading the first run's report for the partition's
+power. It ended SIGNOFF PASS with 29 checks and wrote the same 17 figures to
+``runs/signoff.csv`` as the first run. Its folder then replaced the first
+run's at ``build/signoff/oduxc_port_eco``, where the top's levels check reads
+the partition's verdict at the end of the top's run.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 448 s
+   PASS  slack        36 of 36 items passed, 783 s
+   PASS  equiv        6 of 6 items passed, 2182 s
+   PASS  bench        16 of 16 items passed, 3352 s
+   PASS  drc          3 of 3 items passed, 3838 s
+   PASS  gatesim      24 of 24 items passed, 5558 s
+   PASS  mutants      2 of 2 items passed, 6021 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS oduxc_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

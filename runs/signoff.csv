@@ -54,19 +54,19 @@ oduxc_port_eco,bench_cycles,26348
 oduxc_port_eco,bench_port_words_per_kcycle,1000
 oduxc_port_eco,bench_ring_accesses,107
 oduxc_port_eco,bench_traffic_start_ns,13098
-oduxc_port_eco,cell_area_um2,8571.82
+oduxc_port_eco,cell_area_um2,8520
 oduxc_port_eco,core_area_um2,17918.7
 oduxc_port_eco,die_area_um2,18209.6
 oduxc_port_eco,excepted_endpoints,206
 oduxc_port_eco,exceptions,8
-oduxc_port_eco,hold_slack_ns,0.010758
+oduxc_port_eco,hold_slack_ns,0.011575
 oduxc_port_eco,max_delays_ns,10.714
 oduxc_port_eco,period_ns,0.714
-oduxc_port_eco,power_mw,23.5482
-oduxc_port_eco,setup_slack_ns,0.021085
-oduxc_port_eco,synth_cells,43708
-oduxc_port_eco,timed_endpoints,53849
-oduxc_port_eco,wire_length_um,417514
+oduxc_port_eco,power_mw,24.331
+oduxc_port_eco,setup_slack_ns,0.032221
+oduxc_port_eco,synth_cells,43329
+oduxc_port_eco,timed_endpoints,53857
+oduxc_port_eco,wire_length_um,412503
 oduxc_port_reduced,bench_cycles,20804
 oduxc_port_reduced,bench_port_words_per_kcycle,1000
 oduxc_port_reduced,bench_ring_accesses,68
