@@ -123,24 +123,28 @@ The ECO revision makes the three event counters clear on their read
 (interface, section 8.1) by a scripted ECO on the reduced revision's routed
 layouts, port-r04 and top-r07 (`make eco`; `runs/eco-02.rst`). Its RTL and
 bench changes are patches in `eco/` that the build applies to a copy, so
-release 1.0.2 still builds from `rtl/` as it is. The figures below are from
-the ECO's own checks and the sign-off's slack check; its full sign-off runs
-have not ended.
+release 1.0.2 still builds from `rtl/` as it is. Layouts port-e01 and
+top-e02. The partition's figures are from its full recording run, which
+ended SIGNOFF PASS; the top's are from the sign-off's slack check, and its
+full run had not ended when this table was written.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (recording run) | not ended | eco-02 |
 | Cells added, moved, removed; nets rerouted | goals: 4 and 2, 0, 0; 14 and 8 | 4, 0, 0; 14 | 2, 0, 0; 8 | eco-02 |
-| Setup WNS, func, SS | not negative | +32.2 ps | +30.6 ps | eco-02 |
-| Hold WNS, FF | not negative | | +11.9 ps | eco-02 |
+| Setup WNS, func and shift, SS | not negative | +32.2 ps, +417.8 ps | +30.6 ps | eco-02 |
+| Hold WNS, FF | not negative | +11.6 ps | +11.9 ps | eco-02 |
 | Flat setup, func and shift, SS | not negative | +24.4 ps, +245.7 ps | | eco-02 |
 | Flat hold, func and shift, FF | not negative | +12.2 ps, +12.2 ps | | eco-02 |
 | Insertion delay and skew, flat | 650 ps, 120 ps | 401.3 and 407.9 ps; 67.7 ps (113.9 early), 27.8 ps | | eco-02 |
 | Utilization, SLVT share | at most 66%, 28% | 60.7%, 8.2% | 14.8% SLVT | eco-02 |
-| Router violations | none | 0 | 0 | eco-02 |
+| Static IR drop, power | 1.0% and 2.0%; none set | 0.41% (VDD), 0.54% (VSS); 24.3 mW | | eco-02 |
+| DRC, LVS, router violations | clean | pass, pass, 0 | 0 router violations | eco-02 |
 | Frozen: placement, clock tree, ports, pins, outline | unchanged | pass | pass | eco-02 |
 | Pin and chain order comparison with the reduced revision | unchanged | pass | pass | eco-02 |
 | Scan shift, reset X check | every chain; no X | pass | pass | eco-02 |
-| Bench on the patched RTL | every run passes | pass, twelve runs | | eco-02 |
+| Coverage, lines and branches | at least 90% | 100%, 98.0% | | eco-02 |
+| Mutants caught, all and control | 85% and 70% | 90%, 85% | | eco-02 |
 | Equivalence to the patched RTL | proved | equivalent | equivalent | eco-02 |
 
 ## Status
@@ -174,9 +178,12 @@ Open:
 - The reduced top has had no release run, and no `make signoff` from a
   clean checkout of the mended RTL has been made. Release 1.0.2 is not
   named.
-- The counter ECO revision is laid out again on port-r04 and top-r07 and
-  its netlists are proved equal to the patched RTL (see above), but its
-  sign-off on these layouts has not ended.
+- The counter ECO revision is laid out again on port-r04 and top-r07, its
+  netlists are proved equal to the patched RTL, and its partition is signed
+  off in a recording run (see above). The top's full run had not ended,
+  neither ECO level has had a release run, and the ECO revision's hand-off
+  (`make handoff REVISION=eco`, which reads `runs/eco-02-slack.csv`) was
+  not run; that table is not written yet.
 - The top's mutant survivors 20 and 107 (signoff-14) have no bench check.
   Survivor 20 holds the egress delay line's request bits at 1, which the
   crossbar's answers make invisible at the ports; survivor 107 shows only
