@@ -203,9 +203,12 @@ Open:
   activity, which the sign-off's bench cannot observe; the project's macro
   check catches both.
 - A whole `make signoff` took about 4 hours on the 15 cores and 47 GB of
-  the machine that ran it (signoff-13); four sign-off runs at once need
-  more memory than that (signoff-11), so the tops wait for their partitions
-  (signoff-12).
+  the machine that ran it (signoff-13), before the ECO was back in it; four
+  sign-off runs at once need more memory than that (signoff-11), so the
+  tops wait for their partitions (signoff-12). The ECO's two levels follow
+  the base top, and their runs took about 100 minutes (partition) and 2.5
+  hours (top) beside other runs (eco-02), so a whole run is estimated at 6
+  to 7 hours.
 - CI took 48 minutes against its aim of 30 (ci-01), held by the top's
   mutant check, whose bench is now longer.
 - An SDC of the hand-off names one reference register for all corners, so
@@ -220,8 +223,9 @@ The test command, which CI runs on every landing, is
 
     bash scripts/ci.sh
 
-It builds both revisions at full size through routing and GDS, proves the
-final netlists equal to the RTL, runs the early sign-off on the placed
+It builds both revisions at full size through routing and GDS, and the
+counter ECO on the reduced layouts, proves the final netlists equal to the
+RTL (the ECO's to the patched RTL), runs the early sign-off on the placed
 layouts, the floorplan checks, the base revision's own checks with their
 bad inputs, the pin and chain order comparisons of the two revisions, and the sign-off
 command's lock, design, bench, coverage and mutant checks, and ends with a
@@ -230,15 +234,17 @@ digests in `runs/signoff-14-layouts.csv`. The function checks run beside the lay
 both revisions, each lane at a pinned thread count. `.ci/run` on a clean
 clone of commit 4c890dd, with an empty HOME, passed all 16 checks in 2,856 s
 (48 minutes, limit 180) on a machine running nothing else, against 4,726 s
-for the 15 checks run one after another at 7024ca0 (ci-01).
+for the 15 checks run one after another at 7024ca0 (ci-01). The two ECO
+steps bring the count to 18.
 
 `make signoff` from a clean checkout of a64ab51 took 4 hours 7 minutes
 (signoff-13).
 
-`make signoff` rebuilds both revisions to GDS and runs the sign-off command
-in full on both partitions side by side, then on each top as soon as its
-own partition's run has ended, beside the project's own checks of both
-revisions, and ends with the pin and chain order comparisons; it fails
+`make signoff` rebuilds both revisions and the counter ECO to GDS and runs
+the sign-off command in full on both partitions side by side, then on each
+top as soon as its own partition's run has ended, beside the project's own
+checks of both revisions. The ECO's partition, then its top, start once the
+base top has ended. It ends with the pin and chain order comparisons; it fails
 unless every level ends SIGNOFF PASS and every check passes. `make signoff
 SIGNOFF_ARGS=--release` makes each run a release run. A top counts each
 partition with the power of that partition's own run and needs that run to
@@ -246,7 +252,9 @@ have passed, so it cannot start beside it (signoff-12); four sign-off runs
 at once needed more than the 47 GB of the machine that ran them
 (signoff-11).
 
-`REVISION=reduced` on any level target picks the reduced revision.
+`REVISION=reduced` on any level target picks the reduced revision, and
+`REVISION=eco` picks the ECO revision for the views, the hand-off and the
+own checks.
 
 | Target | What it does |
 |---|---|
@@ -261,7 +269,9 @@ at once needed more than the 47 GB of the machine that ran them
 | `make spine-tracks` | Counts the free long-wire tracks across the routed top's spine |
 | `make handoff` | GDS, netlist, DEF, SPEF, LEF, Liberty, an SDC of each mode and pin table of both levels, then reads each SDC as delivered |
 | `make check-rebuilt` | Compares all four layouts with the digests of those that signoff-14 signs off |
-| `make signoff` | Both revisions to GDS, full sign-off of each level, and the own checks |
+| `make eco` | The counter ECO on the reduced revision's routed layouts, to GDS |
+| `make equiv-eco` | Proves both ECO netlists equal to the patched RTL |
+| `make signoff` | Both revisions and the ECO to GDS, full sign-off of each level, and the own checks |
 | `make picture` | Redraws the floorplan picture of the revision |
 
 The build needs these installed tools: the sign-off command `signoff`,
