@@ -167,3 +167,36 @@ the partition's verdict at the end of the top's run.
    PASS  goals        5 of 5 items passed, 0 s
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS oduxc_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off of the top
+-------------------
+
+The top's recording run (``signoff run signoff/oduxc_eco.toml -j 7
+--record``, clean clone of 95407f4, 07:20 to 10:07 UTC) started beside the
+partition's second run and read the partition's first run, which had failed
+its goals. It passed 29 checks and failed levels alone: that check had taken
+the partition's verdict from the report present when the run started, and the
+folder exchange at 09:00 came too late for it.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 264 s
+   PASS  slack        36 of 36 items passed, 203 s
+   PASS  bench        16 of 16 items passed, 1664 s
+   PASS  lvs          7 of 7 items passed, 2388 s
+   PASS  ir           2 of 2 items passed, 2831 s
+   PASS  drc          3 of 3 items passed, 8346 s
+   PASS  mutants      2 of 2 items passed, 8897 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail oduxc_port: build/signoff/oduxc_port_eco/report.json says FAIL
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL oduxc_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Its figures: setup +30.6 ps (func, SS) and +235.5 ps (shift), hold +11.9 ps
+(FF), as top-r07; power 152.9 mW (top-r07 151.4 mW) with the partitions'
+power counted from the partition's first run, whose power equals the second
+run's (24.33 mW); IR drop 1.45% (VDD) and 1.39% (VSS); lines 100% and
+branches 98.4%; mutants 26 of 30 and 18 of 20 (86.7% and 90%). Its 17
+figures replace eco-01's rows of ``oduxc_eco`` in ``runs/signoff.csv``.
+The ECO top is not signed off: it needs a full run that starts after a
+passing partition run, as ``make signoff`` orders them.

@@ -20,19 +20,19 @@ oduxc_eco,bench_cycles,26348
 oduxc_eco,bench_port_words_per_kcycle,1000
 oduxc_eco,bench_ring_accesses,107
 oduxc_eco,bench_traffic_start_ns,13098
-oduxc_eco,cell_area_um2,2666.77
+oduxc_eco,cell_area_um2,2709.65
 oduxc_eco,core_area_um2,181805
 oduxc_eco,die_area_um2,184391
 oduxc_eco,excepted_endpoints,298
 oduxc_eco,exceptions,11
-oduxc_eco,hold_slack_ns,0.011922
+oduxc_eco,hold_slack_ns,0.011892
 oduxc_eco,max_delays_ns,19.1416
 oduxc_eco,period_ns,0.714
-oduxc_eco,power_mw,148.547
-oduxc_eco,setup_slack_ns,0.018163
-oduxc_eco,synth_cells,6839
-oduxc_eco,timed_endpoints,11849
-oduxc_eco,wire_length_um,698467
+oduxc_eco,power_mw,152.92
+oduxc_eco,setup_slack_ns,0.030633
+oduxc_eco,synth_cells,6849
+oduxc_eco,timed_endpoints,11857
+oduxc_eco,wire_length_um,700873
 oduxc_port,bench_cycles,20804
 oduxc_port,bench_port_words_per_kcycle,1000
 oduxc_port,bench_ring_accesses,68

@@ -125,26 +125,27 @@ layouts, port-r04 and top-r07 (`make eco`; `runs/eco-02.rst`). Its RTL and
 bench changes are patches in `eco/` that the build applies to a copy, so
 release 1.0.2 still builds from `rtl/` as it is. Layouts port-e01 and
 top-e02. The partition's figures are from its full recording run, which
-ended SIGNOFF PASS; the top's are from the sign-off's slack check, and its
-full run had not ended when this table was written.
+ended SIGNOFF PASS; the top's are from its full recording run, which
+passed every check but levels, since it started before the partition's
+passing run and read the partition's earlier failed one.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (recording run) | not ended | eco-02 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (recording run) | FAIL: 29 checks passed, levels failed (recording run) | eco-02 |
 | Cells added, moved, removed; nets rerouted | goals: 4 and 2, 0, 0; 14 and 8 | 4, 0, 0; 14 | 2, 0, 0; 8 | eco-02 |
-| Setup WNS, func and shift, SS | not negative | +32.2 ps, +417.8 ps | +30.6 ps | eco-02 |
+| Setup WNS, func and shift, SS | not negative | +32.2 ps, +417.8 ps | +30.6 ps, +235.5 ps | eco-02 |
 | Hold WNS, FF | not negative | +11.6 ps | +11.9 ps | eco-02 |
 | Flat setup, func and shift, SS | not negative | +24.4 ps, +245.7 ps | | eco-02 |
 | Flat hold, func and shift, FF | not negative | +12.2 ps, +12.2 ps | | eco-02 |
 | Insertion delay and skew, flat | 650 ps, 120 ps | 401.3 and 407.9 ps; 67.7 ps (113.9 early), 27.8 ps | | eco-02 |
 | Utilization, SLVT share | at most 66%, 28% | 60.7%, 8.2% | 14.8% SLVT | eco-02 |
-| Static IR drop, power | 1.0% and 2.0%; none set | 0.41% (VDD), 0.54% (VSS); 24.3 mW | | eco-02 |
-| DRC, LVS, router violations | clean | pass, pass, 0 | 0 router violations | eco-02 |
+| Static IR drop, power | 1.0% and 2.0%; none set | 0.41% (VDD), 0.54% (VSS); 24.3 mW | 1.45% (VDD), 1.39% (VSS); 152.9 mW | eco-02 |
+| DRC, LVS, router violations | clean | pass, pass, 0 | pass, pass, 0 | eco-02 |
 | Frozen: placement, clock tree, ports, pins, outline | unchanged | pass | pass | eco-02 |
 | Pin and chain order comparison with the reduced revision | unchanged | pass | pass | eco-02 |
 | Scan shift, reset X check | every chain; no X | pass | pass | eco-02 |
-| Coverage, lines and branches | at least 90% | 100%, 98.0% | | eco-02 |
-| Mutants caught, all and control | 85% and 70% | 90%, 85% | | eco-02 |
+| Coverage, lines and branches | at least 90% | 100%, 98.0% | 100%, 98.4% | eco-02 |
+| Mutants caught, all and control | 85% and 70% | 90%, 85% | 86.7%, 90% | eco-02 |
 | Equivalence to the patched RTL | proved | equivalent | equivalent | eco-02 |
 
 ## Status
@@ -180,8 +181,10 @@ Open:
   named.
 - The counter ECO revision is laid out again on port-r04 and top-r07, its
   netlists are proved equal to the patched RTL, and its partition is signed
-  off in a recording run (see above). The top's full run had not ended,
-  neither ECO level has had a release run, and the ECO revision's hand-off
+  off in a recording run (see above). The ECO top's recording run failed
+  its levels check only, having started before the partition's passing
+  run; it needs a full run after that one. Neither ECO level has had a
+  release run, and the ECO revision's hand-off
   (`make handoff REVISION=eco`, which reads `runs/eco-02-slack.csv`) was
   not run; that table is not written yet.
 - The top's mutant survivors 20 and 107 (signoff-14) have no bench check.
@@ -206,7 +209,7 @@ Open:
   the machine that ran it (signoff-13), before the ECO was back in it; four
   sign-off runs at once need more memory than that (signoff-11), so the
   tops wait for their partitions (signoff-12). The ECO's two levels follow
-  the base top, and their runs took about 100 minutes (partition) and 2.5
+  the base top, and their runs took about 100 minutes (partition) and 2.8
   hours (top) beside other runs (eco-02), so a whole run is estimated at 6
   to 7 hours.
 - CI took 48 minutes against its aim of 30 (ci-01), held by the top's
