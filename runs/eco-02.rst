@@ -152,8 +152,8 @@ a folder of its own (``--out``), so that the top's run, which had started at
 the same time, kept reading the first run's report for the partition's
 power. It ended SIGNOFF PASS with 29 checks and wrote the same 17 figures to
 ``runs/signoff.csv`` as the first run. Its folder then replaced the first
-run's at ``build/signoff/oduxc_port_eco``, where the top's levels check reads
-the partition's verdict at the end of the top's run.
+run's at ``build/signoff/oduxc_port_eco``, the report that the top's levels
+check reads.
 
 .. code-block:: text
 
@@ -198,5 +198,64 @@ power counted from the partition's first run, whose power equals the second
 run's (24.33 mW); IR drop 1.45% (VDD) and 1.39% (VSS); lines 100% and
 branches 98.4%; mutants 26 of 30 and 18 of 20 (86.7% and 90%). Its 17
 figures replace eco-01's rows of ``oduxc_eco`` in ``runs/signoff.csv``.
-The ECO top is not signed off: it needs a full run that starts after a
-passing partition run, as ``make signoff`` orders them.
+That run did not sign off the ECO top.
+
+Second recording run of the top
+-------------------------------
+
+``signoff run signoff/oduxc_eco.toml -j 7 --record``, in a checkout of
+1671ab3 beside the lock folder, 14:40 to 16:42 UTC, 2026-12-23, with the
+partition's passing second run at ``build/signoff/oduxc_port_eco`` from its
+start. It ran beside the ECO partition's release run, which wrote to a folder
+of its own (release-04). It ended SIGNOFF PASS with 30 checks, levels among
+them, and wrote the same 17 figures to ``runs/signoff.csv`` as the first
+run, so the file did not change.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 146 s
+   PASS  frozen       5 of 5 items passed, 252 s
+   PASS  bench        16 of 16 items passed, 712 s
+   PASS  lvs          7 of 7 items passed, 1308 s
+   PASS  ir           2 of 2 items passed, 1440 s
+   PASS  drc          3 of 3 items passed, 7162 s
+   PASS  mutants      2 of 2 items passed, 7286 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS oduxc_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures equal the first run's: setup +30.6 ps (func, SS) and +235.5 ps
+(shift), hold +11.9 ps (FF), power 152.9 mW, IR drop 1.45% (VDD), lines
+100% and branches 98.4%, mutants 86.7% and 90% in control logic.
+
+Slack table for the hand-off
+----------------------------
+
+``scripts/signoff_slack.py`` wrote ``runs/eco-02-slack.csv`` from the
+reports of the partition's second recording run and the top's second
+recording run: the worst setup and hold slack of each mode and corner, with
+the digest of each level's own DEF (an ECO run also reads the DEF it started
+from, which the script leaves out).
+
+Hand-off
+--------
+
+``make handoff REVISION=eco HANDOFF_JOBS=1 NUM_CORES=1`` in the same
+checkout (17:00 to 17:30 UTC, beside two release runs) wrote the ECO
+revision's GDS, netlists, DEF, SPEF, LEF, the three timing views of each
+level (written one corner a session), the SDC of each mode and the pin
+tables, and read each SDC as delivered against this table. All 12 readings
+lay within 2 ps of sign-off's slack; the largest difference was 0.89 ps (the
+partition's func setup at the typical corner), and both hold figures of
+every reading were equal. Both faulty SDCs were refused (the one naming a
+port the partition lacks, and the project's own constraints).
+
+.. code-block:: text
+
+   PASS handoff oduxc_port_eco func slow: setup +32.22 ps (sign-off +32.22), hold +27.46 ps (sign-off +27.46), every constraint matched, no unconstrained endpoint
+   PASS handoff oduxc_port_eco func typical: setup +159.80 ps (sign-off +158.91), hold +19.21 ps (sign-off +19.21), every constraint matched, no unconstrained endpoint
+   PASS handoff oduxc_eco func slow: setup +30.63 ps (sign-off +30.63), hold +27.85 ps (sign-off +27.85), every constraint matched, no unconstrained endpoint
+   PASS handoff oduxc_eco shift fast: setup +383.26 ps (sign-off +383.51), hold +11.89 ps (sign-off +11.89), every constraint matched, no unconstrained endpoint
+   PASS handoff check eco: 12 of 12 readings within 2 ps of sign-off's slack

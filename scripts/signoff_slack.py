@@ -3,7 +3,7 @@
 # signoff_slack.py              Slack of sign-off runs, as a table
 # ----------------------------------------------------------------------
 # Writes the worst setup and hold slack of each mode and corner that
-# each named sign-off run reported, with the DEF that the run read, as
+# each named sign-off run reported, with the level's DEF that the run read, as
 # the table that scripts/handoff_check.py compares the hand-off with.
 # A run that did not end in SIGNOFF PASS, or lacks a figure, stops it.
 #
@@ -25,7 +25,10 @@ def main():
         report = json.load(open(path))
         if report.get("verdict") != "PASS":
             sys.exit(f"signoff_slack: {path} ended {report.get('verdict')}, not PASS")
-        defs = [key for key in report["inputs"] if key.endswith("/6_final.def")]
+        # An ECO's run also reads the layout it started from: take the
+        # DEF of the named level's own build folder
+        defs = [key for key in report["inputs"]
+                if key.endswith("/6_final.def") and key.startswith(f"build/{name}/")]
         if len(defs) != 1:
             sys.exit(f"signoff_slack: {path} names {len(defs)} DEFs, not one")
         figures = report["figures"]
