@@ -181,9 +181,9 @@ top-r07) were built from the checkout, route with no router violation and
 positive slack, and were proved equal to the RTL with ``scan_en`` held at 0.
 Their own checks, the pin comparison and the chain order comparison pass
 (mend-01). In signoff-14 the sign-off command ran in full, in recording
-runs, on every level, and every level ended SIGNOFF PASS. Both partitions
-and the base top then ended SIGNOFF PASS in release runs against that
-record (release-03).
+runs, on every level, and every level ended SIGNOFF PASS. Each level then
+ended SIGNOFF PASS in a release run of its own against that record
+(release-03, release-04).
 No ``make signoff`` from a clean checkout was made on these layouts, so
 release 1.0.2 is not named. Releases 1.0 and 1.0.1 (signoff-13,
 handoff-02) carry the RTL of commit 571e234, whose faults section 10 lists.
@@ -224,6 +224,11 @@ a count that must stay exact across ring resets is taken from the OAM pulses
 (interface, section 8.1).
 
 The ECO is made on the reduced layouts of release 1.0.2 and carries its RTL.
+Both of its levels ended SIGNOFF PASS in full recording runs (eco-02) and in
+release runs against that record (release-04), and its hand-off SDCs were
+read within 2 ps of sign-off's slack (eco-02). As for release 1.0.2, no
+``make signoff`` from a clean checkout was made, so release 1.1 is not
+named.
 
 10. Changes of release 1.0.2
 ============================

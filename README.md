@@ -33,10 +33,11 @@ core reset could turn a station's register read into success with data 0,
 or have an access executed that had been answered with an error. Each
 fault has a bench check that fails with it (tb/README.rst, section 5). Both
 revisions were laid out again from that RTL, and signoff-14's recording
-runs ended SIGNOFF PASS at all four levels, and both partitions and the
-base top passed release runs against that record (release-03). The release
-needs the reduced top's release run, then one `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout.
+runs ended SIGNOFF PASS at all four levels, and all four passed release
+runs against that record (release-03, release-04), each run on its own from
+a clean clone. The release needs one `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout, which rebuilds every level and signs all of them off
+in one run (requirements: the design is signed off by such a run).
 
 Releases 1.0 (commit a64ab51, signoff-13) and 1.0.1 (commit 4c890dd, the
 same layouts with stand-alone hand-off SDCs, faster CI and the tool check
@@ -90,7 +91,7 @@ pin and chain order comparisons of the same layouts (mend-01).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (recording run); PASS, 30 checks (release run) | PASS, 29 checks (recording run) | signoff-14, release-03 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (recording run); PASS, 30 checks (release run) | PASS, 29 checks (recording run); PASS, 31 checks (release run) | signoff-14, release-03, release-04 |
 | Setup WNS, func and shift, SS | not negative | +32.2 ps, +417.8 ps | +30.6 ps, +235.5 ps | signoff-14 |
 | Hold WNS, FF | not negative | +11.6 ps | +11.9 ps | signoff-14 |
 | Flat setup WNS, func and shift, SS | not negative | +26.0 ps, +245.7 ps | | mend-01 |
@@ -124,14 +125,15 @@ The ECO revision makes the three event counters clear on their read
 layouts, port-r04 and top-r07 (`make eco`; `runs/eco-02.rst`). Its RTL and
 bench changes are patches in `eco/` that the build applies to a copy, so
 release 1.0.2 still builds from `rtl/` as it is. Layouts port-e01 and
-top-e02. The partition's figures are from its full recording run, which
-ended SIGNOFF PASS; the top's are from its full recording run, which
-passed every check but levels, since it started before the partition's
-passing run and read the partition's earlier failed one.
+top-e02. Both levels' figures are from full recording runs that ended
+SIGNOFF PASS. The edit tables and bench patch of the same ECO as drawn on
+release 1.0's reduced layouts, which the present layouts no longer need,
+are kept in `eco/release-1.0/`, outside the build and CI; they run at commit
+0e6354d (eco-01).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (recording run) | FAIL: 29 checks passed, levels failed (recording run) | eco-02 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (recording run); PASS, 30 checks (release run) | PASS, 30 checks (recording run); PASS, 31 checks (release run) | eco-02, release-04 |
 | Cells added, moved, removed; nets rerouted | goals: 4 and 2, 0, 0; 14 and 8 | 4, 0, 0; 14 | 2, 0, 0; 8 | eco-02 |
 | Setup WNS, func and shift, SS | not negative | +32.2 ps, +417.8 ps | +30.6 ps, +235.5 ps | eco-02 |
 | Hold WNS, FF | not negative | +11.6 ps | +11.9 ps | eco-02 |
@@ -147,6 +149,7 @@ passing run and read the partition's earlier failed one.
 | Coverage, lines and branches | at least 90% | 100%, 98.0% | 100%, 98.4% | eco-02 |
 | Mutants caught, all and control | 85% and 70% | 90%, 85% | 86.7%, 90% | eco-02 |
 | Equivalence to the patched RTL | proved | equivalent | equivalent | eco-02 |
+| Hand-off SDCs read as delivered | within 2 ps of sign-off's slack | 6 of 6, 0.89 ps at most | 6 of 6, 0.28 ps at most | eco-02 |
 
 ## Status
 
@@ -165,28 +168,28 @@ netlists are proved equal to the RTL, and their own checks, the pin
 comparison and the chain order comparison pass (mend-01). Both partitions
 and both tops ended SIGNOFF PASS in signoff-14's recording runs, each run
 in full with DRC, LVS, IR drop, coverage and mutants, and both partitions
-and the base top then ended SIGNOFF PASS in release runs against that
-record (release-03).
+and both tops then ended SIGNOFF PASS in release runs against that record
+(release-03, release-04). The counter ECO revision's partition and top
+ended SIGNOFF PASS in full recording runs (eco-02) and then in release runs
+against that record (release-04).
 `make handoff` read each level's SDC of both modes as delivered, for both
 revisions, and all 24 readings lay within 2 ps of signoff-14's slack
 (`runs/signoff-14-slack.csv`, written by `scripts/signoff_slack.py`): the
 largest difference was 1.63 ps in the base revision (the top's func setup
 at the fast corner) and 0.70 ps in the reduced one (the partition's func
-setup at the typical corner). Both faulty SDCs were refused each time.
+setup at the typical corner). `make handoff REVISION=eco` read all 12 of the ECO
+revision's within 0.89 ps of eco-02's slack (`runs/eco-02-slack.csv`). Both
+faulty SDCs were refused each time.
 
 Open:
 
-- The reduced top has had no release run, and no `make signoff` from a
-  clean checkout of the mended RTL has been made. Release 1.0.2 is not
-  named.
-- The counter ECO revision is laid out again on port-r04 and top-r07, its
-  netlists are proved equal to the patched RTL, and its partition is signed
-  off in a recording run (see above). The ECO top's recording run failed
-  its levels check only, having started before the partition's passing
-  run; it needs a full run after that one. Neither ECO level has had a
-  release run, and the ECO revision's hand-off
-  (`make handoff REVISION=eco`, which reads `runs/eco-02-slack.csv`) was
-  not run; that table is not written yet.
+- No `make signoff` from a clean checkout of the mended RTL has been made,
+  so the design is not signed off by the requirements' rule and releases
+  1.0.2 and 1.1 are not named. Each of the six levels ended SIGNOFF PASS in
+  a recording run and in a release run of its own (signoff-14, eco-02,
+  release-03, release-04), on layouts built earlier in the same build; the
+  one run that rebuilds and signs off all six is estimated at 6 to 7
+  hours.
 - The top's mutant survivors 20 and 107 (signoff-14) have no bench check.
   Survivor 20 holds the egress delay line's request bits at 1, which the
   crossbar's answers make invisible at the ports; survivor 107 shows only
@@ -289,6 +292,7 @@ to a cache folder.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, design review and integration notes |
+| `eco/` | The counter ECO: RTL and bench patches, edit tables and layout script; `eco/release-1.0/` holds its tables for release 1.0's layouts, outside the build |
 | `rtl/` | SystemVerilog of both levels and the macro's simulation model |
 | `model/`, `tb/` | Reference model, the top-level testbench and the macro checker |
 | `constraints/` | SDC of each level, both modes |
