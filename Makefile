@@ -550,17 +550,16 @@ clean:
 # Both revisions and the counter ECO to GDS, then the sign-off command on
 # each level. A top counts each partition with the power of that
 # partition's own run and needs that run to have passed, so each
-# revision's top starts once its partition's run has ended: both
-# partitions side by side, then both tops side by side (each top's run
-# holds 8 to 9 GB, and four runs at once needed more than the machine's
-# 47 GB). The own checks of both revisions run once both partitions have
-# ended. The ECO's partition, then its top, start once the base
-# revision's top has ended, so that no more than two runs overlap, and
-# its own checks run once its partition has ended. The pin and chain
-# order comparisons run last. Every step runs, and the target fails
-# unless each level ends SIGNOFF PASS and every check passes.
-SIGNOFF_PORT_CORES ?= 7
-SIGNOFF_TOP_CORES  ?= 6
+# revision's top starts once its own partition's run has ended. The three
+# partitions (base, reduced, ECO) run side by side, then the three tops,
+# each as soon as its partition has ended, so that no more than three runs
+# overlap (a top's run holds 8 to 9 GB; four runs at once needed more than
+# the machine's 47 GB). The own checks of the three revisions run one after
+# another once the three partitions have ended. The pin and chain order
+# comparisons run last. Every step runs, and the target fails unless each
+# level ends SIGNOFF PASS and every check passes.
+SIGNOFF_PORT_CORES ?= 5
+SIGNOFF_TOP_CORES  ?= 5
 SIGNOFF_ARGS       ?=
 
 # run_signoff CONFIG, CORES: the full sign-off of one level, judged on its verdict
@@ -583,22 +582,22 @@ signoff:
 	@status=0; \
 	( $(call run_revision,oduxc_port,oduxc) ) & base=$$!; \
 	( $(call run_revision,oduxc_port_reduced,oduxc_reduced) ) & reduced=$$!; \
+	( $(call run_revision,oduxc_port_eco,oduxc_eco) ) & eco=$$!; \
 	until { [ -e $(BUILD)/logs/signoff_oduxc_port.ended ] || ! kill -0 $$base 2>/dev/null; } && \
-	      { [ -e $(BUILD)/logs/signoff_oduxc_port_reduced.ended ] || ! kill -0 $$reduced 2>/dev/null; }; do \
+	      { [ -e $(BUILD)/logs/signoff_oduxc_port_reduced.ended ] || ! kill -0 $$reduced 2>/dev/null; } && \
+	      { [ -e $(BUILD)/logs/signoff_oduxc_port_eco.ended ] || ! kill -0 $$eco 2>/dev/null; }; do \
 	  sleep 30; done; \
 	$(MAKE) own-checks > $(BUILD)/logs/own_checks_base.log 2>&1 || status=1; \
 	tail -2 $(BUILD)/logs/own_checks_base.log; \
 	$(MAKE) own-checks REVISION=reduced > $(BUILD)/logs/own_checks_reduced.log 2>&1 || status=1; \
 	tail -2 $(BUILD)/logs/own_checks_reduced.log; \
-	wait $$base || status=1; \
-	( $(call run_revision,oduxc_port_eco,oduxc_eco) ) & eco=$$!; \
-	wait $$reduced || status=1; \
-	until [ -e $(BUILD)/logs/signoff_oduxc_port_eco.ended ] || ! kill -0 $$eco 2>/dev/null; do sleep 30; done; \
 	$(MAKE) own-checks REVISION=eco > $(BUILD)/logs/own_checks_eco.log 2>&1 || status=1; \
 	tail -2 $(BUILD)/logs/own_checks_eco.log; \
+	wait $$base || status=1; \
+	wait $$reduced || status=1; \
 	wait $$eco || status=1; \
 	$(MAKE) check-pins check-chain-order check-pins-eco check-chain-order-eco || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: every level of both revisions signed off"; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every level of every revision signed off"; \
 	else echo "make signoff: not signed off, see build/logs and signoff/pending"; fi; \
 	exit $$status
 

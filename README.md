@@ -188,8 +188,9 @@ Open:
   1.0.2 and 1.1 are not named. Each of the six levels ended SIGNOFF PASS in
   a recording run and in a release run of its own (signoff-14, eco-02,
   release-03, release-04), on layouts built earlier in the same build; the
-  one run that rebuilds and signs off all six is estimated at 6 to 7
-  hours.
+  one run that rebuilds and signs off all six is estimated at 5 to 6
+  hours with its present order (below), which has not yet been run in
+  full.
 - The top's mutant survivors 20 and 107 (signoff-14) have no bench check.
   Survivor 20 holds the egress delay line's request bits at 1, which the
   crossbar's answers make invisible at the ports; survivor 107 shows only
@@ -211,10 +212,15 @@ Open:
 - A whole `make signoff` took about 4 hours on the 15 cores and 47 GB of
   the machine that ran it (signoff-13), before the ECO was back in it; four
   sign-off runs at once need more memory than that (signoff-11), so the
-  tops wait for their partitions (signoff-12). The ECO's two levels follow
-  the base top, and their runs took about 100 minutes (partition) and 2.8
-  hours (top) beside other runs (eco-02), so a whole run is estimated at 6
-  to 7 hours.
+  tops wait for their partitions (signoff-12). With the ECO's two levels
+  after the base top, a whole run was estimated at 6 to 7 hours; they now
+  run beside the other revisions, three partition runs at `-j 5`, then three
+  top runs at `-j 5`, each as soon as its partition has ended. That order was
+  tried only with a stand-in for the sign-off command and the sub-makes (it
+  starts and waits as described, and fails when one level fails); its time
+  and the memory of three top runs at once (a top's run holds 8 to 9 GB)
+  are estimates: top runs took 2.0 to 2.2 hours at `-j 7` beside
+  one other (release-04), and partition runs about 1.5 hours.
 - CI took 48 minutes against its aim of 30 (ci-01), held by the top's
   mutant check, whose bench is now longer.
 - An SDC of the hand-off names one reference register for all corners, so
@@ -247,10 +253,9 @@ steps bring the count to 18.
 (signoff-13).
 
 `make signoff` rebuilds both revisions and the counter ECO to GDS and runs
-the sign-off command in full on both partitions side by side, then on each
-top as soon as its own partition's run has ended, beside the project's own
-checks of both revisions. The ECO's partition, then its top, start once the
-base top has ended. It ends with the pin and chain order comparisons; it fails
+the sign-off command in full on the three partitions (base, reduced, ECO)
+side by side, then on each top as soon as its own partition's run has
+ended, beside the project's own checks of the three revisions. It ends with the pin and chain order comparisons; it fails
 unless every level ends SIGNOFF PASS and every check passes. `make signoff
 SIGNOFF_ARGS=--release` makes each run a release run. A top counts each
 partition with the power of that partition's own run and needs that run to
