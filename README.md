@@ -246,8 +246,10 @@ digests in `runs/signoff-14-layouts.csv`. The function checks run beside the lay
 both revisions, each lane at a pinned thread count. `.ci/run` on a clean
 clone of commit 4c890dd, with an empty HOME, passed all 16 checks in 2,856 s
 (48 minutes, limit 180) on a machine running nothing else, against 4,726 s
-for the 15 checks run one after another at 7024ca0 (ci-01). The two ECO
-steps bring the count to 18.
+for the 15 checks run one after another at 7024ca0 (ci-01). With the two
+ECO steps, `.ci/run` on a clean clone of commit 3743726 passed all 18
+checks in 3,006 s (50 minutes), the top's function lane the longest at
+2,851 s.
 
 `make signoff` from a clean checkout of a64ab51 took 4 hours 7 minutes
 (signoff-13).
