@@ -550,49 +550,61 @@ clean:
 # Both revisions and the counter ECO to GDS, then the sign-off command on
 # each level. A top counts each partition with the power of that
 # partition's own run and needs that run to have passed, so each
-# revision's top starts once its own partition's run has ended. The three
-# partitions (base, reduced, ECO) run side by side, then the three tops,
-# each as soon as its partition has ended, so that no more than three runs
-# overlap (a top's run holds 8 to 9 GB; four runs at once needed more than
-# the machine's 47 GB). The own checks of the three revisions run one after
-# another once the three partitions have ended. The pin and chain order
-# comparisons run last. Every step runs, and the target fails unless each
-# level ends SIGNOFF PASS and every check passes.
+# revision's top starts once its own partition's run has ended. The own
+# checks of the three revisions run one after another beside the three
+# partitions, which run side by side; no top starts before the own checks
+# have ended. The tops then start in the order their partitions end, each
+# at least SIGNOFF_TOP_GAP seconds after the one before: a top's run held
+# up to 17 GB in its first 27 minutes and about 9 GB after them, and three
+# tops started within 11 minutes, with the own checks beside them, ran out
+# of the machine's 47 GB (signoff-15). The pin and chain order comparisons run
+# last. Every step runs, and the target fails unless each level ends
+# SIGNOFF PASS and every check passes.
 SIGNOFF_PORT_CORES ?= 5
 SIGNOFF_TOP_CORES  ?= 5
+SIGNOFF_TOP_GAP    ?= 1800
 SIGNOFF_ARGS       ?=
+SIGNOFF_LOGS       := $(BUILD)/logs
 
 # run_signoff CONFIG, CORES: the full sign-off of one level, judged on its verdict
-run_signoff = { signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_$(1).log 2>&1; \
-  tail -3 $(BUILD)/logs/signoff_$(1).log; grep -q '^SIGNOFF PASS' $(BUILD)/logs/signoff_$(1).log; }
+run_signoff = { signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$(1).log 2>&1; \
+  tail -3 $(SIGNOFF_LOGS)/signoff_$(1).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff_$(1).log; }
+
+# top_gate TOP: waits for the own checks to end, then, holding a lock that
+# one top at a time takes, until SIGNOFF_TOP_GAP seconds have passed since
+# the last top started; marks this top's start
+top_gate = { until [ -e $(SIGNOFF_LOGS)/own_checks.ended ]; do sleep 30; done; \
+  flock $(SIGNOFF_LOGS)/top_start.lock sh -c ' \
+    if [ -e $(SIGNOFF_LOGS)/top_start.last ]; then \
+      while [ $$(( $$(date +%s) - $$(stat -c %Y $(SIGNOFF_LOGS)/top_start.last) )) -lt $(SIGNOFF_TOP_GAP) ]; do sleep 20; done; \
+    fi; touch $(SIGNOFF_LOGS)/top_start.last'; \
+  echo "make signoff: $(1) starts at $$(date -u +%H:%M:%S)"; }
 
 # run_revision PARTITION, TOP: the partition's run, then the top's, which
 # runs whatever the partition's verdict; fails if either fails
 run_revision = { $(call run_signoff,$(1),$(SIGNOFF_PORT_CORES)); port=$$?; \
-  touch $(BUILD)/logs/signoff_$(1).ended; \
+  $(call top_gate,$(2)); \
   $(call run_signoff,$(2),$(SIGNOFF_TOP_CORES)) && [ $$port -eq 0 ]; }
+
+# run_own REVISION: the own checks of one revision, logged; notes a failure
+run_own = { $(MAKE) own-checks REVISION=$(1) > $(SIGNOFF_LOGS)/own_checks_$(1).log 2>&1 \
+  || touch $(SIGNOFF_LOGS)/own_checks.failed; tail -2 $(SIGNOFF_LOGS)/own_checks_$(1).log; }
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds NUM_CORES=$(NUM_CORES)
 	$(MAKE) gds REVISION=reduced NUM_CORES=$(NUM_CORES)
 	$(MAKE) eco eco-src synth-eco NUM_CORES=$(NUM_CORES)
-	@mkdir -p $(BUILD)/logs
-	@rm -f $(BUILD)/logs/signoff_*.ended
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/own_checks.ended $(SIGNOFF_LOGS)/own_checks.failed \
+	  $(SIGNOFF_LOGS)/top_start.last $(SIGNOFF_LOGS)/top_start.lock
 	@status=0; \
+	( $(call run_own,base); $(call run_own,reduced); $(call run_own,eco); \
+	  touch $(SIGNOFF_LOGS)/own_checks.ended ) & own=$$!; \
 	( $(call run_revision,oduxc_port,oduxc) ) & base=$$!; \
 	( $(call run_revision,oduxc_port_reduced,oduxc_reduced) ) & reduced=$$!; \
 	( $(call run_revision,oduxc_port_eco,oduxc_eco) ) & eco=$$!; \
-	until { [ -e $(BUILD)/logs/signoff_oduxc_port.ended ] || ! kill -0 $$base 2>/dev/null; } && \
-	      { [ -e $(BUILD)/logs/signoff_oduxc_port_reduced.ended ] || ! kill -0 $$reduced 2>/dev/null; } && \
-	      { [ -e $(BUILD)/logs/signoff_oduxc_port_eco.ended ] || ! kill -0 $$eco 2>/dev/null; }; do \
-	  sleep 30; done; \
-	$(MAKE) own-checks > $(BUILD)/logs/own_checks_base.log 2>&1 || status=1; \
-	tail -2 $(BUILD)/logs/own_checks_base.log; \
-	$(MAKE) own-checks REVISION=reduced > $(BUILD)/logs/own_checks_reduced.log 2>&1 || status=1; \
-	tail -2 $(BUILD)/logs/own_checks_reduced.log; \
-	$(MAKE) own-checks REVISION=eco > $(BUILD)/logs/own_checks_eco.log 2>&1 || status=1; \
-	tail -2 $(BUILD)/logs/own_checks_eco.log; \
+	wait $$own; [ -e $(SIGNOFF_LOGS)/own_checks.failed ] && status=1; \
 	wait $$base || status=1; \
 	wait $$reduced || status=1; \
 	wait $$eco || status=1; \
