@@ -184,8 +184,11 @@ Their own checks, the pin comparison and the chain order comparison pass
 runs, on every level, and every level ended SIGNOFF PASS. Each level then
 ended SIGNOFF PASS in a release run of its own against that record
 (release-03, release-04).
-No ``make signoff`` from a clean checkout was made on these layouts, so
-release 1.0.2 is not named. Releases 1.0 and 1.0.1 (signoff-13,
+One ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+(signoff-15) rebuilt these layouts byte for byte; both partitions and the
+base top ended SIGNOFF PASS in it, but the reduced top's run was killed when
+the machine's memory ran out, so the run failed and release 1.0.2 is not
+named. Releases 1.0 and 1.0.1 (signoff-13,
 handoff-02) carry the RTL of commit 571e234, whose faults section 10 lists.
 The hand-off SDCs of both revisions were read as delivered within 2 ps of
 signoff-14's slack at every level, mode and corner. Not run: timing with
@@ -226,9 +229,9 @@ a count that must stay exact across ring resets is taken from the OAM pulses
 The ECO is made on the reduced layouts of release 1.0.2 and carries its RTL.
 Both of its levels ended SIGNOFF PASS in full recording runs (eco-02) and in
 release runs against that record (release-04), and its hand-off SDCs were
-read within 2 ps of sign-off's slack (eco-02). As for release 1.0.2, no
-``make signoff`` from a clean checkout was made, so release 1.1 is not
-named.
+read within 2 ps of sign-off's slack (eco-02). Both levels ended SIGNOFF
+PASS again in the ``make signoff`` from a clean checkout of signoff-15, which
+failed at the reduced top (section 8), so release 1.1 is not named.
 
 10. Changes of release 1.0.2
 ============================

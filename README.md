@@ -37,7 +37,18 @@ runs ended SIGNOFF PASS at all four levels, and all four passed release
 runs against that record (release-03, release-04), each run on its own from
 a clean clone. The release needs one `make signoff SIGNOFF_ARGS=--release`
 from a clean checkout, which rebuilds every level and signs all of them off
-in one run (requirements: the design is signed off by such a run).
+in one run (requirements: the design is signed off by such a run). That run
+was made from a clean checkout of 9c05d57 (signoff-15): it rebuilt all six
+layouts, the four of the base and reduced revisions byte for byte those of
+signoff-14, and both partitions of release 1.0.2, the ECO partition, the
+base top and the ECO top ended SIGNOFF PASS in it, with every record figure
+within its bar and the own checks passing; the reduced top's run was killed
+when the machine's memory ran out, three top runs and the own checks being
+at once, so the target failed and neither release is named. A second run
+of the reduced top by hand in the same build passed 26 checks and was
+stopped unfinished. The order of `make signoff` has since been changed so
+that the tops start at least 30 minutes apart (commit 967c75f); the whole
+run is still to be made with it.
 
 Releases 1.0 (commit a64ab51, signoff-13) and 1.0.1 (commit 4c890dd, the
 same layouts with stand-alone hand-off SDCs, faster CI and the tool check
@@ -183,14 +194,13 @@ faulty SDCs were refused each time.
 
 Open:
 
-- No `make signoff` from a clean checkout of the mended RTL has been made,
+- `make signoff` from a clean checkout of the mended RTL has not passed,
   so the design is not signed off by the requirements' rule and releases
-  1.0.2 and 1.1 are not named. Each of the six levels ended SIGNOFF PASS in
-  a recording run and in a release run of its own (signoff-14, eco-02,
-  release-03, release-04), on layouts built earlier in the same build; the
-  one run that rebuilds and signs off all six is estimated at 5 to 6
-  hours with its present order (below), which has not yet been run in
-  full.
+  1.0.2 and 1.1 are not named. In its one run (signoff-15, clean checkout
+  of 9c05d57) five of the six levels ended SIGNOFF PASS in release mode;
+  the reduced top's run was killed when memory ran out. Each of
+  the six levels has ended SIGNOFF PASS in a recording run and in a release
+  run of its own (signoff-14, eco-02, release-03, release-04).
 - The top's mutant survivors 20 and 107 (signoff-14) have no bench check.
   Survivor 20 holds the egress delay line's request bits at 1, which the
   crossbar's answers make invisible at the ports; survivor 107 shows only
@@ -210,17 +220,18 @@ Open:
   activity, which the sign-off's bench cannot observe; the project's macro
   check catches both.
 - A whole `make signoff` took about 4 hours on the 15 cores and 47 GB of
-  the machine that ran it (signoff-13), before the ECO was back in it; four
-  sign-off runs at once need more memory than that (signoff-11), so the
-  tops wait for their partitions (signoff-12). With the ECO's two levels
-  after the base top, a whole run was estimated at 6 to 7 hours; they now
-  run beside the other revisions, three partition runs at `-j 5`, then three
-  top runs at `-j 5`, each as soon as its partition has ended. That order was
-  tried only with a stand-in for the sign-off command and the sub-makes (it
-  starts and waits as described, and fails when one level fails); its time
-  and the memory of three top runs at once (a top's run holds 8 to 9 GB)
-  are estimates: top runs took 2.0 to 2.2 hours at `-j 7` beside
-  one other (release-04), and partition runs about 1.5 hours.
+  the machine that ran it (signoff-13), before the ECO was back in it. In
+  signoff-15, with the ECO's two levels beside the other revisions, the
+  layouts took 17 minutes at `NUM_CORES=14`, the three partitions 87 to
+  99 minutes side by side at `-j 5`, and the base and ECO tops 2 hours 59
+  minutes and 2 hours 55 minutes at `-j 5` beside the other tops (DRC alone
+  10,750 and 10,507 s); the whole run 4 hours 53 minutes. Three tops that started
+  within 11 minutes, with the own checks beside them, ran out of memory: a
+  top's run held up to 17 GB in its first 27 minutes and about 9 GB after
+  them. The tops now start at least 30 minutes apart, after the own checks,
+  which run beside the partitions (commit 967c75f; tried only with a
+  stand-in for the sign-off command and the sub-makes). A whole run is
+  estimated at about 5 hours 30 minutes with that order.
 - CI took 48 minutes against its aim of 30 (ci-01), held by the top's
   mutant check, whose bench is now longer.
 - An SDC of the hand-off names one reference register for all corners, so
@@ -249,21 +260,26 @@ clone of commit 4c890dd, with an empty HOME, passed all 16 checks in 2,856 s
 for the 15 checks run one after another at 7024ca0 (ci-01). With the two
 ECO steps, `.ci/run` on a clean clone of commit 3743726 passed all 18
 checks in 3,006 s (50 minutes), the top's function lane the longest at
-2,851 s.
+2,851 s. Later commits change only the `make signoff` recipe, which CI does
+not run, the run records and the documents; CI was not run again on them
+here.
 
 `make signoff` from a clean checkout of a64ab51 took 4 hours 7 minutes
 (signoff-13).
 
 `make signoff` rebuilds both revisions and the counter ECO to GDS and runs
 the sign-off command in full on the three partitions (base, reduced, ECO)
-side by side, then on each top as soon as its own partition's run has
-ended, beside the project's own checks of the three revisions. It ends with the pin and chain order comparisons; it fails
-unless every level ends SIGNOFF PASS and every check passes. `make signoff
+side by side, with the project's own checks of the three revisions beside
+them, then on each top once its own partition's run and the own checks have
+ended, each top at least `SIGNOFF_TOP_GAP` (1,800) seconds after the one
+before. It ends with the pin and chain order comparisons; it fails unless
+every level ends SIGNOFF PASS and every check passes. `make signoff
 SIGNOFF_ARGS=--release` makes each run a release run. A top counts each
 partition with the power of that partition's own run and needs that run to
 have passed, so it cannot start beside it (signoff-12); four sign-off runs
-at once needed more than the 47 GB of the machine that ran them
-(signoff-11).
+at once (signoff-11), and three tops started within 11 minutes with the own
+checks beside them (signoff-15), needed more than the 47 GB of the machine
+that ran them.
 
 `REVISION=reduced` on any level target picks the reduced revision, and
 `REVISION=eco` picks the ECO revision for the views, the hand-off and the
